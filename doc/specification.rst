@@ -1,0 +1,602 @@
+Nzega-MEU specification
+=======================
+
+Nzega-MEU is the dual-polarization moment estimator of an X-band gap-filler
+radar processor. It accumulates the autocorrelations of the horizontal (H)
+and vertical (V) channels over a dwell of M pulses and G range gates, turns
+each gate's sums into reflectivity, differential reflectivity, correlation
+coefficient, radial velocity and spectrum width, filters the differential
+phase along the radial and sends one 128-bit record per gate. It is one
+hardened level, ``nzega_meu``, in IHP SG13G2 at 125 MHz.
+
+This page is normative for everything that can be seen at the ports. The
+register map and the port timing are in ``interface.rst``. Internal pipeline
+depths are free unless a section states them.
+
+Data flow
+---------
+
+Samples enter from pulse compression, one per cycle, at the west edge. The
+lag unit forms 16 product terms per sample from the current sample and the
+three previous pulses of the same gate, which it keeps in the history
+memories. Sixteen accumulator slices add each term into its gate's sum.
+During the last pulse of a dwell the slices pass the final sums to the N
+moment engines instead of writing them back. The engines turn the sums into
+moments, and the phase unit unfolds and filters the differential phase over
+the radial. The output formatter sends the records at the east edge.
+
+.. code-block:: text
+
+   smp_* -> sample input -> lag unit (32 multipliers) -> 16 accumulator slices
+                                 ^   |                         |  final sums
+                          history (6 macros)                  v
+                                              N moment engines -> phase unit -> formatter -> mom_*
+   AHB-Lite (hclk) -> register file -> configuration handshake -> core (clk)
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - sample component (H I, H Q, V I, V Q)
+     - signed 16-bit integer, ``smp_data`` bits 15:0, 31:16, 47:32, 63:48
+   * - product term
+     - signed 24-bit, rounded as given below
+   * - sum
+     - signed 32-bit two's complement; it cannot overflow for M up to 256
+   * - log-domain value
+     - signed integer in units of 1/1024 of a binary logarithm (Q.10)
+   * - angle
+     - unsigned 16-bit fraction of a turn (65536 is one turn)
+   * - unfolded phase
+     - signed 24-bit, in 2^-16 turn
+
+Product terms and sums
+----------------------
+
+For a sample x with components (xi, xq) and a sample y of the same gate k
+pulses earlier, the lag-k product of x and y is x times the conjugate of y:
+real part ``xi*yi + xq*yq`` and imaginary part ``xq*yi - xi*yq``. Each such
+sum of two 16 x 16 products is a 33-bit value t, and becomes the term
+``sat24((t + 256) >>> 9)``, where ``>>>`` is an arithmetic shift and sat24
+clamps to -2^23 .. 2^23 - 1.
+
+The sixteen sums per gate and their slice index s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - sum
+     - term at pulse p
+   * - 0
+     - R_hh(0)
+     - real part of h_p conj(h_p)
+   * - 1
+     - R_vv(0)
+     - real part of v_p conj(v_p)
+   * - 2, 3
+     - R_hv(0) real, imaginary
+     - h_p conj(v_p)
+   * - 4, 5
+     - R_hh(1)
+     - h_p conj(h_p-1)
+   * - 6, 7
+     - R_hh(2)
+     - h_p conj(h_p-2)
+   * - 8, 9
+     - R_hh(3)
+     - h_p conj(h_p-3)
+   * - 10, 11
+     - R_vv(1)
+     - v_p conj(v_p-1)
+   * - 12, 13
+     - R_vv(2)
+     - v_p conj(v_p-2)
+   * - 14, 15
+     - R_vv(3)
+     - v_p conj(v_p-3)
+
+Within a dwell the pulse index p runs from 0 to M - 1. The lag-k sum of a
+gate is the sum of its terms for p = k .. M - 1, so it holds M - k terms. It
+is zero where M <= k.
+
+Dwells, pulses and markers
+--------------------------
+
+``smp_first_gate`` marks the first sample of a pulse and ``smp_last_gate``
+its last. ``smp_last_pulse`` is read only together with ``smp_first_gate``
+and marks the first sample of the dwell's last pulse. The first pulse of a
+dwell sets G, the dwell's gate count. M is the number of pulses up to and
+including the one marked last. G must lie in 16 .. 512 and M in 1 .. 256.
+
+Every dwell yields exactly G records, whatever errors occur in it. Errors
+are repaired as follows and each sets its bit in the sticky error register
+(see ``interface.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - bit
+     - repair
+   * - pulse after the first ends early (``smp_last_gate`` before gate G - 1)
+     - GATE_SHORT
+     - the block fills the missing gates with zero samples
+   * - pulse after the first has no ``smp_last_gate`` at gate G - 1
+     - GATE_LONG
+     - the pulse ends at gate G - 1; later samples are dropped up to the next
+       ``smp_first_gate``
+   * - ``smp_first_gate`` on a sample that is not at gate 0
+     - MARKER
+     - the current pulse is filled with zero samples to G gates (to 16 in a
+       first pulse), and the marked sample then starts the next pulse
+   * - sample at gate 0 without ``smp_first_gate``
+     - MARKER
+     - the sample is dropped; samples are dropped up to the next
+       ``smp_first_gate``
+   * - pulse index reaches 255 without ``smp_last_pulse``
+     - M_OVER
+     - pulse 255 is taken as the last pulse
+   * - first pulse longer than 512 gates
+     - G_OVER
+     - G = 512; later samples are dropped up to the next ``smp_first_gate``
+   * - first pulse shorter than 16 gates
+     - G_UNDER
+     - the pulse is filled with zero samples to 16 gates, and G = 16
+
+A filled zero sample counts as a real sample of value zero in every sum and
+in the history. While the block fills, ``smp_ready`` is low. Dropped samples
+are accepted (``smp_ready`` high) and have no effect.
+
+Accumulation
+------------
+
+The history holds, for each gate, the samples of the three previous pulses
+in slots p mod 3 (H and V, one macro each). At each pulse but the last the
+current sample is written into slot p mod 3 after the slot's old content,
+pulse p - 3, has been read.
+
+A slice adds its term into the stored sum at p > k, writes the term alone at
+p = k and does nothing at p < k. On the last pulse nothing is written back.
+Each slice instead passes its final sum: zero where p < k, the term alone
+where p = k, and the stored sum plus the term where p > k.
+
+Moment engines
+--------------
+
+The block has ``ENGINES`` = N engines, N in 1 .. 4. Last-pulse gates are
+dealt to the engines in rotation, continuing from the last engine used across
+dwell boundaries, and a gate is admitted only when its engine took its
+previous gate at least 4 cycles earlier. A dwell therefore takes (M - 1) G +
+ceil(4G / N) cycles of accepted samples when no other wait occurs.
+
+Each engine receives the 16 final sums of a gate and computes the results
+below. The steps use these functions.
+
+LOG2(x), for an unsigned x of up to 40 bits: 0 where x = 0. Otherwise let e
+be the index of the most significant one and f the ten bits below it
+(``(x << (10 - e))`` or ``(x >> (e - 10))``, taking bits 9:0). The result is
+``1024 e + f + LCORR[f >> 5]``.
+
+EXP2(y, b), for a signed Q.10 value y: let i = ``y >>> 10``, f = ``y & 1023``,
+m = ``1024 + f + ECORR[f >> 5]`` and h = i + b - 10. The result is
+``m << h`` where h >= 0 and ``m >> -h`` otherwise, clamped to 65535.
+
+LCORR = 7, 20, 31, 41, 50, 58, 65, 71, 76, 80, 83, 86, 87, 88, 88, 88, 86, 84,
+82, 79, 75, 71, 67, 61, 56, 50, 43, 36, 29, 21, 13, 4.
+
+ECORR = -5, -14, -23, -31, -39, -46, -53, -59, -65, -70, -74, -78, -82, -84,
+-86, -87, -88, -88, -87, -86, -84, -81, -77, -72, -67, -61, -54, -46, -38,
+-28, -17, -6.
+
+These are ``round(1024 (log2(1 + c) - c))`` and ``round(1024 (2^c - 1 - c))``
+at c = (j + 0.5) / 32.
+
+VEC(x, y) is a vectoring CORDIC on signed inputs of up to 34 bits, worked in
+36-bit signed registers. Where x < 0 both are negated and the angle starts
+at 2^23, else at 0. For i = 0 .. 15: if y >= 0 then x, y, z become
+``x + (y >>> i)``, ``y - (x >>> i)``, ``z + ATAN[i]``, otherwise
+``x - (y >>> i)``, ``y + (x >>> i)``, ``z - ATAN[i]``, all from the old
+values, with z a 24-bit angle that wraps. The magnitude is the final x,
+scaled by K = 1.64676, and the angle is ``((z + 128) >> 8) mod 65536``.
+ATAN = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430,
+5215, 2608, 1304, 652, 326, 163, 81, which is ``round(2^24 atan(2^-i) / 2 pi)``.
+
+Constants: LK = 737 (1024 log2 K), LN2 = -541 (1024 log2 ln 2), KDB = 3083
+(so that ``(L x 3083 + 2048) >>> 12`` turns Q.10 binary logarithms into 1/256
+dB of power), KRC = 1541 (1/256 dB of 20 log10 per binary logarithm, applied
+as ``(L x 1541 + 512) >>> 10``).
+
+Per-dwell values, set when the engine takes the dwell's first last-pulse
+gate: LM_k = LOG2(M - k) for k = 0..3 (0 where M <= k), LWS =
+LOG2(WIDTH_SCALE), MNH = M x NOISE_H, MNV = M x NOISE_V, THR = SNR_THR x MNH.
+
+Per gate, with S0 .. S15 the final sums:
+
+1. Noise-corrected powers SH = S0 - MNH and SV = S1 - MNV, as signed 34-bit.
+   The SNR test passes where ``SH << 8 >= THR`` (flag SNR_OK). The
+   multi-lag path is taken where M >= 4 and SNR_OK is clear (flag ML).
+   SHC and SVC are SH and SV clamped to at least 1; flag LOW_POWER is set
+   where SH <= 0 or SV <= 0. SC = SHC + SVC.
+2. Vectoring: (AHV, PHV) = VEC(S2, S3), AH1 = |VEC(S4, S5)|, AV1 =
+   |VEC(S10, S11)|, AH2 = |VEC(S6, S7)|, AV2 = |VEC(S12, S13)|, (A1, P1) =
+   VEC(S4 + S10, S5 + S11) and A3 = |VEC(S8 + S14, S9 + S15)|.
+3. Logarithms: LHV = LOG2(AHV) - LK. On the lag-0 path LSH = LOG2(SHC) -
+   LM_0, LSV = LOG2(SVC) - LM_0, and LR = LOG2(SC) - LM_0 - (LOG2(A1) - LK -
+   LM_1). On the multi-lag path, with Lx = LOG2(Ax) - LK - LM_k for lag k:
+   LSH = ((4 LH1 - LH2) x 21845) >>> 16, LSV likewise from LV1 and LV2, and
+   LR = (LOG2(A1) - LK - LM_1) - (LOG2(A3) - LK - LM_3).
+4. Z = sat16(Z_OFFSET + ((LSH x 3083 + 2048) >>> 12) + RC), where RC =
+   ``(LOG2(RANGE_OFFSET + g) x 1541 + 512) >>> 10`` for gate g.
+5. ZDR = sat16(ZDR_OFFSET + (((LSH - LSV) x 3083 + 2048) >>> 12)).
+6. RHO = EXP2(LHV - LM_0 - ((LSH + LSV) >>> 1), 15).
+7. Velocity: with P1 read as a signed 16-bit angle a, V = sat16(-((a x
+   VEL_SCALE + 16384) >>> 15)).
+8. Width: where LR <= 0, SIGMA = 0. Otherwise SIGMA = EXP2(LWS + ((LOG2(LR)
+   - 10240 + LN2 - D) >>> 1), 0), with D = 3072 on the multi-lag path and 0
+   on the lag-0 path.
+9. Where M = 1, V and SIGMA are 0 (flag M_SHORT). Flag NO_ML is set where
+   M < 4.
+10. PHI = (PHV - PHIDP_OFFSET) mod 65536. The gate passes the phase test
+    (flag PHASE_OK) where SNR_OK is set and RHO >= RHO_THR.
+
+sat16 clamps to -32768 .. 32767. All shifts of negative values are
+arithmetic, and every intermediate is wide enough not to wrap.
+
+The engine's resources are two vectoring units, two LOG2 units for the
+moment operands, one EXP2 unit, and a small LOG2 for the range term. Each
+unit accepts one operation per cycle and is time-shared over the 4 cycles
+(slots) of a gate. The planned schedule is below. The width logarithm LOG2(LR)
+needs the other logarithms first, so it runs in slot 3 of the following
+gate's frame, and EXP2 runs one frame later again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot
+     - vectoring 0
+     - vectoring 1
+     - LOG2 pair, lag-0 path
+     - LOG2 pair, multi-lag path
+     - EXP2
+   * - 0
+     - R_hv(0)
+     - R_hh(1)
+     - SHC, SVC
+     - AH1, AH2
+     - RHO
+   * - 1
+     - R_vv(1)
+     - R_hh(2)
+     - SC, AHV
+     - AV1, AV2
+     - SIGMA
+   * - 2
+     - R_vv(2)
+     - lag-1 sum
+     - A1
+     - AHV, A1
+     -
+   * - 3
+     - lag-3 sum
+     -
+     - LR of the previous gate
+     - A3, LR of the previous gate
+     -
+
+The multi-lag path needs 7 vectoring and 8 logarithm operations per gate,
+so it fits in 4 cycles with one vectoring slot to spare.
+
+Phase unit
+----------
+
+The phase unit makes two passes over each radial (dwell). Its two phase
+buffers alternate between radials.
+
+Pass 0 runs as the engines deliver gates, in gate order. It keeps U, the
+unfolded phase of the previous gate, which starts at 0 for each radial. For
+gate g the candidate is ``C = U + sign16(PHI - U mod 65536)``, the value
+nearest to U whose turn fraction is PHI. Where PHASE_OK is set, U becomes C,
+otherwise U holds. U mod 65536 is written to the radial's buffer at address
+g. The other results park in the radial's parking set (below).
+
+Pass 1 starts once pass 0 of the radial has written all G gates and pass 1
+of the previous radial has read all its gates. It reads one gate per cycle,
+rebuilds U from the buffer by the same nearest-turn rule, starting from 0,
+and streams the gates x_g = U_g with their PHASE_OK flags q_g through two
+filter iterations. A window of 2W + 1 gates reaches past the radial's ends by
+repeating its first and last gate. W is the register FILTER_W (0 to 15), and
+RECIP[W] = round(65536 / (2W + 1)), RSQ[W] = round(2^20 / sum of j^2 over
+j = -W..W), with RSQ[0] = 0:
+
+RECIP = 65536, 21845, 13107, 9362, 7282, 5958, 5041, 4369, 3855, 3449, 3121,
+2849, 2621, 2427, 2260, 2114.
+
+RSQ = 0, 524288, 104858, 37449, 17476, 9533, 5761, 3745, 2570, 1840, 1362,
+1036, 807, 640, 517, 423.
+
+1. Running mean: m_g = ``(sum of x_{g+j}, j = -W..W) x RECIP[W] + 32768) >>> 16``.
+2. Replacement: y_g = x_g where q_g is set and |x_g - m_g| <= PHI_THR,
+   otherwise y_g = m_g and the gate's flag REPLACED is set.
+3. Fit: PHIF_g = ``((sum of y_{g+j}) x RECIP[W] + 32768) >>> 16`` and
+   KDP_g = sat16((sum of j y_{g+j}) x RSQ[W] + 32768) >>> 16).
+4. The record carries PHIDP = sat16((PHIF + 8) >>> 4), in 2^-12 turn, and
+   KDP, in 2^-20 turn per gate.
+
+Pass 1 reads a gate's buffer word and its parked word together and assembles
+the record. When pass 0 writes the same buffer in the same cycle, the write
+goes first and pass 1 waits one cycle. A stalled moment stream holds pass 1
+back, since it reads only while the formatter has room for every gate in
+flight.
+
+Parking
+-------
+
+Each radial parks its engine results (96 bits per gate) in one set of three
+accumulator macros: slices 8, 9 and 14 (lag-3 macros) for even radials and
+slices 6, 7 and 12 (lag-2 macros) for odd ones, counting radials from reset.
+Word 0 holds {ZDR, Z}, word 1 {V, RHO}, word 2 {FLAGS, SIGMA} in the upper and
+lower halves. A set holds nothing of its own radial's sums once the last pulse
+has read them.
+
+A set is pending from the end of its radial's last pulse until pass 1 has
+read its last gate. The sample input holds ``smp_ready`` low before a sample
+that would write word g of a pending set that pass 1 has not yet read, or
+read any word of a pending set. It likewise holds back the first gate of a
+last pulse while the engines or the phase unit still hold the radial two
+before it, which uses the same per-dwell registers.
+
+With consecutive dwells of equal G >= 64 and a ready moment stream, no such
+wait occurs for any M from 1 to 256. When G falls, the new dwell can wait
+once at its pulse 2 or 3, until pass 1 of the older radial has passed the
+gates it needs. The wait is shorter than the older radial's G cycles plus
+64.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - unit
+   * - 15:0
+     - Z
+     - signed, 1/256 dB
+   * - 31:16
+     - ZDR
+     - signed, 1/256 dB
+   * - 47:32
+     - RHO
+     - unsigned, 2^-15
+   * - 63:48
+     - V
+     - signed, 0.01 m/s with VEL_SCALE the Nyquist velocity in 0.01 m/s
+   * - 79:64
+     - SIGMA
+     - unsigned, 0.01 m/s with WIDTH_SCALE = lambda / (2 pi sqrt(2) T)
+   * - 95:80
+     - PHIDP
+     - signed, 2^-12 turn
+   * - 111:96
+     - KDP
+     - signed, 2^-20 turn per gate
+   * - 118:112
+     - FLAGS
+     - bit 0 ML, 1 SNR_OK, 2 PHASE_OK, 3 REPLACED, 4 LOW_POWER, 5 M_SHORT, 6 NO_ML
+   * - 127:119
+     - gate index g
+     -
+
+Records leave in gate order, radial after radial, with ``mom_last`` on gate
+G - 1.
+
+Configuration
+-------------
+
+Software writes the configuration registers in the ``hclk`` domain and then
+sets APPLY. The register file copies the written set into a transfer register
+that has no reset and sends it to the core by a four-phase request and
+acknowledge handshake, into the core's pending copy. The sample input takes
+the pending copy at the first gate of each dwell, and the copy then travels
+with the dwell through the engines, the phase unit and the formatter. A dwell
+is never computed with two configurations.
+
+An APPLY written while a transfer runs is held and started when the
+handshake is idle again, with the registers' values at that time.
+
+Status returns the same way. The core sends its dwell count and the error
+events since its last transfer, and the register file ORs the events into
+the sticky error register.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk`` runs at 125 MHz and the fabric clock ``hclk`` at 50
+MHz. The two are asynchronous. Every signal that crosses passes a two-stage
+synchronizer (request, acknowledge, and the foreign reset), and held data is
+taken only after its request has been synchronized.
+
+``rst_n`` resets the core. It is asserted asynchronously and released
+through a two-stage synchronizer in ``clk``. A synchronized copy of
+``rst_n`` also resets the ``hclk`` half of both handshakes.
+
+``hresetn`` resets the register file directly. Its release is synchronous to
+``hclk``, as AHB-Lite requires, and is timed like an AHB input. A
+synchronized copy of ``hresetn`` resets the ``clk`` half of both handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves
+     - afterwards
+   * - ``rst_n`` alone
+     - the whole core, records in flight, the pending copy
+     - the registers, including the applied set
+     - the register file sends the applied set again, and ``smp_ready``
+       stays low until the core has it; the next sample must start a dwell
+   * - ``hresetn`` alone
+     - the registers (to their reset values), the sticky errors, the handshakes
+     - the core and the dwells in flight
+     - the register file sends its reset values; dwells that start after they
+       arrive use them
+   * - both
+     - everything
+     -
+     - as for ``rst_n``
+
+Each reset must be held low for at least 4 cycles of the slower clock
+(80 ns), so that the synchronized copy reaches the other domain's half of
+every handshake. While the core is in reset, ``smp_ready`` and ``mom_valid``
+are low. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is
+OKAY. An AHB transfer whose address phase falls in the first ``hclk`` cycle
+after ``hresetn`` rises is served normally.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset
+pins drive the registers directly.
+
+Sizing
+------
+
+``ENGINES`` is planned at 4 and accepted from 1 to 4. The setting and the
+cell counts that chose it are recorded in ``runs/``.
+
+Implementation
+--------------
+
+Memories
+~~~~~~~~
+
+Sixteen RM_IHPSG13_2P_512x32_c2_bm_bist hold the sums (one per slice), six
+hold the history and two RM_IHPSG13_1P_512x16_c2_bm_bist hold the phase
+buffers. Each sits behind a wrapper that ties the delay pins to 1, the BIST
+inputs to 0 and the bit masks to 1, and forces the memory enables low while
+``scan_en`` is 1. Port A reads and port B writes.
+
+Every macro input is launched by a falling-edge register that a rising-edge
+register feeds directly, and every read port ends in a rising-edge register
+with no logic before it. A request that the unit presents in cycle c reaches
+the macro at the rising edge that ends cycle c + 1, and its read data is in
+the wrapper's output register during cycle c + 3.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+   * - top
+     - nzega_meu
+     -
+   * - sample input and dwell control
+     - meu_sample_in
+     - u_sample
+   * - lag unit
+     - meu_lag_unit
+     - u_lag
+   * - history wrapper
+     - meu_sram_2p
+     - g_hist[h].u_hist (h 0..2 H slots, 3..5 V slots)
+   * - accumulator slice
+     - meu_acc_slice
+     - g_acc[s].u_acc, with its wrapper u_sram
+   * - dwell constants
+     - meu_dwell_const
+     - u_dconst
+   * - moment engine
+     - meu_engine
+     - g_eng[n].u_eng
+   * - phase unit
+     - meu_phase_unit
+     - u_phase, with buffers u_buf0 and u_buf1
+   * - output formatter
+     - meu_formatter
+     - u_fmt
+   * - register file
+     - meu_regfile
+     - u_regs
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The package ``meu_pkg`` holds the shared types: ``meu_cfg_t`` (the register
+set), ``meu_dconst_t`` (per-dwell engine values) and ``meu_result_t`` (an
+engine's results for one gate). Signals between units, all in ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - rule
+   * - register file
+     - sample input
+     - ``cfg_valid``, ``cfg``
+     - ``cfg`` is the pending copy; ``cfg_valid`` is set once the core holds
+       a set since its reset
+   * - sample input
+     - register file
+     - ``err_event[5:0]``
+     - one-cycle pulses, bit order of the error register
+   * - formatter
+     - register file
+     - ``stat_dwells[31:0]``
+     - dwells whose last record has left since reset
+   * - sample input
+     - dwell constants
+     - ``dc_load``, ``dc_tag``, ``dc_m[8:0]``, ``dc_cfg``
+     - pulse with the first gate of a last pulse; the values are ready in
+       slot ``dc_tag`` within 4 cycles
+   * - dwell constants
+     - engines
+     - ``dconst[1:0]``
+     - indexed by the dwell tag (dwell parity)
+   * - accumulator slices
+     - engines
+     - ``fin_valid[N-1:0]``, ``fin_gate[8:0]``, ``fin_tag``, ``fin_last``,
+       ``fin_sums[511:0]``
+     - one-hot valid; sum s in bits 32s+31:32s; ``fin_last`` marks gate G - 1;
+       at least 5 cycles after ``dc_load`` for the dwell's first gate
+   * - engines
+     - sample input
+     - ``eng_busy[1:0]``
+     - a gate of that tag is inside an engine
+   * - engines (ORed)
+     - phase unit
+     - ``res_valid``, ``res`` (``meu_result_t``)
+     - gate order; at most one per cycle, since every engine has the same
+       latency
+   * - sample input
+     - phase unit
+     - ``pcfg_push``, ``pcfg_gates[9:0]``, ``pcfg_w[3:0]``, ``pcfg_phi_thr[15:0]``;
+       back ``pcfg_full``
+     - pushed with ``dc_load``; the phase unit holds two
+   * - phase unit
+     - slices 6, 7, 8, 9, 12, 14
+     - ``pk_we``, ``pk_wset``, ``pk_waddr[8:0]``, ``pk_wdata[95:0]``
+     - parking write; set 0 is slices 8, 9, 14 and set 1 is 6, 7, 12
+   * - phase unit
+     - the same slices
+     - ``pk_re``, ``pk_rset``, ``pk_raddr[8:0]``; back ``pk_rdata[95:0]``
+     - read data is valid exactly 4 cycles after ``pk_re``
+   * - phase unit
+     - sample input
+     - ``pk_rdptr[1:0][9:0]``, ``pass1_done[1:0]``
+     - gates read so far by the running pass 1 of each set (0 when none
+       runs); a pulse when a set's pass 1 has read its last gate
+   * - phase unit
+     - formatter
+     - ``rec_valid``, ``rec_data[127:0]``, ``rec_last``; back ``fmt_free[5:0]``
+     - the formatter's queue holds 32 records; pass 1 reads only while
+       ``fmt_free`` exceeds the gates in flight
