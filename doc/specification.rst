@@ -152,6 +152,25 @@ A filled zero sample counts as a real sample of value zero in every sum and
 in the history. While the block fills, ``smp_ready`` is low. Dropped samples
 are accepted (``smp_ready`` high) and have no effect.
 
+The following details settle the table's edge cases.
+
+- A first pulse that reaches 512 samples without ``smp_last_gate`` ends
+  there with G = 512. G_OVER is set only if the next sample lacks
+  ``smp_first_gate``. If it has the marker, MARKER is set instead and the
+  sample starts the next pulse.
+- GATE_LONG is set on the sample at gate G - 1 that lacks
+  ``smp_last_gate``, even when the next sample starts a pulse.
+- ``smp_first_gate`` in the middle of a first pulse sets MARKER only. G
+  becomes the larger of the count so far and 16.
+- Dropped samples raise no further errors.
+- ``smp_last_pulse`` on a sample without ``smp_first_gate`` is ignored.
+- M_OVER is set on the first sample of pulse 255 when ``smp_last_pulse`` is
+  missing, so M = 256.
+- A single sample with both markers is G_UNDER in a first pulse and
+  GATE_SHORT in a later one.
+- A dwell takes the pending configuration at the accepted sample that starts
+  its pulse 0.
+
 Accumulation
 ------------
 
@@ -185,6 +204,10 @@ be the index of the most significant one and f the ten bits below it
 EXP2(y, b), for a signed Q.10 value y: let i = ``y >>> 10``, f = ``y & 1023``,
 m = ``1024 + f + ECORR[f >> 5]`` and h = i + b - 10. The result is
 ``m << h`` where h >= 0 and ``m >> -h`` otherwise, clamped to 65535.
+
+LOG2 and EXP2 are approximations with errors below 0.008. They are not exact
+at powers of two (LOG2(1024) = 10247), since the first table entries are
+mid-bin corrections.
 
 LCORR = 7, 20, 31, 41, 50, 58, 65, 71, 76, 80, 83, 86, 87, 88, 88, 88, 86, 84,
 82, 79, 75, 71, 67, 61, 56, 50, 43, 36, 29, 21, 13, 4.
@@ -302,7 +325,12 @@ unfolded phase of the previous gate, which starts at 0 for each radial. For
 gate g the candidate is ``C = U + sign16(PHI - U mod 65536)``, the value
 nearest to U whose turn fraction is PHI. Where PHASE_OK is set, U becomes C,
 otherwise U holds. U mod 65536 is written to the radial's buffer at address
-g. The other results park in the radial's parking set (below).
+g. The other results park in the radial's parking set (below). U wraps at
+24 bits in both passes.
+
+Because U starts at 0, PHIDP_OFFSET must remove the system phase, or the
+first gate that passes the test steps the phase and KDP at the start of the
+radial.
 
 Pass 1 starts once pass 0 of the radial has written all G gates and pass 1
 of the previous radial has read all its gates. It reads one gate per cycle,
@@ -319,11 +347,11 @@ RECIP = 65536, 21845, 13107, 9362, 7282, 5958, 5041, 4369, 3855, 3449, 3121,
 RSQ = 0, 524288, 104858, 37449, 17476, 9533, 5761, 3745, 2570, 1840, 1362,
 1036, 807, 640, 517, 423.
 
-1. Running mean: m_g = ``(sum of x_{g+j}, j = -W..W) x RECIP[W] + 32768) >>> 16``.
+1. Running mean: m_g = ``((sum of x_{g+j}, j = -W..W) x RECIP[W] + 32768) >>> 16``.
 2. Replacement: y_g = x_g where q_g is set and |x_g - m_g| <= PHI_THR,
    otherwise y_g = m_g and the gate's flag REPLACED is set.
 3. Fit: PHIF_g = ``((sum of y_{g+j}) x RECIP[W] + 32768) >>> 16`` and
-   KDP_g = sat16((sum of j y_{g+j}) x RSQ[W] + 32768) >>> 16).
+   KDP_g = ``sat16(((sum of j y_{g+j}) x RSQ[W] + 32768) >>> 16)``.
 4. The record carries PHIDP = sat16((PHIF + 8) >>> 4), in 2^-12 turn, and
    KDP, in 2^-20 turn per gate.
 
@@ -412,7 +440,12 @@ handshake is idle again, with the registers' values at that time.
 
 Status returns the same way. The core sends its dwell count and the error
 events since its last transfer, and the register file ORs the events into
-the sticky error register.
+the sticky error register. The core reports after every change and once after either
+reset, and a change is visible in STATUS, ERRORS and DWELLS within 16
+``hclk`` cycles. An event not yet reported when a reset arrives may be lost.
+Either reset clears STATUS and DWELLS on the fabric side until the next
+report. After ``hresetn`` alone, DWELLS shows the core's count since its own
+reset.
 
 Clocks and resets
 -----------------
