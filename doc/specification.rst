@@ -191,7 +191,9 @@ The block has ``ENGINES`` = N engines, N in 1 .. 4. Last-pulse gates are
 dealt to the engines in rotation, continuing from the last engine used across
 dwell boundaries, and a gate is admitted only when its engine took its
 previous gate at least 4 cycles earlier. A dwell therefore takes (M - 1) G +
-ceil(4G / N) cycles of accepted samples when no other wait occurs.
+ceil(4G / N) cycles of accepted samples when no other wait occurs. This is
+an upper bound, which a dwell can beat by a few cycles where N does not
+divide G.
 
 Each engine receives the 16 final sums of a gate and computes the results
 below. The steps use these functions.
@@ -372,11 +374,14 @@ lower halves. A set holds nothing of its own radial's sums once the last pulse
 has read them.
 
 A set is pending from the end of its radial's last pulse until pass 1 has
-read its last gate. The sample input holds ``smp_ready`` low before a sample
-that would write word g of a pending set that pass 1 has not yet read, or
-read any word of a pending set. It likewise holds back the first gate of a
-last pulse while the engines or the phase unit still hold the radial two
-before it, which uses the same per-dwell registers.
+read its last gate, and it can be pending for two radials at once. The
+sample input holds ``smp_ready`` low before a sample that would write word g
+of a pending set that pass 1 has not yet read, or read any word of a pending
+set. A last-pulse gate counts as a write of word g of its own radial's set,
+because its results will park there. A read waits for the whole pass 1,
+since pass 1 uses the set's read port. The sample input likewise holds back
+the first gate of a last pulse while the engines or the phase unit still
+hold the radial two before it, which uses the same per-dwell registers.
 
 With consecutive dwells of equal G >= 64 and a ready moment stream, no such
 wait occurs for any M from 1 to 256. When G falls, the new dwell can wait
@@ -543,6 +548,9 @@ Units
    * - accumulator slice
      - meu_acc_slice
      - g_acc[s].u_acc, with its wrapper u_sram
+   * - array pipeline
+     - meu_array_pipe
+     - u_array
    * - dwell constants
      - meu_dwell_const
      - u_dconst
@@ -614,7 +622,9 @@ engine's results for one gate). Signals between units, all in ``clk``:
      - phase unit
      - ``pcfg_push``, ``pcfg_gates[9:0]``, ``pcfg_w[3:0]``, ``pcfg_phi_thr[15:0]``;
        back ``pcfg_full``
-     - pushed with ``dc_load``; the phase unit holds two
+     - pushed with the dwell's last admitted gate, since G of a one-pulse
+       dwell is known only then; the phase unit holds two and needs the
+       entry at the start of pass 1
    * - phase unit
      - slices 6, 7, 8, 9, 12, 14
      - ``pk_we``, ``pk_wset``, ``pk_waddr[8:0]``, ``pk_wdata[95:0]``
