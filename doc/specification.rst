@@ -273,48 +273,114 @@ sat16 clamps to -32768 .. 32767. All shifts of negative values are
 arithmetic, and every intermediate is wide enough not to wrap.
 
 The engine's resources are two vectoring units, two LOG2 units for the
-moment operands, one EXP2 unit, and a small LOG2 for the range term. Each
-unit accepts one operation per cycle and is time-shared over the 4 cycles
-(slots) of a gate. The planned schedule is below. The width logarithm LOG2(LR)
-needs the other logarithms first, so it runs in slot 3 of the following
-gate's frame, and EXP2 runs one frame later again.
+moment operands, one EXP2 unit, and a small LOG2 for the width and range
+terms. Each unit accepts one operation per cycle. A gate's uses of each unit
+fall within 4 consecutive cycles at fixed offsets from its arrival, so gates
+spaced 4 or more cycles apart never meet on a unit, and every engine has the
+same latency of 29 cycles. The schedule, with cycle 0 the arrival of the
+final sums:
 
 .. list-table::
    :header-rows: 1
 
-   * - slot
+   * - cycle
      - vectoring 0
      - vectoring 1
-     - LOG2 pair, lag-0 path
-     - LOG2 pair, multi-lag path
+     - LOG2 0 (multi-lag / lag-0)
+     - LOG2 1 (multi-lag / lag-0)
+     - small LOG2
      - EXP2
    * - 0
      - R_hv(0)
      - R_hh(1)
-     - SHC, SVC
-     - AH1, AH2
-     - RHO
+     -
+     -
+     -
+     -
    * - 1
      - R_vv(1)
      - R_hh(2)
-     - SC, AHV
-     - AV1, AV2
-     - SIGMA
+     -
+     -
+     -
+     -
    * - 2
      - R_vv(2)
      - lag-1 sum
-     - A1
-     - AHV, A1
+     -
+     -
+     -
      -
    * - 3
      - lag-3 sum
      -
-     - LR of the previous gate
-     - A3, LR of the previous gate
      -
+     -
+     -
+     -
+   * - 17
+     -
+     -
+     - AHV / AHV
+     - AH1 / SC
+     -
+     -
+   * - 18
+     -
+     -
+     - AV1 / SHC
+     - AH2 / none
+     -
+     -
+   * - 19
+     -
+     -
+     - AV2 / SVC
+     - A1 / A1
+     -
+     -
+   * - 20
+     -
+     -
+     - A3 / none
+     -
+     -
+     -
+   * - 23
+     -
+     -
+     -
+     -
+     - LR
+     -
+   * - 24
+     -
+     -
+     -
+     -
+     - RANGE_OFFSET + g
+     -
+   * - 26
+     -
+     -
+     -
+     -
+     -
+     - RHO
+   * - 27
+     -
+     -
+     -
+     -
+     -
+     - SIGMA
 
-The multi-lag path needs 7 vectoring and 8 logarithm operations per gate,
-so it fits in 4 cycles with one vectoring slot to spare.
+The multi-lag path needs 7 vectoring and 9 logarithm operations per gate,
+against 8 vectoring and 10 logarithm slots in 4 cycles. A schedule tied to
+frames of 4 cycles would fail for gates spaced 5 to 7 cycles apart, which
+the admission rule allows. ``res`` is meaningful only while ``res_valid`` is
+high. ``eng_busy`` for a tag rises the cycle after ``fin_valid`` and falls
+after the ``res_valid`` cycle.
 
 Phase unit
 ----------
