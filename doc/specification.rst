@@ -423,11 +423,19 @@ RSQ = 0, 524288, 104858, 37449, 17476, 9533, 5761, 3745, 2570, 1840, 1362,
 4. The record carries PHIDP = sat16((PHIF + 8) >>> 4), in 2^-12 turn, and
    KDP, in 2^-20 turn per gate.
 
-Pass 1 reads a gate's buffer word and its parked word together and assembles
-the record. When pass 0 writes the same buffer in the same cycle, the write
-goes first and pass 1 waits one cycle. A stalled moment stream holds pass 1
-back, since it reads only while the formatter has room for every gate in
-flight.
+Pass 1 reads a gate's buffer word first and its parked word 15 entries
+later, as the gate reaches the centre of the first window, where the
+replacement needs its PHASE_OK flag. Window centres sit a fixed 15 entries
+behind the newest entry, so the latency does not depend on W. When no radial
+is ready, the unit issues 30 flush entries so that the last gates leave, and
+when W grows by d from one radial to the next, d flush entries separate
+them. Pass 1 starts in the cycle of pass 0's last write of the radial.
+
+When pass 0 writes the buffer that pass 1 reads in the same cycle, the write
+goes first and pass 1 waits. In the overlap of design review case C1 it can
+wait many cycles, until the parking guard stops the writing radial. A
+stalled moment stream holds pass 1 back, since it issues entries only while
+the formatter has room for all that are in flight.
 
 Parking
 -------
@@ -707,5 +715,6 @@ engine's results for one gate). Signals between units, all in ``clk``:
    * - phase unit
      - formatter
      - ``rec_valid``, ``rec_data[127:0]``, ``rec_last``; back ``fmt_free[5:0]``
-     - the formatter's queue holds 32 records; pass 1 reads only while
-       ``fmt_free`` exceeds the gates in flight
+     - the formatter's queue holds 16 records, more than the 13 that can
+       be in flight in pass 1; pass 1 issues an entry only while
+       ``fmt_free`` exceeds the entries issued in the last 13 cycles

@@ -1,0 +1,109 @@
+// Output formatter
+module meu_formatter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         rec_valid,
+  input  logic [127:0] rec_data,
+  input  logic         rec_last,
+  output logic [5:0]   fmt_free,
+
+  output logic         mom_valid,
+  input  logic         mom_ready,
+  output logic [127:0] mom_data,
+  output logic         mom_last,
+
+  output logic [31:0]  stat_dwells
+);
+
+  logic [128:0] queue [16];
+  logic [3:0]   head;
+  logic [3:0]   tail;
+  logic         queued;
+  logic         load;
+  logic         take;
+  logic [15:0]  entry_clk;
+  logic         out_clk;
+  logic         sent_last;
+
+  // Load the output register on mom_ready straight from the pin, so that a
+  // stall neither loses nor repeats a record.
+  assign queued = fmt_free != 6'd16;
+  assign load = !mom_valid || mom_ready;
+  assign take = load && queued;
+
+  // write each entry under its own clock gate
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    meu_clock_gate u_entry_cg (
+      .clk     (clk),
+      .en      (rec_valid && (tail == 4'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    logic [128:0] word;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= {rec_last, rec_data};
+    end
+
+    assign queue[i] = word;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= 4'd0;
+      tail <= 4'd0;
+      fmt_free <= 6'd16;
+    end else begin
+      if (rec_valid) begin
+        tail <= tail + 4'd1;
+      end
+      if (take) begin
+        head <= head + 4'd1;
+      end
+      fmt_free <= fmt_free - 6'(rec_valid) + 6'(take);
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mom_valid <= 1'b0;
+      mom_last <= 1'b0;
+    end else if (load) begin
+      mom_valid <= queued;
+      mom_last <= queued && queue[head][128];
+    end
+  end
+
+  meu_clock_gate u_out_cg (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    mom_data <= queue[head][127:0];
+  end
+
+  // Count radials that have left. The count follows a cycle later, to keep
+  // mom_ready out of the 32-bit increment.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_last <= 1'b0;
+      stat_dwells <= 32'd0;
+    end else begin
+      sent_last <= mom_valid && mom_ready && mom_last;
+      if (sent_last) begin
+        stat_dwells <= stat_dwells + 32'd1;
+      end
+    end
+  end
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    rec_valid |-> (fmt_free != 6'd0));
+
+endmodule
