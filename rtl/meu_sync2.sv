@@ -1,0 +1,22 @@
+// Two-stage bit synchronizer
+module meu_sync2 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage;
+
+  // sample the foreign bit twice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 1'b0;
+      q <= 1'b0;
+    end else begin
+      stage <= d;
+      q <= stage;
+    end
+  end
+
+endmodule
