@@ -24,23 +24,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_nzega_meu",
-    "files": ["tb/tb_nzega_meu.sv"],
+    "files": [
+      "tb/tb_nzega_meu.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=g64_m1,g64_m4,shrink",
+      "+test=short_m,config,errors",
+      "+test=weather_m16,short_m +seed=1",
+      "+test=config,filter_w +seed=2",
+      "+test=errors,m_over +seed=3",
+      "+test=regs,ahb_errors +seed=4",
+      "+test=resets +seed=5",
+      "+test=extremes +seed=6 +sweep",
+      "+test=resets,extremes +seed=7",
+      "+test=workload +seed=8",
+      "+test=resets,regs,g64_m4 +seed=9"
+    ],
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/meu_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/nzega_meu_func.sdc"]},
-  "goal": {"figure": "dwell_cycle_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/nzega_meu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dwell_cycle_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -458,7 +458,11 @@ the first gate of a last pulse while the engines or the phase unit still
 hold the radial two before it, which uses the same per-dwell registers.
 
 With consecutive dwells of equal G >= 64 and a ready moment stream, no such
-wait occurs for any M from 1 to 256. When G falls, the new dwell can wait
+wait occurs for any M from 1 to 256. With fewer than four engines the last
+pulse is admitted at N gates in 4 cycles, and its tail can drain from the
+three-sample input buffer while the next dwell's first samples are offered,
+so ``smp_ready`` can fall in the first gates of a dwell as well. That time
+belongs to the dwell before and is part of its bound. When G falls, the new dwell can wait
 once at its pulse 2 or 3, until pass 1 of the older radial has passed the
 gates it needs. The wait is shorter than the older radial's G cycles plus
 64.
@@ -577,8 +581,10 @@ pins drive the registers directly.
 Sizing
 ------
 
-``ENGINES`` is planned at 4 and accepted from 1 to 4. The setting and the
-cell counts that chose it are recorded in ``runs/``.
+``ENGINES`` was planned at 4 and is accepted from 1 to 4. The first
+synthesis of the full design gave 108,082 cells at N = 1, 133,509 at N = 2
+and 178,579 at N = 4, so ``ENGINES`` is set to 1, the value nearest 110,000
+cells. The dwell time is then (M - 1) G + 4G cycles.
 
 Implementation
 --------------

@@ -2,7 +2,7 @@
 module nzega_meu
   import meu_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

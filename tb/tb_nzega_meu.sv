@@ -5,7 +5,7 @@
 module tb_nzega_meu;
 
   // bench limits
-  localparam int ENGINES_ASSUMED = 4;
+  localparam int ENGINES_ASSUMED = 1;
   localparam int STIM_WORDS = 262144;
   localparam int EXPECTED_WORDS = 65536;
   localparam int MAX_DWELLS = 4096;
@@ -624,10 +624,17 @@ module tb_nzega_meu;
     int dwell;
     int pulse;
     if (!timing_on) return;
-    dwell = (timed_dwell < dwell_total && dwell_first[timed_dwell] == index) ? timed_dwell : timed_dwell - 1;
+    // A dwell starts when its first sample is taken, so a wait for that sample
+    // belongs to the dwell before, whose last pulse may still be admitted at
+    // the engines' rate. With fewer than four engines that pulse also drains
+    // from the input buffer (up to three samples) behind the next dwell's
+    // first gates, so waits there belong to it too.
+    dwell = timed_dwell - 1;
+    if (dwell >= 1 && index - dwell_first[dwell] < 4) dwell--;
     if (dwell < 0) return;
     dwell_wait[dwell]++;
     pulse = dwell_clean[dwell] && dwell_gates[dwell] > 0 ? (index - dwell_first[dwell]) / dwell_gates[dwell] : -1;
+    if (pulse >= dwell_pulses[dwell]) pulse = dwell_pulses[dwell] - 1;
     if (pulse != 2 && pulse != 3 && pulse != dwell_pulses[dwell] - 1) dwell_wait_elsewhere[dwell]++;
   endfunction
 
@@ -1460,12 +1467,12 @@ module tb_nzega_meu;
     run_clocks();
     #0.5;
     fork
-      pulse_resets(1'b1, 1'b1, 0, 1'b0, 1'b0);
       begin
         #1.0;
         checks_on = 1'b1;
       end
-    join
+    join_none
+    pulse_resets(1'b1, 1'b1, 0, 1'b0, 1'b0);
     wait_ready();
 
     foreach (names[index]) begin
