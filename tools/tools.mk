@@ -1,0 +1,10 @@
+# Tool commands of the flow
+
+# Synthesis
+SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+
+# Layout steps: $(call layout_step,SCRIPT,LOG)
+layout_step = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# Bound the tree builder's skew, which it otherwise spends on timing
+export CTS_ARGS = -max_skew 0.4
