@@ -1,3 +1,9 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 sizing_n1,2026-12-25,,synthesis,+0.15 (estimate),,,,,108082,5223170,ENGINES=1 chosen
 sizing_n2,2026-12-25,,synthesis,+0.02 (estimate),,,,,133509,5620689,
+first_layout,2026-12-25,,final,-0.120,-0.1,-0.023,0,0,203892,6711931,core 3892.80 x 2778.30; timed on global routes before repair
+clock_tree_layers,2026-12-25,,cts,0.131,0.0,0.100,,,203892,6711931,clock nets on Metal4 to TopMetal1 and sg13g2_buf_16; tree 2.43 to 2.58 ns
+layout_179k,2026-12-25,,gds,0.143,0.0,0.043,0,0,179193,6375825,core 3794.40 x 2710.26; extracted
+route_margin_none,2026-12-25,,final,-0.101,-0.1,0.090,0,0,108082,5223170,core 3434.40 x 2449.44; extracted; one path around macro row R4
+route_margin,2026-12-25,,gds,0.149,0.0,0.084,0,0,108082,5223170,0.15 ns setup margin on global routes; extracted
+scan_gate_places,2026-12-25,,gds,0.058,0.0,0.065,0,0,108082,5223170,scan gates at their far ends; no slew or load miss; extracted

@@ -1,0 +1,6 @@
+# Nzega-MEU
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow.mk

@@ -1,0 +1,78 @@
+# Synthesis and layout of nzega_meu
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN_TOP ?= nzega_meu
+BUILD_DIR ?= build
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+LAYOUT_DIR ?= $(BUILD_DIR)/layout
+RTL_LIST ?= rtl/files.f
+THREADS ?= 8
+SDC_FUNC ?= constraints/nzega_meu_func.sdc
+SDC_SHIFT ?= constraints/nzega_meu_shift.sdc
+SDC_FLOW ?= constraints/nzega_meu_flow.sdc
+MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+OPENROAD ?= openroad
+
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST
+
+RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl
+
+.PHONY: synth floorplan pdn scan global_place place cts route final gds check_place picture
+
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+global_place: $(LAYOUT_DIR)/4_global_place.odb
+place: $(LAYOUT_DIR)/5_place.odb check_place
+cts: $(LAYOUT_DIR)/6_cts.odb
+route: $(LAYOUT_DIR)/7_route.odb
+final: $(LAYOUT_DIR)/8_final.odb
+
+$(NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(call layout_step,flow/floorplan.tcl,$(LAYOUT_DIR)/logs/1_floorplan.log)
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/pdn.tcl,$(LAYOUT_DIR)/logs/2_pdn.log)
+
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/scan_swap.tcl,$(LAYOUT_DIR)/logs/3_scan.log)
+
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/global_place.tcl,$(LAYOUT_DIR)/logs/4_global_place.log)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global_place.odb flow/place.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
+
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/route.tcl,$(LAYOUT_DIR)/logs/7_route.log)
+
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb flow/final.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/final.tcl,$(LAYOUT_DIR)/logs/8_final.log)
+
+# Hold the placed design to the floorplan and scan targets
+check_place: $(LAYOUT_DIR)/5_place.odb
+	$(call layout_step,scripts/check_place.tcl,$(LAYOUT_DIR)/logs/check_place.log)
+
+# Draw the placed layout
+picture: $(LAYOUT_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+# Merge the final layout with the cells' layouts
+gds: $(LAYOUT_DIR)/$(DESIGN_TOP).gds
+$(LAYOUT_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/8_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd layout_dir=$(LAYOUT_DIR)

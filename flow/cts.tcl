@@ -1,0 +1,31 @@
+# Clock tree of nzega_meu
+
+source flow/settings.tcl
+
+open_step 5_place
+estimate_parasitics -placement
+
+# Build the trees from the southwest pin to balanced leaves
+# IHP's fan-out limit of 8 binds the leaves; the upper levels get the router's
+# non-default rule of double spacing.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr half {*}[env_or CTS_ARGS ""]
+
+# Time against the built tree, with the port budgets from its mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at the fast corner
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -corner slow > $layout/reports/6_cts_skew.txt
+report_clock_skew -corner fast >> $layout/reports/6_cts_skew.txt
+report_clock_latency -corner slow > $layout/reports/6_cts_latency.txt
+report_step 6_cts
+save_step 6_cts
