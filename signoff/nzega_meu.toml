@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/synth/nzega_meu.v"
 def = "build/layout/8_final.def"
-gds = "build/layout/8_final.gds"
+gds = "build/layout/nzega_meu.gds"
 
 [[mode]]
 name = "func"
@@ -22,10 +22,34 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
 [decks]
 extra_rules = false
+
+# Handshake bits between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req", "u_regs.cfg_ack", "u_regs.stat_req", "u_regs.stat_ack"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes"
+
+# Data held stable while its request is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_xfer", "u_regs.stat_dwells_xfer", "u_regs.stat_ready_xfer", "u_regs.stat_errors_xfer"]
+reason = "transfer registers that load only while the handshake is idle and are taken after the synchronized request"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset reaches the other clock only through a reset synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike; no register has bits above 23"
