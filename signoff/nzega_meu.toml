@@ -1,11 +1,14 @@
-include = "signoff/nzega_meu.limits.toml"
+include = ["signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/nzega_meu.v"
-def = "build/layout/8_final.def"
-gds = "build/layout/nzega_meu.gds"
+synth = "$build/synth/nzega_meu.v"
+def = "$build/layout/8_final.def"
+gds = "$build/layout/nzega_meu.gds"
 
 [[mode]]
 name = "func"
@@ -42,12 +45,20 @@ scheme = "qualified"
 from = ["u_regs.cfg_xfer", "u_regs.stat_dwells_xfer", "u_regs.stat_ready_xfer", "u_regs.stat_errors_xfer"]
 reason = "transfer registers that load only while the handshake is idle and are taken after the synchronized request"
 
-# Resets
+# Resets into their synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
+to = ["u_rst_core.stage", "u_rst_core.released", "u_regs.u_core_link_reset.stage", "u_regs.u_core_link_reset.released", "u_regs.u_fabric_link_reset.stage", "u_regs.u_fabric_link_reset.released"]
 modes = ["func"]
-reason = "each reset reaches the other clock only through a reset synchronizer"
+reason = "the core reset and the handshake halves are released through two-stage reset synchronizers"
+
+# Fabric reset of the AHB-Lite slave
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, so the slave's registers take it directly and serve the first transfer after reset; the release is bounded by set_max_delay from the pin"
 
 [[allow]]
 what = "unread_input"
