@@ -7,3 +7,5 @@ layout_179k,2026-12-25,,gds,0.143,0.0,0.043,0,0,179193,6375825,core 3794.40 x 27
 route_margin_none,2026-12-25,,final,-0.101,-0.1,0.090,0,0,108082,5223170,core 3434.40 x 2449.44; extracted; one path around macro row R4
 route_margin,2026-12-25,,gds,0.149,0.0,0.084,0,0,108082,5223170,0.15 ns setup margin on global routes; extracted
 scan_gate_places,2026-12-25,,gds,0.058,0.0,0.065,0,0,108082,5223170,scan gates at their far ends; no slew or load miss; extracted
+signoff_first,2026-12-25,d87cc97,signoff,+0.038,0.0,+0.055,0,0,108082,5223170,full sign-off: 26 passed; structure, crossings, electrical, record failed
+scan_port_buffers,2026-12-25,820145a,gds,0.131,0.0,0.061,0,0,108082,5223170,buffer on every scan port; four threads; extracted
