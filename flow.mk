@@ -9,6 +9,11 @@ SYNTH_DIR ?= $(BUILD_DIR)/synth
 LAYOUT_DIR ?= $(BUILD_DIR)/layout
 RTL_LIST ?= rtl/files.f
 THREADS ?= 4
+
+# Outline frozen at RTL freeze, from the netlist of that day at 62% and 1.4 to 1
+CORE_WIDTH ?= 3434.40
+CORE_HEIGHT ?= 2449.44
+export CORE_WIDTH CORE_HEIGHT
 SDC_FUNC ?= constraints/nzega_meu_func.sdc
 SDC_SHIFT ?= constraints/nzega_meu_shift.sdc
 SDC_FLOW ?= constraints/nzega_meu_flow.sdc

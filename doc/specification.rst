@@ -724,3 +724,62 @@ engine's results for one gate). Signals between units, all in ``clk``:
      - the formatter's queue holds 16 records, more than the 13 that can
        be in flight in pass 1; pass 1 issues an entry only while
        ``fmt_free`` exceeds the entries issued in the last 13 cycles
+
+Floorplan
+~~~~~~~~~
+
+The outline was fixed at RTL freeze from that day's netlist of 108,082
+cells, whose cells and macros cover 5,223,593 um2. At the starting
+utilization of 62% and an aspect of 1.4 to 1 this gives a core of
+3434.40 x 2449.44 um, snapped to the site (0.48 um) and row (3.78 um) grid.
+The die adds 20.16 um in x and 22.68 um in y for the supply ring, so it
+measures 3474.72 x 2494.80 um.
+
+The 22 two-port macros (685.49 x 219.77 um) stand in three columns of eight
+rows, R1 at the south edge to R8 at the north edge. Eight rows take
+1758.16 um of the core's height, which leaves four channels of 172.8 um,
+each facing the pin edges of six macros. The west strip for the lag unit is
+450 um wide and the columns are 70 um apart, so the array spans 2196.5 um
+and the east region keeps 788 um for the engine, the phase unit, the
+formatter and the register file. The two phase buffers stand in the
+northeast corner. Column 1 holds the history in R1 to R3 and R6 to R8,
+column 2 the lag-0 and lag-1 sums and column 3 the lag-2 and lag-3 sums,
+which are also the parking sets.
+
+Every macro read ends in a register within 30 um of the macro's pins. At
+the slow corner a read takes up to 7.03 ns with the 5% derate, which with
+0.24 ns of uncertainty and 0.32 ns of setup leaves about 0.4 ns for wire and
+skew. The macro inputs are launched on the falling edge, which leaves about
+3 ns of hold margin against the macros' 1.03 ns requirement and about 2 ns
+of setup margin.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the southwest corner and reaches about 20,000
+registers, the 44 clock pins of the two-port macros, the two phase buffers
+and the clock gates. The tree is built from ``sg13g2_buf_16`` down to
+``sg13g2_buf_2`` with clusters of at most 8 sinks within 100 um, because the
+library limits fanout to 8, and it routes on Metal4 to TopMetal1. The
+macro clock pins are balanced with the registers. The insertion delay
+target is 2.6 ns and the skew target 0.5 ns at the slow corner, within the
+limits of 3.0 and 0.6 ns.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows. TopMetal1 stripes 4 um wide at a 50 um pitch
+cross the whole core and join a ring of 5 um on Metal5 and TopMetal1. Metal5
+straps 2 um wide at a pitch of 20.16 um cross every macro's Metal4 supply
+pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
+cells, since such stripes left rails near them without a via stack to
+TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. At
+about 180 mW on the workload, the block draws some 150 mA from 1.2 V. The
+static drop is held within 3% per rail with feed points where the chip's
+TopMetal2 straps cross the TopMetal1 stripes.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, with the outline above. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
