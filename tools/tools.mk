@@ -8,3 +8,6 @@ layout_step = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # Bound the tree builder's skew, which it otherwise spends on timing
 export CTS_ARGS = -max_skew 0.4
+
+# Simulation in four states: $(call simulate,FILES,TOP,LOG)
+simulate = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps $(1) --top $(2) 2>&1 | tee $(3)
