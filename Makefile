@@ -2,5 +2,50 @@
 
 .DEFAULT_GOAL := place
 
+# Installed kit and flow, where the environment does not name them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 include flow.mk
+
+# Simulation models from the PDK
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FINAL_NETLIST ?= $(LAYOUT_DIR)/8_final.v
+VERIF_DIR ?= $(BUILD_DIR)/verif
+
+# The kit's cell models race behind a clock tree at zero delay, so netlists run on models made from Liberty,
+# whose registers update like nonblocking assignments. Liberty has no model of the clock gate.
+LIBERTY_CELLS := $(VERIF_DIR)/liberty_cells.v
+
+$(LIBERTY_CELLS): $(CELL_LIBERTY)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(CELL_LIBERTY); write_verilog -noattr $@"
+
+.PHONY: fourstate fourstate_final scan_shift
+
+# Check from X that no control output is unknown once both resets have fallen, on the RTL
+fourstate:
+	mkdir -p $(VERIF_DIR)
+	$(call simulate,-f $(RTL_LIST) $(SRAM_MODELS) $(CELL_MODELS) tb/fourstate_tb.sv,fourstate_tb,$(VERIF_DIR)/fourstate.log)
+
+# The same check on the final netlist
+fourstate_final: $(LIBERTY_CELLS)
+	test -f $(FINAL_NETLIST) || $(MAKE) final
+	$(call simulate,$(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/fourstate_tb.sv,fourstate_tb,$(VERIF_DIR)/fourstate_final.log)
+
+# Shift through every scan chain of the final netlist
+SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_DIR ?= $(VERIF_DIR)/scan_shift
+
+scan_shift: $(LIBERTY_CELLS)
+	test -f $(FINAL_NETLIST) || $(MAKE) final
+	mkdir -p $(SCAN_DIR)
+	python3 tb/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
+	$(call simulate,+incdir+$(SCAN_DIR) $(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_DIR)/scan_shift.log)

@@ -58,13 +58,13 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=g64_m1,g64_m4,shrink",
+      "+test=g64_m1,g64_m4,shrink,test_reset",
       "+test=short_m,config,errors",
       "+test=weather_m16,short_m +seed=1",
       "+test=config,filter_w +seed=2",
       "+test=errors,m_over +seed=3",
       "+test=regs,ahb_errors +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets,test_reset +seed=5",
       "+test=extremes +seed=6 +sweep",
       "+test=resets,extremes +seed=7",
       "+test=workload +seed=8",

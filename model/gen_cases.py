@@ -28,6 +28,7 @@ CMD_WAIT = 3
 CMD_CORE_RESET = 4
 CMD_FABRIC_RESET = 5
 CMD_READ = 6
+CMD_TEST_RESET = 7
 CMD_END = 15
 
 ERROR_RESPONSE_BIT = 120
@@ -146,6 +147,11 @@ class Case:
         self.push(CMD_CORE_RESET)
         self.block.core_reset()
         self.cycles += 80
+
+    def test_reset(self):
+        self.push(CMD_TEST_RESET)
+        self.block.core_reset()
+        self.cycles += 140
 
     def fabric_reset(self):
         if self.block.records_owed:
@@ -884,6 +890,34 @@ def case_extremes():
     return case.finish()
 
 
+def case_test_reset():
+    rng = random.Random(115)
+    case = Case("test_reset", "core resets in test mode with the core clock stopped")
+    sigma = 150.0
+    case.configure(weather_cfg(sigma, filter_w=6))
+
+    def signal(pulses, gates):
+        return weather_dwell(rng, pulses, gates, noise_sigma=sigma, cells=2)
+
+    # reset one cycle after the first gate of a last pulse, as its radial's filter settings go to the phase unit
+    case.dwell(signal(4, 48))
+    case.wait()
+    pulses = signal(4, 48)
+    case.lead(pulses[:3])
+    case.sample(pulses[3][0], first=True, last_pulse=True)
+    case.test_reset()
+    case.dwell(signal(4, 40))
+
+    # reset while the records of the dwell before leave
+    case.dwell(signal(3, 64))
+    pulses = signal(3, 64)
+    case.lead(pulses[:2])
+    case.test_reset()
+    case.dwell(signal(3, 32))
+    case.check_status()
+    return case.finish()
+
+
 CASES = (
     case_workload,
     case_weather_m16,
@@ -899,6 +933,7 @@ CASES = (
     case_ahb_errors,
     case_resets,
     case_extremes,
+    case_test_reset,
 )
 
 

@@ -21,6 +21,11 @@ module tb_nzega_meu;
   localparam realtime CORE_INPUT_NS = 2.0;
   localparam realtime FABRIC_INPUT_NS = 5.0;
 
+  // The waiting configuration request crosses its two-stage synchronizer, the take register, the pending copy and
+  // smp_ready's own register. A reset synchronizer left in the path in test mode adds two more edges.
+  localparam int TEST_READY_EDGES = 5;
+  localparam realtime TEST_REQUEST_NS = 400.0;
+
   // case file commands
   localparam logic [3:0] CMD_SAMPLE = 4'd0;
   localparam logic [3:0] CMD_WRITE = 4'd1;
@@ -29,6 +34,7 @@ module tb_nzega_meu;
   localparam logic [3:0] CMD_CORE_RESET = 4'd4;
   localparam logic [3:0] CMD_FABRIC_RESET = 4'd5;
   localparam logic [3:0] CMD_READ = 4'd6;
+  localparam logic [3:0] CMD_TEST_RESET = 4'd7;
   localparam logic [3:0] CMD_END = 4'd15;
 
   // expected record words
@@ -59,6 +65,7 @@ module tb_nzega_meu;
   // clocks and resets
   logic clk = 1'b0;
   logic hclk = 1'b0;
+  bit clk_held = 1'b0;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
 
@@ -397,7 +404,7 @@ module tb_nzega_meu;
           last_reset = index;
           for (int slot = 0; slot < CONFIG_COUNT; slot++) values[slot] = config_reset(ADDR_CONFIG + 12'(4 * slot));
         end
-        if (command == CMD_CORE_RESET) begin
+        if (command == CMD_CORE_RESET || command == CMD_TEST_RESET) begin
           last_reset = index;
           open = 1'b0;
         end
@@ -517,12 +524,12 @@ module tb_nzega_meu;
     if (applied_radial < 0) applied_dwell = -1;
   endfunction
 
-  // start the clocks
+  // start the clocks; clk_held stops clk low after its next falling edge
   task automatic run_clocks();
     fork
       forever begin
         #(period_ns / 2.0);
-        clk = ~clk;
+        if (clk || !clk_held) clk = ~clk;
       end
       begin
         #(hclk_phase_ns);
@@ -1125,6 +1132,46 @@ module tb_nzega_meu;
     #1.5;
   endtask
 
+  // Pulse rst_n in scan test with clk stopped, so that the reset pins alone act on the registers. clk stops after the
+  // edge that follows the command, restarts once the register file has raised its configuration request, and test
+  // mode ends when smp_ready is back.
+  task automatic test_mode_reset();
+    int edges;
+    @(posedge clk);
+    #1.5;
+    clk_held = 1'b1;
+    test_mode = 1'b1;
+    $display("  rst_n falls in test mode with smp_ready %b and mom_valid %b", smp_ready, mom_valid);
+    assert_core(1'b1);
+    #1.0;
+    if (smp_ready !== 1'b0 || mom_valid !== 1'b0)
+      fail($sformatf("smp_ready %b and mom_valid %b after rst_n fell in test mode with clk stopped", smp_ready, mom_valid));
+
+    // release without a clock edge, then let the request wait
+    #(RESET_NS - 1.0);
+    release_core();
+    #(TEST_REQUEST_NS);
+    if (smp_ready !== 1'b0 || mom_valid !== 1'b0) fail("smp_ready or mom_valid rose while clk was stopped");
+
+    // count the edges until smp_ready returns
+    clk_held = 1'b0;
+    edges = 0;
+    while (edges <= TEST_READY_EDGES + 8) begin
+      @(posedge clk);
+      #0.1;
+      edges++;
+      if (smp_ready === 1'b1) break;
+    end
+    $display("  smp_ready rose at clk edge %0d after the restart", edges);
+    if (edges > TEST_READY_EDGES)
+      fail($sformatf("smp_ready rose at clk edge %0d after the restart in test mode, not by edge %0d", edges, TEST_READY_EDGES));
+
+    // leave test mode once the synchronizers hold their released state
+    repeat (4) @(posedge clk);
+    #1.5;
+    test_mode = 1'b0;
+  endtask
+
   // sequence of a case
   realtime apply_ns_max = 0.0;
 
@@ -1327,6 +1374,14 @@ module tb_nzega_meu;
             $display("case %s: fabric reset at command %0d", name, stim_index);
             pulse_resets(1'b0, 1'b1, 0, 1'b0, 1'b1);
           end
+          wait_ready();
+        end
+
+        CMD_TEST_RESET: begin
+          bus_drain();
+          $display("case %s: core reset in test mode at command %0d", name, stim_index);
+          preoffer_from = stim_index + 1;
+          test_mode_reset();
           wait_ready();
         end
 
