@@ -576,7 +576,12 @@ OKAY. An AHB transfer whose address phase falls in the first ``hclk`` cycle
 after ``hresetn`` rises is served normally.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed and the reset
-pins drive the registers directly.
+pins drive the registers directly, so a reset acts with no clock edge and
+``clk`` may be stopped while it is low. Once the register file has raised its
+request, ``smp_ready`` then rises by the fifth ``clk`` edge. ``test_mode``
+changes only while both resets are low, or two clock edges or more after
+they rose. Every control output is known from the moment both resets are
+low.
 
 Sizing
 ------
