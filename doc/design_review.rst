@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan of Nzega-MEU was read against the requirements by reviewers who had
+no part in it, working concrete cases through it step by step. Each fault
+that they could show is a row below, with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. A second
+reading added rows C1 to C6, each worked through on the plan as it then
+stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A sink that is not ready for one cycle makes a formatter that acts on
+       last cycle's ``mom_ready`` send record 0 twice, and every later
+       record lands one gate off.
+     - high
+     - ``mom_valid`` and ``mom_data`` come from an output register loaded
+       with ``mom_ready`` straight from the pin. Only ``smp_ready`` is
+       registered.
+     - bench runs with consumer stalls (``+seed=1`` to ``+seed=9``), each record checked against the model and held still while stalled
+   * - R2
+     - Three sequential phase passes need 1,536 cycles after the last pulse
+       at M = 2, G = 512, N = 4, against 1,024 per dwell.
+     - high
+     - One streaming pass after the unfolding pass, both filter iterations in
+       register windows, phase buffers that alternate between radials, and
+       parking in the lag-2 and lag-3 macros with a guard per gate.
+     - bench run ``g64_m1,g64_m4,shrink``, which asserts the dwell bound at M = 1 and M = 4 with G = 64 and the wait when G falls; the workload's goal ``dwell_cycle_ratio`` in sign-off
+   * - R3
+     - A configuration snapshot taken once serves two dwells when software
+       writes W and the Z offset during a dwell.
+     - high
+     - APPLY makes a multi-word change atomic, and each dwell takes its own
+       copy at its first gate (see C2).
+     - bench runs with the ``config`` case, which rewrites and applies every register in mid-dwell and checks each dwell against its own set
+   * - R4
+     - At M = 4 after M = 8, the lag-3 slices add the previous radial's
+       parked results to the term of pulse 3, the last.
+     - medium
+     - The final sum is zero for p < k, the term alone for p = k and the
+       stored sum plus the term only for p > k.
+     - bench runs with the ``short_m`` case (M = 1 to 4, each after M = 8)
+   * - R5
+     - With N = 2 and input bubbles, a fixed 4-cycle frame gives engine 0
+       gate 2 two cycles after gate 0.
+     - medium
+     - A gate is admitted only when its engine took its previous gate at
+       least 4 cycles earlier.
+     - the engine's spacing assertion, under the bench runs with input bubbles; at ENGINES = 1 only the 4-cycle spacing occurs
+   * - R6
+     - A chain link from an ``hclk`` register to a ``clk`` register misses
+       hold in shift mode by about 1.75 ns, hidden by the crossing
+       exceptions.
+     - medium
+     - Chains never mix clocks. Chains 0 to 14 hold ``clk`` registers and
+       chain 15 the ``hclk`` registers. Crossing exceptions apply in
+       ``func`` only.
+     - shift-mode setup and hold in sign-off (check ``slack``), and ``make scan_shift`` through all 16 chains
+   * - R7
+     - Clocking the macros 0.2 to 0.4 ns early, with 0.3 ns of tree skew,
+       exceeds the 0.6 ns skew limit.
+     - high
+     - Macro clocks are balanced with the tree, and every macro input is
+       launched by a falling-edge register fed by a rising-edge register.
+     - hold at the fast and slow corners in sign-off (check ``slack``), clock skew and port skew in sign-off (check ``clocks``), and ``make clock_check`` over every sink, macro pins included
+   * - R8
+     - One LOG2 unit per engine makes the last pulse 640 cycles at G = 512,
+       a dwell ratio of 1.03.
+     - high
+     - Two LOG2 units per engine and a slot-by-slot schedule.
+     - the engine unit testbench ``tb/unit/meu_engine_tb.sv`` with gate spacings of 4 to 7 cycles, and the workload's goal
+   * - R9
+     - Sizing to the nearest 110,000 cells can select N = 3 where N = 4
+       also fits.
+     - medium
+     - None. The size target stands, and the dwell bound scales with N.
+     - ``runs/sizing.rst``: 108,082 cells at N = 1, 133,509 at N = 2 and 178,579 at N = 4 gave N = 1
+   * - C1
+     - Radial 0 with G = 512 is in pass 1 while radial 2, with M = 2 and
+       G = 64, runs pass 0 into the same single-port buffer, so one port
+       needs a read and a write in one cycle.
+     - high
+     - Pass 0 writes first and pass 1 waits a cycle. The per-gate parking
+       guard keeps unread phase words from being overwritten.
+     - the phase unit's assertions on the buffer port (write first, no read of an unwritten gate) under every bench run, and the ``shrink`` case; at ENGINES = 1 the overlap does not arise at the ports
+   * - C2
+     - A transfer that lands between the engines' load at the last pulse and
+       the phase unit's load at pass 0 computes one radial with two sets.
+     - high
+     - The sample input takes the pending copy once, at the dwell's first
+       gate, and the copy travels with the dwell.
+     - bench runs with the ``config`` case, with APPLY in pulse 2 and in the last pulse
+   * - C3
+     - ``hresetn`` falling just before the core copies the transferred set
+       clears its source bits at different times, so the core can capture a
+       mixture.
+     - high
+     - The transfer register has no reset and loads only while the
+       handshake is idle. Only the handshake control is reset.
+     - bench run ``extremes +seed=6 +sweep``, which fires each reset alone and both together across every cycle of an APPLY handshake and checks the set the core ends with
+   * - C4
+     - A core reset alone clears the pending copy while the register file
+       still reads back the applied set, so later dwells run on reset
+       values.
+     - high
+     - After a core reset the register file sends the applied set again,
+       and ``smp_ready`` stays low until the core holds it.
+     - bench runs with the ``resets`` case, which pulses ``rst_n`` alone after an APPLY and checks the following dwells against the applied set
+   * - C5
+     - The first AHB transfer after ``hresetn`` rises is lost behind a reset
+       synchronizer, although the fabric has already moved on.
+     - medium
+     - The slave's registers are reset directly by ``hresetn``, whose
+       release is synchronous to ``hclk`` and timed as an AHB input.
+     - every bench run issues an AHB read in the first ``hclk`` cycle after ``hresetn`` rises, with ``hready`` at 1 from the fabric
+   * - C6
+     - At N = 4, M = 1 and G = 65, every dwell restarts at engine 0, which
+       is still busy, so each dwell takes 68 cycles against 65.
+     - medium
+     - Last-pulse gates go to the engines in rotation that continues across
+       dwell boundaries.
+     - the rotation is built and was exercised at ENGINES = 2 to 4 in unit simulation of the sample input; at ENGINES = 1 the case cannot arise
