@@ -61,8 +61,10 @@ stood.
        exceptions.
      - medium
      - Chains never mix clocks. Chains 0 to 14 hold ``clk`` registers and
-       chain 15 the ``hclk`` registers. Crossing exceptions apply in
-       ``func`` only.
+       chain 15 the ``hclk`` registers. The crossing bounds apply in
+       ``func`` only. In ``shift`` the functional inputs of the scan
+       registers are not selected, so hold is not checked between the
+       clocks there, while setup stays timed at 40 ns.
      - shift-mode setup and hold in sign-off (check ``slack``), and ``make scan_shift`` through all 16 chains
    * - R7
      - Clocking the macros 0.2 to 0.4 ns early, with 0.3 ns of tree skew,
