@@ -28,7 +28,7 @@ RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: synth floorplan pdn scan global_place place cts route final gds check_place picture
+.PHONY: synth floorplan pdn scan global_place place cts route repair_routed final gds check_place picture
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -38,6 +38,7 @@ global_place: $(LAYOUT_DIR)/4_global_place.odb
 place: $(LAYOUT_DIR)/5_place.odb check_place
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
+repair_routed: $(LAYOUT_DIR)/7_repair.odb
 final: $(LAYOUT_DIR)/8_final.odb
 
 $(NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl
@@ -66,7 +67,10 @@ $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_step,flow/route.tcl,$(LAYOUT_DIR)/logs/7_route.log)
 
-$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb flow/final.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/7_route.odb flow/repair_routed.tcl $(FLOW_COMMON)
+	$(call layout_step,flow/repair_routed.tcl,$(LAYOUT_DIR)/logs/7_repair.log)
+
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb flow/final.tcl $(FLOW_COMMON)
 	$(call layout_step,flow/final.tcl,$(LAYOUT_DIR)/logs/8_final.log)
 
 # Hold the placed design to the floorplan and scan targets

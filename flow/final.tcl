@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-open_step 7_route 1
+open_step 7_repair 1
 
 # Fill the rows with fill cells alone, since decap cells break Metal1 spacing
 filler_placement $fill_cells
