@@ -1,0 +1,54 @@
+# Hand-off views and layout checks of nzega_meu
+
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(BUILD_DIR)/handoff_work
+CHECK_DIR ?= $(BUILD_DIR)/checks
+PYTHON_EXE ?= python3
+
+export HANDOFF_DIR HANDOFF_WORK
+
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CORNER_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_BLOCK_FILES := $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_BLOCK_FILES) $(HANDOFF_CORNER_FILES)
+
+.PHONY: handoff feed_points check_layout check_clock_tree check_utilization check_gds_layers
+
+# Check that every view is there and not empty
+handoff: $(HANDOFF_FILES)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+	@ls -l $^
+	@echo "hand-off views complete in $(HANDOFF_DIR)"
+
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/$(DESIGN_TOP).gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Write each corner's timing view and parasitics in a session of its own
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(LAYOUT_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* $(call layout_step,flow/handoff.tcl,$(HANDOFF_WORK)/handoff_$*.log)
+
+# The slow corner's session also writes the abstract, the netlist and the constraints
+$(HANDOFF_BLOCK_FILES): $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
+	test -s $@
+
+# Regenerate the supply feed points from the routed grid
+feed_points: $(LAYOUT_DIR)/8_final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $< signoff/$(DESIGN_TOP).power.toml
+
+# Checks of the final layout that sign-off does not make
+check_layout: check_clock_tree check_utilization check_gds_layers
+
+# Insertion delay and skew of clk over every sink at the slow and fast corners
+check_clock_tree: $(LAYOUT_DIR)/8_final.odb $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.spef
+	mkdir -p $(CHECK_DIR)
+	CHECK_CORNER=slow $(call layout_step,scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree_slow.log)
+	CHECK_CORNER=fast $(call layout_step,scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree_fast.log)
+
+check_utilization: $(LAYOUT_DIR)/8_final.odb
+	mkdir -p $(CHECK_DIR)
+	$(call layout_step,scripts/check_utilization.tcl,$(CHECK_DIR)/utilization.log)
+
+check_gds_layers: $(LAYOUT_DIR)/$(DESIGN_TOP).gds
+	$(PYTHON_EXE) scripts/check_gds_layers.py $<
