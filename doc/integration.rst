@@ -57,17 +57,23 @@ TopMetal1 stripes 4 um wide at a 50 um pitch over the whole core and Metal5
 straps across the macros' Metal4 supply pins. The block's supply pins are the
 ring and the TopMetal1 stripes. You feed the block from TopMetal2 straps that
 cross the TopMetal1 stripes, with a via array at each crossing. The block's
-own static drop is measured with feed points at those crossings and is held
-within its share of the 3% budget per rail, so the chip's grid down to
-TopMetal2 must stay within the rest.
+static drop was measured with 10 um TopMetal2 straps running east to west
+every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
+strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
+straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
+workload's 181 mW the block's own drop was 0.07% on VDD and 0.11% on VSS,
+so nearly all of the 3% budget per rail is left to the chip's grid down to
+TopMetal2.
 
 Clocks and resets
 -----------------
 
 ``clk`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
 Drive each with a cell no weaker than ``sg13g2_buf_8``. The insertion delay
-from ``clk`` to the registers is about 2.6 ns at the slow corner, so a chip
-clock tree that balances this block against others must allow for it.
+from ``clk`` to the registers and macro clock pins lies between 2.4 and
+3.0 ns at the slow corner and between 1.0 and 1.2 ns at the fast corner, so
+a chip clock tree that balances this block against others must allow for
+it. The Liberty views carry these latencies.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
 released synchronously to ``hclk``, as AHB-Lite requires. Each reset must be
 held low for at least 80 ns.
@@ -95,3 +101,10 @@ Deliverables
 ``make handoff`` builds the views in ``build/handoff/``: the GDS, an
 abstract LEF, Liberty timing views at the slow, typical and fast corners, the
 routed netlist, the SPEF of each corner and the constraints of both modes.
+Each Liberty view is written in a session with only its own corner loaded.
+The SPEF files at the slow and fast corners scale the nominal extraction's
+capacitance by 1.12 and 0.88, as the sign-off's RC corners do. The Liberty
+views keep ``test_mode`` and ``scan_en`` free, so they include the scan
+paths, and you select the mode by case analysis at the top. The netlist has
+no fill cells and no supply connections. The LEF blocks Metal1 to TopMetal1
+over the whole die apart from the pins.
