@@ -11,3 +11,6 @@ export CTS_ARGS = -max_skew 0.4
 
 # Simulation in four states: $(call simulate,FILES,TOP,LOG)
 simulate = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps $(1) --top $(2) 2>&1 | tee $(3)
+
+# Equivalence with the RTL: $(call equivalence,NETLIST,FOLDER)
+equivalence = tclsh tools/eqcheck.tcl $(1) $(2)
