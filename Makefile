@@ -10,6 +10,7 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 include flow.mk
 include handoff.mk
+include ci.mk
 
 # Simulation models from the PDK
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -51,4 +52,3 @@ scan_shift: $(LIBERTY_CELLS)
 	python3 tb/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
 	$(call simulate,+incdir+$(SCAN_DIR) $(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_DIR)/scan_shift.log)
 
-include eco.mk

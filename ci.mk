@@ -1,0 +1,50 @@
+# Checks and continuous integration of nzega_meu
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+CI_DIR ?= build/ci
+
+# Pass every folder to the inner make, because flow.mk exports them and the
+# values of this call would otherwise win over the new BUILD_DIR.
+CI_MAKE = $(MAKE) BUILD_DIR=$(CI_DIR) SYNTH_DIR=$(CI_DIR)/synth LAYOUT_DIR=$(CI_DIR)/layout NETLIST=$(CI_DIR)/synth/$(DESIGN_TOP).v
+
+# Equivalence settings
+# The netlist is compared in functional mode, with scan_en held low. The RTL
+# ties the scan outputs low until the chains are stitched, so they are left out
+# of both sides.
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
+EQUIV_CLOCKS ?= clk hclk
+EQUIV_HOLD ?= scan_en=0
+EQUIV_CUT_PORTS ?= scan_out
+EQUIV_WALL_S ?= 1200
+
+export EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_PORTS EQUIV_WALL_S
+
+.PHONY: equiv equiv_synth check_route ci
+
+# Prove the routed netlist equal to the RTL
+equiv: $(LAYOUT_DIR)/8_final.odb
+	$(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/final)
+
+# Prove the synthesized netlist equal to the RTL
+equiv_synth: $(NETLIST)
+	$(call equivalence,$(NETLIST),$(EQUIV_DIR)/synth)
+
+# Hold the routed layout to the router's checks, its supplies and its slack
+check_route: $(LAYOUT_DIR)/8_final.odb
+	$(call layout_step,scripts/check_route.tcl,$(LAYOUT_DIR)/logs/check_route.log)
+
+# Run every check of a landing from an empty build folder
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	@echo "ci: function, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function
+	@echo "ci: layout through detailed routing, with the placement check"
+	$(CI_MAKE) place final
+	@echo "ci: constraints and taps of the placed design"
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DIR)/layout/5_place.def --out $(CI_DIR)/signoff_early
+	@echo "ci: routing and slack"
+	$(CI_MAKE) check_route
+	@echo "ci: equivalence of the synthesized and routed netlists with the RTL"
+	$(CI_MAKE) equiv_synth equiv
+	@echo "ci: all passed"
