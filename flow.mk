@@ -28,6 +28,14 @@ RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl
 
+# Stamp the content of a step's inputs and settings, so that a step runs again
+# when they change, and not when a fresh checkout only renews their dates
+STAMP_DIR = $(BUILD_DIR)/stamps
+SETTINGS = $(MACROS) $(DONT_USE_CELLS) $(THREADS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CTS_ARGS)
+stamp = $(shell mkdir -p $(STAMP_DIR) && sum=$$( (cat $(2); echo '$(SETTINGS)') | sha256sum | cut -d' ' -f1) && \
+    if [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(STAMP_DIR)/$(1); fi && \
+    echo $(STAMP_DIR)/$(1))
+
 .PHONY: synth floorplan pdn scan global_place place cts route repair_routed final gds check_place picture
 
 synth: $(NETLIST)
@@ -41,36 +49,36 @@ route: $(LAYOUT_DIR)/7_route.odb
 repair_routed: $(LAYOUT_DIR)/7_repair.odb
 final: $(LAYOUT_DIR)/8_final.odb
 
-$(NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl
+$(NETLIST): $(call stamp,synth,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	$(call layout_step,flow/floorplan.tcl,$(LAYOUT_DIR)/logs/1_floorplan.log)
 
-$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stamp,pdn,flow/pdn.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/pdn.tcl,$(LAYOUT_DIR)/logs/2_pdn.log)
 
-$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stamp,scan,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/scan_swap.tcl,$(LAYOUT_DIR)/logs/3_scan.log)
 
-$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,global_place,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/global_place.tcl,$(LAYOUT_DIR)/logs/4_global_place.log)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global_place.odb flow/place.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb flow/cts.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/route.tcl,$(LAYOUT_DIR)/logs/7_route.log)
 
-$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/7_route.odb flow/repair_routed.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/7_route.odb $(call stamp,repair_routed,flow/repair_routed.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/repair_routed.tcl,$(LAYOUT_DIR)/logs/7_repair.log)
 
-$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb flow/final.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb $(call stamp,final,flow/final.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/final.tcl,$(LAYOUT_DIR)/logs/8_final.log)
 
 # Hold the placed design to the floorplan and scan targets
@@ -83,5 +91,5 @@ picture: $(LAYOUT_DIR)/5_place.odb
 
 # Merge the final layout with the cells' layouts
 gds: $(LAYOUT_DIR)/$(DESIGN_TOP).gds
-$(LAYOUT_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/8_final.odb flow/gds.py
+$(LAYOUT_DIR)/$(DESIGN_TOP).gds: $(LAYOUT_DIR)/8_final.odb $(call stamp,gds,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd layout_dir=$(LAYOUT_DIR)
