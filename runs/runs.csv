@@ -11,3 +11,4 @@ signoff_first,2026-12-25,d87cc97,signoff,+0.038,0.0,+0.055,0,0,108082,5223170,fu
 scan_port_buffers,2026-12-25,820145a,gds,0.131,0.0,0.061,0,0,108082,5223170,buffer on every scan port; four threads; extracted
 signoff_second,2026-12-25,820145a,signoff,+0.017,0.0,+0.044,0,0,108082,5223170,full sign-off: 28 passed; electrical failed on 3 slew pins
 repair_routed,2026-12-25,,gds,0.131,0.0,0.094,0,0,108082,5223170,repair on extracted wires: 6 resized, 7 buffers, 176 hold buffers
+signoff_base,2026-12-25,31aae22,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,SIGNOFF PASS: 29 checks

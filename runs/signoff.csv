@@ -1,17 +1,17 @@
 name,figure,value
 nzega_meu,bench_dwell_bound_cycles,5632
 nzega_meu,bench_dwell_cycles,5629
-nzega_meu,cell_area_um2,2.29529e+06
+nzega_meu,cell_area_um2,2.29663e+06
 nzega_meu,core_area_um2,8.41236e+06
 nzega_meu,die_area_um2,8.66873e+06
 nzega_meu,dwell_cycle_ratio,0.999467
 nzega_meu,excepted_endpoints,1238
 nzega_meu,exceptions,12
-nzega_meu,hold_slack_ns,0.043926
+nzega_meu,hold_slack_ns,0.064677
 nzega_meu,max_delays_ns,8
 nzega_meu,period_ns,8
-nzega_meu,power_mw,180.941
+nzega_meu,power_mw,180.95
 nzega_meu,setup_slack_ns,0.017295
 nzega_meu,synth_cells,108058
 nzega_meu,timed_endpoints,83445
-nzega_meu,wire_length_um,8.07289e+06
+nzega_meu,wire_length_um,8.07428e+06
