@@ -52,4 +52,5 @@ scan_shift: $(LIBERTY_CELLS)
 	python3 tb/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
 	$(call simulate,+incdir+$(SCAN_DIR) $(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_DIR)/scan_shift.log)
 
+include eco.mk
 include signoff.mk

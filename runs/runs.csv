@@ -12,3 +12,7 @@ scan_port_buffers,2026-12-25,820145a,gds,0.131,0.0,0.061,0,0,108082,5223170,buff
 signoff_second,2026-12-25,820145a,signoff,+0.017,0.0,+0.044,0,0,108082,5223170,full sign-off: 28 passed; electrical failed on 3 slew pins
 repair_routed,2026-12-25,,gds,0.131,0.0,0.094,0,0,108082,5223170,repair on extracted wires: 6 resized, 7 buffers, 176 hold buffers
 signoff_base,2026-12-25,31aae22,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,SIGNOFF PASS: 29 checks
+eco_estimates,2026-12-25,,eco,0.131,0.0,0.061,0,0,108082,5223170,ECO repaired on global-route estimates: 132 buffers; 66 resized; 4 moved; base slew fault kept
+eco_hold_pads,2026-12-25,,eco,0.131,0.0,0.083,0,0,108082,5223170,ECO repaired on extracted wires: 1 slew buffer and 48 hold buffers
+eco_fix,2026-12-25,,signoff,+0.017,0.0,+0.044,0,0,108082,5223170,ECO on the base of 820145a: 1 buffer; frozen slack electrical routing equiv sdc antenna passed
+eco,2026-12-25,,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,ECO on the routed repair base: no cell changed; 149 nets rerouted; 7 checks passed

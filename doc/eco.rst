@@ -1,0 +1,178 @@
+Moment bus ECO
+==============
+
+The ECO revision of Nzega-MEU moves the moment stream (``mom_valid``,
+``mom_ready``, ``mom_data[127:0]`` and ``mom_last``) from the east edge to
+the eastern half of the north edge, above the output formatter. It also
+widens the budgets outside the block, to 4.4 ns for the sample stream and
+3.6 ns for the moment stream. The RTL, the clock tree, the macros, the power
+grid and every other pin are those of the base revision, so both revisions
+hold the same logic and either can ship.
+
+You build the revision from the base revision's routed database with
+``make eco`` and its GDS with ``make eco_gds``. They take the base layout
+from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then holds
+``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
+``nzega_meu.gds`` under the same names as the base. The script
+``eco/eco.tcl`` moves the pins, routes their nets again, repairs the
+extracted layout with buffers and sizes only, and lists every cell that it
+changed in ``changes.txt``. It stops if the change exceeds 3,000 cells or
+adds a register. Sign-off of the revision uses
+``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
+the base revision's routed DEF.
+
+Pins
+----
+
+The moment pins keep their order around the die. The bus turns the
+northeast corner, so the pin that was southmost on the east edge
+(``mom_ready``) becomes the eastmost on the north edge. Other pins are
+unchanged from ``integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base revision
+     - ECO revision
+   * - edge
+     - east, northern half
+     - north, above the east region
+   * - span (um from the die's southwest corner)
+     - y 1585.08 to 2410.38
+     - x 2748.00 to 3434.40
+   * - layer and pitch
+     - Metal3, 2.10 um
+     - Metal2, 5.28 um
+   * - shape
+     - 0.72 x 0.20 um
+     - 0.20 x 0.72 um
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base revision
+     - ECO revision
+   * - sample stream (``smp_*``, both directions)
+     - 3.6 ns
+     - 4.4 ns
+   * - moment stream (``mom_*``, both directions)
+     - 3.2 ns
+     - 3.6 ns
+   * - AHB-Lite
+     - 8.0 ns of 20 ns
+     - 8.0 ns of 20 ns
+   * - scan shift, every port
+     - 8.0 ns of 40 ns
+     - 8.0 ns of 40 ns
+
+Each ready signal takes the budget of its own stream in the other
+direction, so ``mom_ready`` has 3.6 ns and ``smp_ready`` 4.4 ns. The
+constraints of the revision are ``eco/constraints/*.sdc``, which read the
+base constraints and set the new port delays. The shift budgets do not
+change.
+
+Cell changes
+------------
+
+The ECO changes no standard cell of the base layout. The figures come from
+``changes.txt`` of the ECO run and agree with the ``frozen`` check of its
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - added
+     - 0
+   * - resized
+     - 0
+   * - moved
+     - 0
+   * - removed
+     - 0
+   * - registers added
+     - 0
+   * - nets routed again
+     - 149
+
+The moved nets are about 0.8 mm longer on average (the wire length grows
+from 8,074,284 to 8,180,511 um), and the port buffers of the base drive
+them within every slew and load limit, so they need no repair. The router
+reshaped 18 neighbouring nets besides the 131 moment nets. On an earlier
+base layout, before the flow repaired the routed design, the same script
+added one ``sg13g2_buf_1`` in the phase unit to cure a slew fault of that
+base (``runs/eco.rst``).
+
+Interface slack
+---------------
+
+Setup slack is taken at the slow corner and hold slack at the fast corner,
+in functional mode for the streams and AHB-Lite and in shift mode for the
+scan pins. Each figure is the worst endpoint of the sign-off's timing
+facts (``timing/MODE/CORNER/sta.tsv``) whose path starts or ends at the
+interface's pins. Base figures come from the full sign-off of the base
+layout (``build/signoff/nzega_meu``, SIGNOFF PASS), ECO figures from the
+sign-off of the ECO layout (``build/so_eco``), each against its own
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - base setup (ns)
+     - base hold (ns)
+     - ECO setup (ns)
+     - ECO hold (ns)
+   * - sample stream, ``smp_*`` inputs
+     - 1.168
+     - 0.141
+     - 0.367
+     - 0.142
+   * - sample stream, ``smp_ready``
+     - 2.424
+     - 0.428
+     - 1.625
+     - 0.428
+   * - moment stream, ``mom_ready``
+     - 1.313
+     - 0.124
+     - 0.565
+     - 0.226
+   * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
+     - 3.622
+     - 0.181
+     - 2.367
+     - 0.315
+   * - AHB-Lite inputs
+     - 9.660
+     - 0.130
+     - 9.660
+     - 0.130
+   * - AHB-Lite outputs
+     - 7.387
+     - 0.193
+     - 7.387
+     - 0.193
+   * - scan inputs
+     - 7.212
+     - 0.335
+     - 7.211
+     - 0.335
+   * - scan outputs
+     - 29.185
+     - 0.277
+     - 29.186
+     - 0.276
+
+The sample stream loses the 0.8 ns by which its budget grew, and nothing
+more. The moment input loses 0.4 ns to its budget and about 0.35 ns to the
+longer wire from the north edge, and the outputs lose 0.4 ns and about
+0.85 ns. The AHB-Lite and scan figures do not move. The worst paths of the
+whole design lie inside it and are the same in both revisions: setup slack
++0.017 ns and hold slack +0.065 ns.

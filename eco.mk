@@ -1,0 +1,23 @@
+# Moment bus ECO of nzega_meu, on the routed database
+
+ECO_DIR ?= $(BUILD_DIR)/eco
+ECO_SDC ?= eco/constraints/nzega_meu_flow.sdc
+ECO_THREADS ?= 2
+
+export ECO_DIR ECO_SDC
+
+.PHONY: eco eco_gds
+
+eco: $(ECO_DIR)/8_final.odb
+eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
+
+# Pin the ECO's own thread count, so that it repeats exactly. The setting is
+# private, because the base layout steps that it depends on must keep theirs.
+$(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
+$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
+
+# Merge the ECO layout with the cells' layouts
+$(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/gds.py)
+	klayout -zz -r flow/gds.py -rd layout_dir=$(ECO_DIR)
