@@ -6,7 +6,7 @@ ECO_THREADS ?= 2
 
 export ECO_DIR ECO_SDC
 
-.PHONY: eco eco_gds
+.PHONY: eco eco_gds equiv_eco
 
 eco: $(ECO_DIR)/8_final.odb
 eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
@@ -21,3 +21,7 @@ $(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl $
 # Merge the ECO layout with the cells' layouts
 $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd layout_dir=$(ECO_DIR)
+
+# Prove the ECO netlist equal to the frozen RTL
+equiv_eco: $(ECO_DIR)/8_final.odb
+	$(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)

@@ -15,5 +15,5 @@ own_checks: gds handoff
 
 # Build and judge the revision changed by the ECO
 signoff_eco: gds
-	$(MAKE) eco eco_gds
+	$(MAKE) eco eco_gds equiv_eco
 	signoff run signoff/nzega_meu_eco.toml -D build=$(BUILD_DIR)
