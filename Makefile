@@ -1,6 +1,6 @@
 # Nzega-MEU
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 # Installed kit and flow, where the environment does not name them
 PDK_ROOT ?= /opt/pdk
@@ -54,3 +54,7 @@ scan_shift: $(LIBERTY_CELLS)
 
 include eco.mk
 include signoff.mk
+
+# Build both revisions and the hand-off views
+.PHONY: all
+all: handoff eco_gds
