@@ -117,9 +117,9 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins. Each figure is the worst endpoint of the sign-off's timing
 facts (``timing/MODE/CORNER/sta.tsv``) whose path starts or ends at the
 interface's pins. Base figures come from the full sign-off of the base
-layout (``build/signoff/nzega_meu``, SIGNOFF PASS), ECO figures from the
-sign-off of the ECO layout (``build/so_eco``), each against its own
-budgets.
+layout (SIGNOFF PASS, ``runs/signoff_base.rst``), ECO figures from the
+sign-off of the ECO layout, each against its own budgets. The whole
+sign-off of the ECO revision also passed (``runs/eco.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -97,7 +97,14 @@ steps that it depends on, so one call rebuilt ``build/fix`` at two threads.
 The setting is now private to the ECO target. The rebuilt base matched the
 four-thread build of the same commit exactly.
 
-Only frozen, slack, electrical, routing, equivalence, constraints and
-antennas were run on the ECO layouts. DRC, LVS, IR drop, power, gate-level
-simulation, clocks, crossings and the RTL check of the ECO revision have
-not been run, so the revision is not yet signed off.
+The whole sign-off of the ECO revision, built on the signed-off base of
+commit 31aae22 (``build/rel``), then ran in 24 minutes. Its first run
+passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` had
+no row for the revision yet (``runs/reports/signoff_eco_first.txt``). The
+second, with ``--record``, gave::
+
+    SIGNOFF PASS nzega_meu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its summary is in ``runs/reports/signoff_eco.txt``. The frozen check
+passed all 8 items, and the ECO netlist was proved equal to the RTL by
+``make equiv_eco`` in 42 s.

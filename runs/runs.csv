@@ -16,3 +16,4 @@ eco_estimates,2026-12-25,,eco,0.131,0.0,0.061,0,0,108082,5223170,ECO repaired on
 eco_hold_pads,2026-12-25,,eco,0.131,0.0,0.083,0,0,108082,5223170,ECO repaired on extracted wires: 1 slew buffer and 48 hold buffers
 eco_fix,2026-12-25,,signoff,+0.017,0.0,+0.044,0,0,108082,5223170,ECO on the base of 820145a: 1 buffer; frozen slack electrical routing equiv sdc antenna passed
 eco,2026-12-25,,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,ECO on the routed repair base: no cell changed; 149 nets rerouted; 7 checks passed
+signoff_eco,2026-12-25,31aae22,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,ECO revision SIGNOFF PASS: 30 checks; no cell changed; 149 nets rerouted
