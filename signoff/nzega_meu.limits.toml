@@ -92,3 +92,9 @@ load_ff = 20
 figure = "dwell_cycle_ratio"
 value = "bench_dwell_cycles / bench_dwell_bound_cycles"
 max = 1.0
+
+# outline fixed at RTL freeze: die 3474.72 x 2494.80 um, from 62% utilization at 1.4 to 1
+[[goal]]
+figure = "die_area_um2"
+min = 8668600
+max = 8668900
