@@ -6,6 +6,9 @@ SYNTHESIS = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
 # Layout steps: $(call layout_step,SCRIPT,LOG)
 layout_step = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Repair of the routed design, which the layout tool has as one command
+export ROUTED_REPAIR_HOOK = tools/repair_routed.tcl
+
 # Bound the tree builder's skew, which it otherwise spends on timing
 export CTS_ARGS = -max_skew 0.4
 
