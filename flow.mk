@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call stamp,pdn,flow/pdn
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stamp,scan,flow/scan_swap.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/scan_swap.tcl,$(LAYOUT_DIR)/logs/3_scan.log)
 
-$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,global_place,flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+$(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,global_place,flow/global_place.tcl flow/slice_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/global_place.tcl,$(LAYOUT_DIR)/logs/4_global_place.log)
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
@@ -75,11 +75,14 @@ $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/route.tcl,$(LAYOUT_DIR)/logs/7_route.log)
 
-$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/7_route.odb $(call stamp,repair_routed,flow/repair_routed.tcl $(FLOW_COMMON))
+$(LAYOUT_DIR)/7_repair.odb: $(LAYOUT_DIR)/7_route.odb $(call stamp,repair_routed,flow/repair_routed.tcl flow/corners.tcl $(ROUTED_REPAIR_HOOK) $(FLOW_COMMON))
 	$(call layout_step,flow/repair_routed.tcl,$(LAYOUT_DIR)/logs/7_repair.log)
 
-$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb $(call stamp,final,flow/final.tcl $(FLOW_COMMON))
+# Fill, then extract as sign-off does and time the result
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb $(call stamp,final,flow/final.tcl flow/extract.tcl flow/final_report.tcl flow/corners.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/final.tcl,$(LAYOUT_DIR)/logs/8_final.log)
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_DIR)/logs/8_extract.log flow/extract.tcl
+	$(call layout_step,flow/final_report.tcl,$(LAYOUT_DIR)/logs/8_report.log)
 
 # Hold the placed design to the floorplan and scan targets
 check_place: $(LAYOUT_DIR)/5_place.odb

@@ -19,3 +19,52 @@ proc read_corner_libraries {corner} {
         read_liberty $sram/lib/${macro}_[dict get $setting memories].lib
     }
 }
+
+# Write the extraction rules of one corner, with the capacitance columns scaled
+# Each row of a coupling table holds distance, coupling, fringe and resistance. The
+# RESOVER tables hold resistance alone and are copied as they are.
+proc write_corner_rules {corner rules} {
+    global corners platform
+    set scale [dict get $corners $corner capacitance]
+    set source [open $platform/rcx_patterns.rules]
+    set target [open $rules w]
+    set resistance_table 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+            set resistance_table [expr {$table eq "RESOVER"}]
+        } elseif {!$resistance_table && [llength $line] == 4 && [string is double -strict [lindex $line 0]]} {
+            lassign $line distance coupling fringe resistance
+            set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    return $rules
+}
+
+# Read nominal parasitics into the slow and fast corners with their capacitance scale
+# The scale goes into the unit line of a copy of the file, as sign-off applies it.
+proc read_corner_spef {spef folder} {
+    global corners
+    foreach corner {slow fast} {
+        set scale [dict get $corners $corner capacitance]
+        set copy $folder/[file rootname [file tail $spef]]_$corner.spef
+        set source [open $spef]
+        set target [open $copy w]
+        set found 0
+        while {[gets $source line] >= 0} {
+            if {!$found && [regexp {^\*C_UNIT 1 PF} $line]} {
+                set line "*C_UNIT $scale PF"
+                set found 1
+            }
+            puts $target $line
+        }
+        close $source
+        close $target
+        if {!$found} {
+            error "$spef has no capacitance unit of 1 PF"
+        }
+        read_spef -corner $corner $copy
+    }
+}

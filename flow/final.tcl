@@ -1,4 +1,4 @@
-# Fill and views of nzega_meu
+# Fill and netlist of nzega_meu
 
 source flow/settings.tcl
 
@@ -11,10 +11,3 @@ check_placement -verbose
 
 save_step 8_final
 write_verilog $layout/8_final.v
-
-# Time the routed layout on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout/8_final.spef
-read_spef $layout/8_final.spef
-report_step 8_final

@@ -9,6 +9,9 @@ set density [env_or PLACE_DENSITY 0.60]
 # Drop the buffers of synthesis, which were chosen before the cells had places
 remove_buffers
 
+# Keep each accumulator slice beside its macro
+source flow/slice_regions.tcl
+
 # Place once for wire length, to find where the flops and ports lie
 global_placement -skip_io -density $density
 source flow/pins.tcl

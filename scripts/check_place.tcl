@@ -380,6 +380,39 @@ while {[llength $nets]} {
 }
 check scan_enable [expr {$enable_faults == 0 && $widest <= 8}] "$enable_faults scan flops off scan_en, widest net of its tree drives $widest pins"
 
+# Hold each accumulator slice's cells to its region beside the macro pins
+set region_faults {}
+set held 0
+for {set slice 0} {$slice < 16} {incr slice} {
+    set region [$block findRegion slice_$slice]
+    if {$region eq "NULL"} {
+        lappend region_faults "no region slice_$slice"
+        continue
+    }
+    set boxes [$region getBoundaries]
+    set members 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            incr members
+            lassign [$inst getLocation] x y
+            set inside 0
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend region_faults "[$inst getName] outside slice_$slice"
+            }
+        }
+    }
+    if {$members == 0} {
+        lappend region_faults "slice_$slice holds no cells"
+    }
+    incr held $members
+}
+check slice_regions [expr {![llength $region_faults]}] [expr {[llength $region_faults] ? "[llength $region_faults] faults, such as [join [lrange $region_faults 0 4] {; }]" : "16 regions hold all $held of their cells"}]
+
 if {$failures} {
     puts "placement check: $failures failed"
     exit 1
