@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=g64_m1,g64_m4,shrink,test_reset",
       "+test=short_m,config,errors",
-      "+test=weather_m16,short_m +seed=1",
+      "+test=weather_m16,short_m,width_sweep +seed=1",
       "+test=config,filter_w +seed=2",
       "+test=errors,m_over +seed=3",
       "+test=regs,ahb_errors +seed=4",

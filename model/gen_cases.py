@@ -918,6 +918,23 @@ def case_test_reset():
     return case.finish()
 
 
+def case_width_sweep():
+    rng = random.Random(116)
+    case = Case("width_sweep", "spectrum widths from zero to saturation over six WIDTH_SCALE values, M = 8, G = 32")
+    sigma = 150.0
+    case.configure(weather_cfg(sigma))
+    for scale in (4, 32, 256, 2048, 16384, 65535):
+        case.write(mm.CFG_ADDR["width_scale"], scale)
+        case.apply()
+
+        # ramp the width along the radial, with every other gate below the SNR threshold
+        echo = Weather(rng, 32, noise_sigma=sigma, cells=1)
+        echo.width = [0.01 + 0.24 * g / 31 for g in range(32)]
+        echo.snr_db = [25.0 if g % 2 == 0 else 5.0 for g in range(32)]
+        case.dwell(echo.pulses(8))
+    return case.finish()
+
+
 CASES = (
     case_workload,
     case_weather_m16,
@@ -934,6 +951,7 @@ CASES = (
     case_resets,
     case_extremes,
     case_test_reset,
+    case_width_sweep,
 )
 
 
