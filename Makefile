@@ -52,6 +52,21 @@ scan_shift: $(LIBERTY_CELLS)
 	python3 tb/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
 	$(call simulate,+incdir+$(SCAN_DIR) $(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_DIR)/scan_shift.log)
 
+.PHONY: mutant_sigma formal_sigma
+
+# Run every bench entry on two forms of the width operand mutant of the engine
+MUTANT_SIGMA_DIR ?= $(VERIF_DIR)/mutant_sigma
+
+mutant_sigma:
+	python3 tb/mutant_sigma.py --out $(MUTANT_SIGMA_DIR) --jobs $(THREADS) $(SRAM_MODELS) tb/clock_gate_cell.sv
+
+# Prove that the engine reads its width operand one hold edge after the load
+FORMAL_SIGMA_DIR ?= $(VERIF_DIR)/formal_sigma
+
+formal_sigma:
+	mkdir -p $(FORMAL_SIGMA_DIR)
+	sby -f --prefix $(FORMAL_SIGMA_DIR)/meu_engine_sigma tb/formal/meu_engine_sigma.sby
+
 include eco.mk
 include signoff.mk
 

@@ -103,35 +103,97 @@ proof starts from a zero state and would need the spacing rule from the
 sample input through both pipelines, which it does not settle within its
 minute, so it reports a survivor. No test can kill it, and it stays listed.
 
-Two copies of the RTL in ``build/mut_sigma`` confirm this by simulation.
-One puts the mutation in exactly as synthesis forms it (``sig_in_q`` as the
-flip-flop output XOR 16'h0040, fed back through the hold multiplexer). The
-other inverts bit 6 where the value is loaded (``sig_in_q <= (dc_late.lws +
-sig_half) ^ 16'h0040``). Each was built with Verilator from the files of
-``design.json`` and run with every bench entry and with ``width_sweep`` alone
-at seeds 0 and 11.
+Simulation of both forms
+------------------------
+
+``make mutant_sigma`` (``tb/mutant_sigma.py``) checks this by simulation.
+It writes two copies of the RTL with a changed ``meu_engine.sv`` and leaves
+``rtl/`` as it is:
+
+* ``output_inverted`` puts the mutation in exactly as synthesis forms it.
+  The flip-flop is renamed ``sig_in_stored``, ``sig_in_q`` is its output
+  XOR 16'h0040, and the flip-flop loads ``dc_late.lws + sig_half`` under
+  ``token[25]`` and ``sig_in_q`` otherwise, so the hold path feeds back the
+  inverted output.
+* ``load_inverted`` inverts bit 6 where the value is loaded
+  (``sig_in_q <= (dc_late.lws + sig_half) ^ 16'h0040``).
+
+The script stops if any edit does not match exactly once. It builds the
+testbench on each copy with Verilator from the files of ``design.json``,
+with the options of the sign-off's bench, the kit's SRAM models and
+``tb/clock_gate_cell.sv``, and runs every bench entry of ``design.json`` one
+after the other. It passes only when ``output_inverted`` passes every entry
+and ``load_inverted`` fails at least one. A build error, a missing tool or
+an entry without a verdict fails the run.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
      - bench entries passed
-     - ``width_sweep`` alone
-   * - unchanged
-     - 12 of 12
-     - passes
+     - first mismatch
    * - mutation as synthesis forms it
      - 12 of 12
-     - passes
+     - none
    * - bit 6 inverted at the load
      - 0 of 12
-     - fails on SIGMA
+     - SIGMA in every entry
 
-The first mismatch of the last copy in ``width_sweep``::
+The unchanged RTL passes all 12 entries in the ``design,bench`` run listed
+under Commands. The first mismatch of ``load_inverted`` in the entry with
+``width_sweep``::
 
-    ERROR at 5628.0 ns in case width_sweep: record 24 (radial 0, gate 22) differs in SIGMA
-      expected gate 22 Z 24845 ZDR 565 RHO 31072 V 520 SIGMA 2 PHIDP -1549 KDP 32767 FLAGS 0001110
-      got      gate 22 Z 24845 ZDR 565 RHO 31072 V 520 SIGMA 3 PHIDP -1549 KDP 32767 FLAGS 0001110
+    ERROR at 14572.0 ns in case weather_m16: record 2 (radial 0, gate 0) differs in SIGMA
+      expected gate 0 Z 17960 ZDR 3090 RHO 39200 V -721 SIGMA 169 PHIDP 36 KDP 6943 FLAGS 0011001
+      got      gate 0 Z 17960 ZDR 3090 RHO 39200 V -721 SIGMA 177 PHIDP 36 KDP 6943 FLAGS 0011001
+
+The end of the run::
+
+    load_inverted   +test=resets,regs,g64_m4 +seed=9              FAIL  BENCH FAIL: 20 errors, first: record 3 (radial 0, gate 1) differs in SIGMA
+    mutant_sigma: output_inverted passes 12 of 12 entries, load_inverted fails 12 of 12
+    PASS mutant_sigma
+
+Proof of the load spacing
+-------------------------
+
+``make formal_sigma`` proves the timing in steps 2 to 4 for the engine on
+its own. ``tb/formal/meu_engine_sigma_check.sv`` is bound into
+``meu_engine`` and asserts that whenever ``token[27]`` is high,
+``token[25]`` was high two cycles before and low one cycle before. It
+assumes the engine's input rule (``!fin_valid || token[3:1] == 3'b000``
+while ``rst_n`` is high) and a reset in the first cycle, and ``rst_n`` is
+free after that. ``tb/formal/meu_engine_sigma_proof.sv`` wraps the engine
+with its outputs open, so only the ``token`` chain is left in the model.
+The design's own assertions are removed from the proof, so that only the
+check can fail. SBY runs two tasks with ``abc pdr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - input rule
+     - expected
+     - result
+   * - ``prove``
+     - assumed
+     - PASS
+     - PASS, proved in frame 28
+   * - ``no_spacing``
+     - dropped
+     - FAIL
+     - FAIL at step 28
+
+Without the rule the counterexample has gates in two consecutive cycles,
+which is exactly the case that step 3 excludes::
+
+    [meu_engine_sigma_prove] engine_0: Proved output 0 in frame 28.
+    [meu_engine_sigma_prove] DONE (PASS, rc=0)
+    [meu_engine_sigma_no_spacing] summary:   failed assertion meu_engine_sigma_proof._witness_.check_2465 at meu_engine_sigma_check.sv:47.7-47.37 step 28
+    [meu_engine_sigma_no_spacing] DONE (FAIL, rc=0)
+
+The ``no_spacing`` task is marked ``expect fail``, so the target fails if
+either task gives another result. A copy of the job in which the ``prove``
+task also dropped the rule ended with ``DONE (FAIL, rc=2)``.
 
 Results
 -------
@@ -177,18 +239,29 @@ You can repeat the runs from the repository root::
     signoff run signoff/nzega_meu.toml -D build=build/rel -j 4 --only design,bench --out build/mut_sigma/so_bench
     signoff run signoff/nzega_meu.toml -D build=build/rel -j 4 --only coverage,mutants --out build/mut_sigma/so_mutants
     signoff run signoff/nzega_meu.toml -D build=build/rel -j 4 --only gatesim --out build/mut_sigma/so_gatesim
+    make mutant_sigma MUTANT_SIGMA_DIR=build/mut_sigma2/mutant_sigma
+    make formal_sigma FORMAL_SIGMA_DIR=build/mut_sigma2/formal_sigma
 
 The regeneration left every other case byte for byte the same. The
 ``design,bench`` run passed 16 of 16 bench items. The ``coverage,mutants``
 run took 19 s and 425 s. The gate-level run passed all 24 items, the entry
 with ``width_sweep`` included, on the synthesized and the final netlist of
-``build/rel`` from every start state.
+``build/rel`` from every start state. ``make mutant_sigma`` took 23 s
+(about 10 s to build each copy, 4 compile jobs) and ``make formal_sigma``
+took 1 s. Without the folder variables they write to
+``build/verif/mutant_sigma`` and ``build/verif/formal_sigma``. Neither is
+part of CI.
 
 Not checked
 -----------
 
-No formal proof of the mutant's equivalence was run. The argument above
-rests on reading the RTL and the mutated netlist, and on the simulations.
-The per-gate counts of the width operand come from the reference model,
-with the operand logged by a short script that is not kept. The whole
-sign-off was not run again.
+The proof covers the ``token`` chain of one engine. The spacing of gates at
+the engine input is shown by the engine's own assertion in every bench run,
+and is not proved from the sample input's ``cool`` counter through the lag
+unit and the array pipeline. That the EXP2 operand in the ``token[27]``
+cycle is the only reader of ``sig_in_q`` (step 2), and that one hold edge
+cancels the inversion (step 1), rest on reading the RTL and the mutated
+netlist, and on ``make mutant_sigma``. No proof of equivalence between the
+mutated netlist and the RTL was run. The per-gate counts of the width
+operand come from the reference model, with the operand logged by a short
+script that is not kept. The whole sign-off was not run again.
