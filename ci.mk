@@ -37,6 +37,8 @@ check_route: $(LAYOUT_DIR)/8_final.odb
 ci:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	@echo "ci: ECO limits against the locked limits"
+	$(MAKE) check_eco_limits
 	@echo "ci: function, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function
 	@echo "ci: layout through detailed routing, with the placement check"

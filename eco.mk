@@ -25,3 +25,17 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/g
 # Prove the ECO netlist equal to the frozen RTL
 equiv_eco: $(ECO_DIR)/8_final.odb
 	$(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
+
+# Sign-off limits of the ECO revision
+ECO_LIMITS := signoff/$(DESIGN_TOP)_eco.limits.toml
+LOCKED_LIMITS := signoff/$(DESIGN_TOP).limits.toml
+
+.PHONY: eco_limits check_eco_limits
+
+# Write them from the locked limits
+eco_limits:
+	python3 scripts/eco_limits.py --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS)
+
+# Fail where the committed ECO limits are not those that the locked limits give
+check_eco_limits:
+	python3 scripts/eco_limits.py --check --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS)

@@ -108,3 +108,120 @@ second, with ``--record``, gave::
 Its summary is in ``runs/reports/signoff_eco.txt``. The frozen check
 passed all 8 items, and the ECO netlist was proved equal to the RTL by
 ``make equiv_eco`` in 42 s.
+
+Port budgets of the revision
+----------------------------
+
+The ECO configuration first included the locked limits and then added
+port entries of its own for ``smp_*`` (4.4 ns) and ``mom_*`` (3.6 ns). The
+sign-off binds the first entry that matches a port, and included files come
+first, so the locked entries (3.6 and 3.2 ns) bound and the revision's own
+never did. To show this, the ECO's functional SDC was copied to
+``build/eco_handoff_try/sdc/`` with the sample input delay set back to
+3.6 ns (and the base SDC sourced by its full path), and a copy of the old
+configuration was pointed at it. Only the ``sdc`` check, which judges the
+port budgets, was run on the released layouts (run
+``eco_limits_before``)::
+
+    signoff run build/eco_handoff_try/nzega_meu_eco_before_sample_3p6.toml --only sdc \
+        -D build=build/rel -j 4 --out build/eco_handoff_try/signoff_sdc_before_sample_3p6
+    PASS  sdc          23 of 23 items passed, 486 s
+            note: the design's flow.sdc names constraints/nzega_meu_func.sdc, which the main [[mode]] does not list
+
+The configuration now includes ``signoff/nzega_meu_eco.limits.toml``,
+which ``scripts/eco_limits.py`` writes from the locked limits with only the
+four budget values changed, and has no port entries of its own
+(``doc/eco.rst``). The same run on a copy of the new configuration failed
+on the 68 sample inputs (run ``eco_limits_short``)::
+
+    signoff run build/eco_handoff_try/nzega_meu_eco_sample_3p6.toml --only sdc \
+        -D build=build/rel -j 4 --out build/eco_handoff_try/signoff_sdc_sample_3p6
+    FAIL  sdc          22 of 23 items passed, 524 s
+            fail input_delay/func: smp_data[0], smp_data[10], smp_data[11] and 65 more: [0, 3.6] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.4)
+
+With the committed configuration and SDC it passed (run ``eco_limits``)::
+
+    signoff run signoff/nzega_meu_eco.toml --only sdc \
+        -D build=build/rel -j 4 --out build/eco_handoff_try/signoff_sdc_eco
+    PASS  sdc          23 of 23 items passed, 491 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - sample input delay in the SDC
+     - ``sdc`` check
+   * - ``eco_limits_before``
+     - locked limits, then the revision's entries
+     - 3.6 ns
+     - PASS, 23 of 23
+   * - ``eco_limits_short``
+     - ``nzega_meu_eco.limits.toml``
+     - 3.6 ns
+     - FAIL, ``input_delay/func`` on 68 ports
+   * - ``eco_limits``
+     - ``nzega_meu_eco.limits.toml``
+     - 4.4 ns
+     - PASS, 23 of 23
+
+With the ECO limits file alone, the ``lock`` check passed but no longer
+tied the configuration to the locked file::
+
+    PASS  lock         1 of 1 items passed, 0 s
+            note: this configuration includes no locked *.limits.toml, so its limits are its own
+
+The configuration therefore includes the locked limits as well, after the
+ECO limits file, so that the revision's port entries still come first. A
+copy of it pointed at the 3.6 ns SDC still failed on the sample inputs, and
+the lock check passed without the note (run ``eco_limits_both``)::
+
+    signoff run build/tryinc/eco_both_3p6.toml --only lock,sdc -D build=build/rel -j 4 --out build/tryinc/so
+    PASS  lock         1 of 1 items passed, 0 s
+    FAIL  sdc          22 of 23 items passed, 410 s
+            fail input_delay/func: smp_data[0], smp_data[10], smp_data[11] and 65 more: [0, 3.6] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.4)
+
+``make check_eco_limits`` covers that. It failed on a copy of the
+generated file whose sample input budget was edited back to 3.6 ns::
+
+    FAIL eco_limits: build/eco_handoff_try/limits_fail/edited.limits.toml is not what scripts/eco_limits.py makes from signoff/nzega_meu.limits.toml; run make eco_limits
+
+The script also stopped on a copy of the locked limits with the ``smp_*``
+entry twice and on one whose ``mom_*`` entry had no ``output_ns``, and it
+passes on the committed files. The whole sign-off of the revision was not
+run again with the new configuration. Its last whole run (``eco`` above)
+used the old one, whose ``sdc`` check held the SDC only to the base's
+budgets. Its timing already used the revision's SDC with 4.4 and 3.6 ns,
+and run ``eco_limits`` shows that this SDC meets the revision's budgets.
+
+Hand-off views and release folders
+----------------------------------
+
+``make`` now builds the hand-off views of both revisions, and ``make
+signoff`` ends by collecting each revision in ``build/release/``. The rules
+were tried in ``build/eco_handoff_try``, which held copies of the routed
+databases, DEFs and GDS files of ``build/rel``. Make's ``-o`` named each
+copy, so that no layout step ran (run ``eco_handoff``)::
+
+    make BUILD_DIR=build/eco_handoff_try THREADS=4 -o ... all
+    make BUILD_DIR=build/eco_handoff_try SIGNOFF_OUT=build/signoff THREADS=4 -o ... release
+
+The first call, with six view sessions, took 1 min 19 s. The base views came out byte for
+byte equal to those of ``build/rel/handoff``, so passing the database and
+constraints in from the environment changed nothing for the base. The ECO
+LEF has all 131 ``mom_*`` pins on Metal2 at the north edge (x 2747.90 to
+3434.50 um, y 2494.08 to 2494.80 um), and the ECO's functional SDC sets
+4.4 ns on the sample stream and 3.6 ns on the moment stream. The ECO
+netlist equals the base one, since the ECO changed no cell. The release
+folders took the whole sign-off reports in ``build/signoff``, and the
+summary script matched the released DEF and GDS with the files that each
+run judged::
+
+    signoff_summary: SIGNOFF PASS nzega_meu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    signoff_summary: SIGNOFF PASS nzega_meu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release target failed without a sign-off report, with an empty view,
+and where a listed file was not collected. The summary script failed on a
+report of the other revision, on a report of a run with ``--only``, on a
+FAIL verdict and on a DEF that the run had not judged. ``make signoff`` was
+not run as a whole, and the ECO views were not used at a chip top.

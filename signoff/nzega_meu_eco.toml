@@ -1,5 +1,9 @@
 # Sign-off of the moment bus ECO
-include = ["signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
+
+# The locked limits with this revision's stream budgets come first, written by
+# scripts/eco_limits.py, because the first port entry that matches binds. The
+# locked limits follow, so that the lock check ties this configuration to them.
+include = ["signoff/nzega_meu_eco.limits.toml", "signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
 name = "nzega_meu_eco"
 design = "design.json"
 patience = 3
@@ -34,20 +38,6 @@ reason = "scan chains are stitched after placement"
 
 [decks]
 extra_rules = false
-
-# Sample stream budget of the ECO revision
-[[timing.port]]
-name = ["smp_*"]
-modes = ["func"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
-
-# Moment stream budget of the ECO revision
-[[timing.port]]
-name = ["mom_*"]
-modes = ["func"]
-input_ns = [0.0, 3.6]
-output_ns = [0.0, 3.6]
 
 # The base layout, of which only the moment pins and the repaired cells may change
 [frozen]
