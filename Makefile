@@ -70,6 +70,6 @@ formal_sigma:
 include eco.mk
 include signoff.mk
 
-# Build both revisions and the hand-off views
+# Build both revisions and the hand-off views of each
 .PHONY: all
-all: handoff eco_gds
+all: handoff handoff_eco

@@ -14,9 +14,11 @@ eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 # Pin the ECO's own thread count, so that it repeats exactly. The setting is
 # private, because the base layout steps that it depends on must keep theirs.
 $(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
+$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
+	LAYOUT_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(ECO_DIR)/logs/8_extract.log flow/extract.tcl
+	LAYOUT_DIR=$(ECO_DIR) SDC_FLOW=$(ECO_SDC) $(call layout_step,flow/final_report.tcl,$(ECO_DIR)/logs/8_report.log)
 
 # Merge the ECO layout with the cells' layouts
 $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/gds.py)
@@ -25,6 +27,41 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/g
 # Prove the ECO netlist equal to the frozen RTL
 equiv_eco: $(ECO_DIR)/8_final.odb
 	$(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
+
+# Hand-off views of the ECO revision
+ECO_HANDOFF_DIR ?= $(BUILD_DIR)/handoff_eco
+ECO_HANDOFF_WORK ?= $(BUILD_DIR)/handoff_eco_work
+ECO_SDC_FUNC ?= eco/constraints/nzega_meu_func.sdc
+ECO_SDC_SHIFT ?= eco/constraints/nzega_meu_shift.sdc
+
+ECO_HANDOFF_CORNER_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
+ECO_HANDOFF_BLOCK_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).lef $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).v $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+ECO_HANDOFF_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds $(ECO_HANDOFF_BLOCK_FILES) $(ECO_HANDOFF_CORNER_FILES)
+
+# The base session's database, folders and constraints, swapped for the revision's
+ECO_HANDOFF_SETTINGS = HANDOFF_DATABASE=$(ECO_DIR)/8_final.odb HANDOFF_SPEF=$(ECO_DIR)/8_final.spef HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
+	SDC_FLOW=$(ECO_SDC) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)
+
+.PHONY: handoff_eco
+
+# Check that every view is there and not empty
+handoff_eco: $(ECO_HANDOFF_FILES)
+	@for file in $^; do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+	@ls -l $^
+	@echo "hand-off views of the ECO revision complete in $(ECO_HANDOFF_DIR)"
+
+$(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/$(DESIGN_TOP).gds
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $< $@
+
+# Write each corner's timing view and parasitics in a session of its own
+$(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(ECO_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard eco/constraints/*.sdc)
+	mkdir -p $(ECO_HANDOFF_WORK)
+	HANDOFF_CORNER=$* $(ECO_HANDOFF_SETTINGS) $(call layout_step,flow/handoff.tcl,$(ECO_HANDOFF_WORK)/handoff_$*.log)
+
+# The slow corner's session also writes the abstract, the netlist and the constraints
+$(ECO_HANDOFF_BLOCK_FILES): $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
+	test -s $@
 
 # Sign-off limits of the ECO revision
 ECO_LIMITS := signoff/$(DESIGN_TOP)_eco.limits.toml

@@ -1,19 +1,62 @@
 # Full sign-off of both revisions
 
-.PHONY: signoff signoff_base signoff_eco own_checks
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+RELEASE_DIR ?= $(BUILD_DIR)/release
 
-# Build every result from the checkout, then judge it
-signoff: signoff_base own_checks signoff_eco
+.PHONY: signoff signoff_base signoff_eco own_checks release release_base release_eco
+
+# Build every result from the checkout, judge it, then collect both revisions
+signoff: check_eco_limits signoff_base own_checks signoff_eco
+	$(MAKE) release
 
 # Run the sign-off command on the base revision
 signoff_base: gds handoff
-	signoff run signoff/nzega_meu.toml -D build=$(BUILD_DIR)
+	signoff run signoff/nzega_meu.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 
 # Run the project's own checks of the base revision
 own_checks: gds handoff
 	$(MAKE) check_layout fourstate fourstate_final scan_shift equiv
 
 # Build and judge the revision changed by the ECO
-signoff_eco: gds
-	$(MAKE) eco eco_gds equiv_eco
-	signoff run signoff/nzega_meu_eco.toml -D build=$(BUILD_DIR)
+signoff_eco: gds check_eco_limits
+	$(MAKE) eco eco_gds handoff_eco equiv_eco
+	signoff run signoff/nzega_meu_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco
+
+# Fail on a missing or empty file: $(call check_files,FILES)
+check_files = for file in $(1); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
+
+# Release folders, one for each revision
+BASE_RELEASE := $(RELEASE_DIR)/base
+ECO_RELEASE := $(RELEASE_DIR)/eco
+LAYOUT_FILES = $(DESIGN_TOP).def $(DESIGN_TOP).odb
+SIGNOFF_FILES = signoff_summary.txt signoff_report.json
+BASE_RELEASE_FILES := $(addprefix $(BASE_RELEASE)/,$(notdir $(HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES))
+ECO_RELEASE_FILES := $(addprefix $(ECO_RELEASE)/,$(notdir $(ECO_HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES) eco.tcl)
+
+release: release_base release_eco
+
+# Collect the base revision's views, routed layout and sign-off
+release_base: handoff
+	rm -rf $(BASE_RELEASE)
+	mkdir -p $(BASE_RELEASE)
+	cp $(HANDOFF_FILES) $(BASE_RELEASE)/
+	cp $(LAYOUT_DIR)/8_final.def $(BASE_RELEASE)/$(DESIGN_TOP).def
+	cp $(LAYOUT_DIR)/8_final.odb $(BASE_RELEASE)/$(DESIGN_TOP).odb
+	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)/report.json $(BASE_RELEASE)/signoff_report.json
+	python3 scripts/signoff_summary.py $(BASE_RELEASE)/signoff_report.json --name $(DESIGN_TOP) \
+		--judged $(BASE_RELEASE)/$(DESIGN_TOP).def $(BASE_RELEASE)/$(DESIGN_TOP).gds --output $(BASE_RELEASE)/signoff_summary.txt
+	@$(call check_files,$(BASE_RELEASE_FILES))
+	@echo "base revision complete in $(BASE_RELEASE)"
+
+# Collect the ECO revision's views, routed layout, sign-off and script
+release_eco: handoff_eco
+	rm -rf $(ECO_RELEASE)
+	mkdir -p $(ECO_RELEASE)
+	cp $(ECO_HANDOFF_FILES) eco/eco.tcl $(ECO_RELEASE)/
+	cp $(ECO_DIR)/8_final.def $(ECO_RELEASE)/$(DESIGN_TOP).def
+	cp $(ECO_DIR)/8_final.odb $(ECO_RELEASE)/$(DESIGN_TOP).odb
+	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco/report.json $(ECO_RELEASE)/signoff_report.json
+	python3 scripts/signoff_summary.py $(ECO_RELEASE)/signoff_report.json --name $(DESIGN_TOP)_eco \
+		--judged $(ECO_RELEASE)/$(DESIGN_TOP).def $(ECO_RELEASE)/$(DESIGN_TOP).gds --output $(ECO_RELEASE)/signoff_summary.txt
+	@$(call check_files,$(ECO_RELEASE_FILES))
+	@echo "ECO revision complete in $(ECO_RELEASE)"

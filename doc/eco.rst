@@ -21,6 +21,12 @@ adds a register. Sign-off of the revision uses
 ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
 the base revision's routed DEF.
 
+``make handoff_eco`` writes the revision's hand-off views to
+``$(BUILD_DIR)/handoff_eco/``, with the same session as the base views and
+the revision's database and constraints. ``make signoff`` collects both
+revisions for hand-over in ``$(BUILD_DIR)/release/``
+(``integration.rst`` lists what each folder holds).
+
 Pins
 ----
 
@@ -75,6 +81,26 @@ direction, so ``mom_ready`` has 3.6 ns and ``smp_ready`` 4.4 ns. The
 constraints of the revision are ``eco/constraints/*.sdc``, which read the
 base constraints and set the new port delays. The shift budgets do not
 change.
+
+Sign-off limits
+---------------
+
+The revision's targets are held in ``signoff/nzega_meu_eco.limits.toml``,
+which ``signoff/nzega_meu_eco.toml`` includes ahead of the locked
+``signoff/nzega_meu.limits.toml``. The sign-off binds the first port entry
+that matches a port, and included files come first, so the revision's
+entries must come before the locked ones, and port entries added to the
+configuration itself would never apply. The locked file is included after
+them so that the sign-off's ``lock`` check ties the configuration to it.
+
+The file is the locked limits with one change: the largest input and output
+delay of the ``smp_*`` entry is 4.4 ns and that of the ``mom_*`` entry
+3.6 ns. It is written by ``scripts/eco_limits.py``, which stops if either
+entry or either delay is not found exactly once, and is committed. You
+rewrite it with ``make eco_limits`` whenever the locked limits change.
+``make check_eco_limits`` fails when the committed file differs from what
+the script makes from the present locked file. It runs in ``make ci`` and
+before the revision's sign-off in ``make signoff``.
 
 Cell changes
 ------------

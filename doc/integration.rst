@@ -5,6 +5,14 @@ Nzega-MEU is delivered as one hardened macro, ``nzega_meu``, for the IHP
 SG13G2 chip top. This page gives what you need to place it, connect it, feed
 its supplies and time it at the top.
 
+The macro ships in two revisions with the same logic, outline, supplies,
+clocks and cell name. In the base revision the moment stream leaves from the
+east edge. In the ECO revision it leaves from the eastern half of the north
+edge, beside the output formatter, and the sample and moment streams have
+larger budgets outside the block. You choose the revision that fits the
+placement of the block's neighbours on the chip. ``eco.rst`` describes how
+the ECO revision is made from the base one.
+
 Outline and pins
 ----------------
 
@@ -20,7 +28,8 @@ Outline and pins
    * - signal layers
      - Metal1 to TopMetal1; TopMetal2 is free for the chip
    * - pin layers
-     - Metal2 on the south edge, Metal3 on the west and east edges
+     - Metal2 on the south and north edges, Metal3 on the west and east
+       edges
 
 .. list-table::
    :header-rows: 1
@@ -40,14 +49,19 @@ Outline and pins
    * - ``smp_*``
      - west, middle
      - y 1047 to 1447
-   * - ``mom_*``
+   * - ``mom_*``, base revision
      - east, northern half
      - y 1585 to 2411
+   * - ``mom_*``, ECO revision
+     - north, eastern half
+     - x 2748 to 3435
 
-The west and east edges carry no pins in front of the macro rows' ends,
-and the north edge carries none, so that the moment bus of the later
-revision can move to the eastern half of the north edge beside the output
-formatter.
+The west and east edges carry no pins in front of the macro rows' ends. In
+the base revision the north edge carries no pins at all. In the ECO revision
+it carries the 131 moment pins, each 0.20 x 0.72 um on Metal2 at a pitch of
+5.28 um, in the same order around the die as on the east edge of the base,
+so ``mom_ready`` is the eastmost. All other pins are the same in both
+revisions.
 
 Supplies
 --------
@@ -81,10 +95,33 @@ held low for at least 80 ns.
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the block's registers. The
-sample stream takes 3.6 ns of the 8 ns period outside the block in each
-direction, the moment stream 3.2 ns and the AHB-Lite port 8 ns of its 20 ns.
-In scan shift all ports take 8 ns of the 40 ns period.
+Port budgets count from the mean clock arrival at the block's registers. Each
+budget is the time that the chip may take outside the block, in each
+direction, and a ready signal takes the budget of its own stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - period (ns)
+     - base revision (ns)
+     - ECO revision (ns)
+   * - sample stream (``smp_*``)
+     - 8
+     - 3.6
+     - 4.4
+   * - moment stream (``mom_*``)
+     - 8
+     - 3.2
+     - 3.6
+   * - AHB-Lite
+     - 20
+     - 8.0
+     - 8.0
+   * - every port in scan shift
+     - 40
+     - 8.0
+     - 8.0
 
 Test
 ----
@@ -98,9 +135,12 @@ directly on the registers.
 Deliverables
 ------------
 
-``make handoff`` builds the views in ``build/handoff/``: the GDS, an
-abstract LEF, Liberty timing views at the slow, typical and fast corners, the
-routed netlist, the SPEF of each corner and the constraints of both modes.
+``make handoff`` builds the views of the base revision in
+``build/handoff/``: the GDS, an abstract LEF, Liberty timing views at the
+slow, typical and fast corners, the routed netlist, the SPEF of each corner
+and the constraints of both modes. ``make handoff_eco`` builds the same set
+for the ECO revision in ``build/handoff_eco/``, from the ECO's routed
+database and the constraints in ``eco/constraints/``. ``make`` builds both.
 Each Liberty view is written in a session with only its own corner loaded.
 The SPEF files at the slow and fast corners scale the nominal extraction's
 capacitance by 1.12 and 0.88, as the sign-off's RC corners do. The Liberty
@@ -108,3 +148,60 @@ views keep ``test_mode`` and ``scan_en`` free, so they include the scan
 paths, and you select the mode by case analysis at the top. The netlist has
 no fill cells and no supply connections. The LEF blocks Metal1 to TopMetal1
 over the whole die apart from the pins.
+
+``make signoff`` ends by collecting each revision into a folder of its own,
+``build/release/base/`` and ``build/release/eco/``, and fails if any file is
+missing or empty. The views keep the same names in both folders, because
+both revisions are the one cell ``nzega_meu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - base
+     - ECO
+   * - ``nzega_meu.gds``
+     - layout, merged with the cells' layouts
+     - yes
+     - yes
+   * - ``nzega_meu.lef``
+     - abstract
+     - yes
+     - yes
+   * - ``nzega_meu_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views
+     - yes
+     - yes
+   * - ``nzega_meu.v``
+     - routed netlist
+     - yes
+     - yes
+   * - ``nzega_meu_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics
+     - yes
+     - yes
+   * - ``nzega_meu_func.sdc``, ``nzega_meu_shift.sdc``
+     - constraints of each mode, with the revision's port budgets
+     - yes
+     - yes
+   * - ``nzega_meu.def``, ``nzega_meu.odb``
+     - routed layout as DEF and as database
+     - yes
+     - yes
+   * - ``signoff_report.json``
+     - whole report of the revision's sign-off run
+     - yes
+     - yes
+   * - ``signoff_summary.txt``
+     - verdict, result of each check and the main figures of that run
+     - yes
+     - yes
+   * - ``eco.tcl``
+     - the ECO script that made the revision from the base database
+     - no
+     - yes
+
+The summary is written by ``scripts/signoff_summary.py``. It fails unless
+the report is of a whole run with the verdict PASS or OPEN, and unless the
+released DEF and GDS are byte for byte the files that the run judged.

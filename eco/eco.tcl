@@ -1,6 +1,7 @@
 # Moment bus ECO of nzega_meu
 
 source flow/settings.tcl
+source flow/corners.tcl
 
 set eco $::env(ECO_DIR)
 set ::clock_tree_built 1
@@ -11,7 +12,8 @@ read_db $layout/8_final.odb
 read_sdc $::env(ECO_SDC)
 set_wires
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $layout/8_final.spef
+file mkdir $eco
+read_corner_spef $layout/8_final.spef $eco
 
 # Write reports and results to the ECO folder from here on
 set layout $eco
@@ -79,9 +81,11 @@ foreach net $moved_nets {
 global_route -end_incremental
 
 # Route the moved nets and time the whole layout on extracted parasitics
+# The repair reads the slow corner's capacitance, as the base's repair does.
 detailed_route -output_drc $eco/reports/9_eco_pins_drc.rpt
+set repair_rules [write_corner_rules slow $eco/rules_slow.rules]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $repair_rules
 write_spef $eco/9_eco_pins.spef
 read_spef $eco/9_eco_pins.spef
 report_step 9_eco_pins
@@ -97,12 +101,13 @@ foreach net [$block getNets] {
 puts "held [llength $clock_nets] clock nets"
 
 # Repair slew, load and timing with sizes and buffers alone
-# Hold gets no margin here: the flow's margin would pad ends of the base
-# layout that were signed off as they are.
+# Hold gets a margin just under zero. At zero the repair still pads ends that
+# meet hold narrowly, and those ends of the base layout were signed off as
+# they are.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin -0.001
 foreach net $clock_nets {
     $net setDoNotTouch 0
 }
@@ -210,8 +215,9 @@ check_placement -verbose
 save_step 8_final
 write_verilog $eco/8_final.v
 
-# Time the ECO layout on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/8_final.spef
-read_spef $eco/8_final.spef
+# Time the ECO layout at the slow corner's capacitance
+# The final timing, as sign-off extracts it, follows in a step of its own.
+extract_parasitics -ext_model_file $repair_rules
+write_spef $eco/9_eco_final.spef
+read_spef $eco/9_eco_final.spef
 report_step 9_eco_final

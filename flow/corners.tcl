@@ -43,28 +43,33 @@ proc write_corner_rules {corner rules} {
     return $rules
 }
 
-# Read nominal parasitics into the slow and fast corners with their capacitance scale
-# The scale goes into the unit line of a copy of the file, as sign-off applies it.
-proc read_corner_spef {spef folder} {
+# Write a copy of nominal parasitics with one corner's capacitance scale
+# The scale goes into the unit line of the copy, as sign-off applies it.
+proc write_corner_spef {spef corner copy} {
     global corners
+    set scale [dict get $corners $corner capacitance]
+    set source [open $spef]
+    set target [open $copy w]
+    set found 0
+    while {[gets $source line] >= 0} {
+        if {!$found && [regexp {^\*C_UNIT 1 PF} $line]} {
+            set line "*C_UNIT $scale PF"
+            set found 1
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    if {!$found} {
+        error "$spef has no capacitance unit of 1 PF"
+    }
+    return $copy
+}
+
+# Read nominal parasitics into the slow and fast corners with their capacitance scale
+proc read_corner_spef {spef folder} {
     foreach corner {slow fast} {
-        set scale [dict get $corners $corner capacitance]
         set copy $folder/[file rootname [file tail $spef]]_$corner.spef
-        set source [open $spef]
-        set target [open $copy w]
-        set found 0
-        while {[gets $source line] >= 0} {
-            if {!$found && [regexp {^\*C_UNIT 1 PF} $line]} {
-                set line "*C_UNIT $scale PF"
-                set found 1
-            }
-            puts $target $line
-        }
-        close $source
-        close $target
-        if {!$found} {
-            error "$spef has no capacitance unit of 1 PF"
-        }
-        read_spef -corner $corner $copy
+        read_spef -corner $corner [write_corner_spef $spef $corner $copy]
     }
 }
