@@ -6,7 +6,8 @@ no part in it, working concrete cases through it step by step. Each fault
 that they could show is a row below, with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A second
 reading added rows C1 to C6, each worked through on the plan as it then
-stood.
+stood. A reading of the signed-off repository before release 1.0 added rows
+D1 to D6, each shown on the committed files and runs.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,54 @@ stood.
      - Last-pulse gates go to the engines in rotation that continues across
        dwell boundaries.
      - the rotation is built and was exercised at ENGINES = 2 to 4 in unit simulation of the sample input; at ENGINES = 1 the case cannot arise
+   * - D1
+     - An ECO constraint file that left the sample input delay at 3.6 ns
+       passed the ECO sign-off, because the included locked limits came
+       first and their port entries bound.
+     - high
+     - The ECO configuration includes its own limits file, written by
+       ``scripts/eco_limits.py`` from the locked limits with only the two
+       stream budgets changed, and ``make check_eco_limits`` holds it equal
+       to the locked file otherwise.
+     - the ``sdc`` check on a copy of the ECO constraints with 3.6 ns fails on 68 sample inputs and passes on the committed ones (``runs/eco.rst``); ``make check_eco_limits`` in CI
+   * - D2
+     - A team that changes the layout tool finds a command in ``flow/``
+       that OpenROAD lacks (the repair of the routed design), with nothing
+       in ``tools/`` to say so.
+     - medium
+     - The command stands in the hook ``tools/repair_routed.tcl``, named in
+       ``tools/tools.mk``; the stage sets its rules file and margins.
+     - ``make repair_routed`` in every flow run; ``tools/README.rst``
+   * - D3
+     - The chip cannot integrate the ECO revision: ``make handoff`` wrote
+       the base views alone.
+     - high
+     - ``make handoff_eco`` writes the ECO revision's LEF, Liberty at three
+       corners, netlist, SPEF, SDC of both modes and GDS, and ``make
+       signoff`` collects one folder per revision.
+     - ``make signoff`` ends with ``make release``, which fails on a missing or empty file
+   * - D4
+     - The flow read +0.131 ns of setup slack where sign-off read +0.017 ns,
+       so its repair aimed at a margin that sign-off did not see. The worst
+       path, a final-sum adder split across macro row R4, drove 147 fF
+       through an ``sg13g2_xnor2_1``.
+     - medium
+     - The final timing reads the extractor that sign-off runs, with each
+       corner's capacitance scale. The repair of the routed design extracts
+       at the slow corner's capacitance. Each slice has a placement region
+       beside its macro's pins.
+     - ``runs/correlated_timing.rst``; the placement check ``slice_regions``
+   * - D5
+     - A mutant of the width operand (``meu_engine.sv`` line 475) survived
+       with no record of why.
+     - medium
+     - None in the design. The mutant cancels itself, since every read comes
+       one hold edge after its load.
+     - ``make mutant_sigma`` (the mutant as synthesized passes every bench entry, the bit inverted at the load fails all), ``make formal_sigma``, the case ``width_sweep`` (``runs/mutant_sigma.rst``)
+   * - D6
+     - The layout picture drew a third of the cells grey, the lag unit
+       among them.
+     - low
+     - ``scripts/picture.py`` gives every unnamed cell the unit of the
+       named cells on its nets, else of its nearest neighbours.
+     - the script reports how many cells each rule placed, and fails on a DEF without unit names

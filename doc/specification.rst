@@ -751,6 +751,12 @@ northeast corner. Column 1 holds the history in R1 to R3 and R6 to R8,
 column 2 the lag-0 and lag-1 sums and column 3 the lag-2 and lag-3 sums,
 which are also the parking sets.
 
+Each accumulator slice is placed in a region of the channel that its
+macro's pins face, as wide as the macro and 40 um deep. The region holds the
+slice's registers and the adder that forms its final sum and write data, so
+that adder never straddles a macro row. About 490 cells fill each region to
+about half.
+
 Every macro read ends in a register within 30 um of the macro's pins. At
 the slow corner a read takes up to 7.03 ns with the 5% derate, which with
 0.24 ns of uncertainty and 0.32 ns of setup leaves about 0.4 ns for wire and
