@@ -14,9 +14,11 @@ You build the revision from the base revision's routed database with
 from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then holds
 ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
 ``nzega_meu.gds`` under the same names as the base. The script
-``eco/eco.tcl`` moves the pins, routes their nets again, repairs the
-extracted layout with buffers and sizes only, and lists every cell that it
-changed in ``changes.txt``. It stops if the change exceeds 3,000 cells or
+``eco/eco.tcl`` moves the pins, puts a repeater on each long output haul,
+routes the moved nets again, repairs the extracted layout with buffers
+only, and lists every cell that it changed in ``changes.txt``. The repair
+reads the slow corner's capacitance, and the result is timed on the
+extractor that sign-off runs, as in the base flow. It stops if the change exceeds 3,000 cells or
 adds a register. Sign-off of the revision uses
 ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
 the base revision's routed DEF.
@@ -105,35 +107,43 @@ before the revision's sign-off in ``make signoff``.
 Cell changes
 ------------
 
-The ECO changes no standard cell of the base layout. The figures come from
-``changes.txt`` of the ECO run and agree with the ``frozen`` check of its
-sign-off.
+The ECO adds 131 cells and changes no cell of the base layout. The port
+buffers of the moment outputs stay beside the old pins on the east edge, so
+every moved output crosses 785 to 925 um of the east region to its new pin.
+Each of the 130 outputs gets an ``sg13g2_buf_4`` repeater at the middle of
+that haul, placed with every base cell locked. The repair that follows
+finds no limit or slack to mend, and the router adds one antenna diode on a
+rerouted net. The figures come from ``changes.txt`` of the ECO run and
+agree with the ``frozen`` check of its sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - kind
      - cells
-   * - added
-     - 0
+     - unit
+   * - added, repeaters (``sg13g2_buf_4``)
+     - 130
+     - formatter outputs
+   * - added, antenna diode (``sg13g2_antennanp``)
+     - 1
+     - formatter outputs
    * - resized
      - 0
+     -
    * - moved
      - 0
+     -
    * - removed
      - 0
+     -
    * - registers added
      - 0
-   * - nets routed again
-     - 149
+     -
 
-The moved nets are about 0.8 mm longer on average (the wire length grows
-from 8,074,284 to 8,180,511 um), and the port buffers of the base drive
-them within every slew and load limit, so they need no repair. The router
-reshaped 18 neighbouring nets besides the 131 moment nets. On an earlier
-base layout, before the flow repaired the routed design, the same script
-added one ``sg13g2_buf_1`` in the phase unit to cure a slew fault of that
-base (``runs/eco.rst``).
+The base cells are kept from resizing during the repair, because
+legalization can move a larger cell by a site, and the base placement is
+frozen. ``runs/eco.rst`` gives the runs that led to this form.
 
 Interface slack
 ---------------

@@ -71,6 +71,42 @@ foreach pin $moment {
 }
 puts "moved [llength $moment] pins to the north edge, x [format %.2f [expr {$pin_x + $pitch}]] to [format %.2f $east_pin] um, pitch [format %.2f $pitch] um"
 
+# Split each long haul to a new output pin with a repeater at its middle
+# The port buffers stay beside the old pins on the east edge, so an output net
+# now crosses up to 1.8 mm to the north edge, near the load limit of a port
+# buffer. Base cells keep their places while the repeaters are legalized.
+set repeater_reach [expr {800 * $dbu}]
+set repeaters 0
+foreach net $moved_nets {
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $repeater_reach} {
+            set middle [list [expr {($pin_x + $driver_x) / 2.0 / $dbu}] [expr {($pin_y + $driver_y) / 2.0 / $dbu}]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $middle \
+                -buffer_name mom_repeater -net_name mom_haul
+            incr repeaters
+        }
+    }
+}
+set placed {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        lappend placed [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach item $placed {
+    [lindex $item 0] setPlacementStatus [lindex $item 1]
+}
+puts "inserted $repeaters repeaters on the moment outputs"
+
 # Drop the wires of the moved nets, so that the router lays them anew
 foreach net $moved_nets {
     set wire [$net getWire]
@@ -100,16 +136,28 @@ foreach net [$block getNets] {
 }
 puts "held [llength $clock_nets] clock nets"
 
-# Repair slew, load and timing with sizes and buffers alone
-# Hold gets a margin just under zero. At zero the repair still pads ends that
-# meet hold narrowly, and those ends of the base layout were signed off as
-# they are.
+# Keep the base cells as they are, so that the repair adds buffers alone
+# A resized cell can be moved by legalization, and the base placement is frozen.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+
+# Repair slew, load and timing with buffers
+# Hold gets a margin just under zero. At zero the repair still pads ends that meet hold narrowly,
+# and those ends of the base layout were signed off as they are.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin -0.001
 foreach net $clock_nets {
     $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
 }
 
 # Legalize the new and resized cells alone

@@ -225,3 +225,54 @@ and where a listed file was not collected. The summary script failed on a
 report of the other revision, on a report of a run with ``--only``, on a
 FAIL verdict and on a DEF that the run had not judged. ``make signoff`` was
 not run as a whole, and the ECO views were not used at a chip top.
+
+ECO on the release base
+-----------------------
+
+The base was laid out again for release 1.0, with the slices in their
+regions and the repair on the slow corner's capacitance
+(``runs/correlated_timing.rst``). The ECO then moved to the same
+parasitics: it reads the base's sign-off extraction, repairs on the slow
+corner's capacitance, and is timed at the end on the extractor that
+sign-off runs. On the new base (``build/t1``, commit 9e01701 and later)
+three forms of the script were run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold repair
+     - cells changed
+     - sign-off
+   * - ``eco_slow_rc``
+     - margin 0
+     - 31 hold buffers added, 6 cells resized
+     - not run
+   * - ``eco_margin``
+     - margin just under 0
+     - 5 port buffers resized
+     - FAIL: ``frozen`` and ``electrical``
+   * - ``eco_repeaters``
+     - margin just under 0
+     - 130 repeaters and 1 antenna diode added
+     - whole run below
+
+At a hold margin of 0 the repair padded 35 ends of the base that meet hold
+narrowly, most of them scan paths in the phase unit. A margin just under
+0 leaves them alone. The second form then resized five port buffers of the
+moment outputs for load, and sign-off failed on two more drivers of that
+bus and on one resized buffer that legalization had moved by one site::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst output26171/X 303.1 fF (at most 300), hold40062/X 302.2 fF (at most 300)
+    fail placement: 1 changes: output26201 (was 3450.24 1504.44 R0, is 3449.76 1504.44 R0)
+
+The port buffers stay beside the old pins on the east edge, so every
+moment output now crosses 785 to 925 um of the east region to the north
+edge, and those drivers sat just under their 300 fF limit as the ECO's
+repair read them and just over it as sign-off did. The script now puts an
+``sg13g2_buf_4`` at the middle of every moved output longer than 800 um,
+legalizes the repeaters with every base cell locked, and keeps the base
+cells from being resized during repair, so that the repair can only add
+buffers. All 130 outputs got a repeater, the repair found nothing else to
+do, and the router added one antenna diode. The routed netlist was proved
+equal to the RTL (``make equiv_eco``, 34 s).
