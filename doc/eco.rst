@@ -95,11 +95,14 @@ entries must come before the locked ones, and port entries added to the
 configuration itself would never apply. The locked file is included after
 them so that the sign-off's ``lock`` check ties the configuration to it.
 
-The file is the locked limits with one change: the largest input and output
-delay of the ``smp_*`` entry is 4.4 ns and that of the ``mom_*`` entry
-3.6 ns. It is written by ``scripts/eco_limits.py``, which stops if either
-entry or either delay is not found exactly once, and is committed. You
-rewrite it with ``make eco_limits`` whenever the locked limits change.
+The file holds the locked file's two stream entries, each with the largest
+input and output delay raised, to 4.4 ns for ``smp_*`` and 3.6 ns for
+``mom_*``, and nothing else. Every other limit and goal comes from the
+locked file, which the sign-off must not read twice, since a goal defined
+twice stops its ``goals`` check. The file is written by
+``scripts/eco_limits.py``, which stops if either entry or either delay is
+not found exactly once, and is committed. You rewrite it with
+``make eco_limits`` whenever the locked limits change.
 ``make check_eco_limits`` fails when the committed file differs from what
 the script makes from the present locked file. It runs in ``make ci`` and
 before the revision's sign-off in ``make signoff``.

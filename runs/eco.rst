@@ -181,8 +181,27 @@ the lock check passed without the note (run ``eco_limits_both``)::
     FAIL  sdc          22 of 23 items passed, 410 s
             fail input_delay/func: smp_data[0], smp_data[10], smp_data[11] and 65 more: [0, 3.6] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.4)
 
-``make check_eco_limits`` covers that. It failed on a copy of the
-generated file whose sample input budget was edited back to 3.6 ns::
+With the whole locked file in both includes, the whole ECO sign-off then
+stopped on its goals, since the throughput goal was defined twice::
+
+    ERROR goals        5 of 6 items passed, 0 s
+            error dwell_cycle_ratio: dwell_cycle_ratio is already a figure; give the formula another name
+
+``scripts/eco_limits.py`` now writes the two stream entries alone, and the
+locked file gives every other limit and goal once. On the release base the
+checks that read the limits then passed with the committed configuration,
+and the copy pointed at the 3.6 ns SDC failed on the sample inputs as
+before (runs ``eco_limits_entries`` and ``eco_limits_entries_short``)::
+
+    signoff run signoff/nzega_meu_eco.toml -D build=build/t1 --only lock,design,bench,placement,goals,sdc,frozen --out build/so_eco_goals
+    PASS  sdc          23 of 23 items passed, 316 s
+    PASS  goals        3 of 3 items passed, 0 s
+    signoff run build/tryinc/eco_both_3p6.toml --only lock,sdc -D build=build/rel --out build/tryinc/so2
+    fail input_delay/func: smp_data[0], smp_data[10], smp_data[11] and 65 more: [0, 3.6] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 4.4)
+
+``make check_eco_limits`` holds the generated entries equal to the locked
+ones apart from the budgets. It failed on a copy of the generated file
+whose sample input budget was edited back to 3.6 ns::
 
     FAIL eco_limits: build/eco_handoff_try/limits_fail/edited.limits.toml is not what scripts/eco_limits.py makes from signoff/nzega_meu.limits.toml; run make eco_limits
 

@@ -1,8 +1,8 @@
 # Sign-off of the moment bus ECO
 
-# The locked limits with this revision's stream budgets come first, written by
-# scripts/eco_limits.py, because the first port entry that matches binds. The
-# locked limits follow, so that the lock check ties this configuration to them.
+# This revision's stream budgets come first, written by scripts/eco_limits.py
+# from the locked limits, because the first port entry that matches binds. The
+# locked limits follow and give every other limit and goal.
 include = ["signoff/nzega_meu_eco.limits.toml", "signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
 name = "nzega_meu_eco"
 design = "design.json"
