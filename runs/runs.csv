@@ -17,3 +17,12 @@ eco_hold_pads,2026-12-25,,eco,0.131,0.0,0.083,0,0,108082,5223170,ECO repaired on
 eco_fix,2026-12-25,,signoff,+0.017,0.0,+0.044,0,0,108082,5223170,ECO on the base of 820145a: 1 buffer; frozen slack electrical routing equiv sdc antenna passed
 eco,2026-12-25,,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,ECO on the routed repair base: no cell changed; 149 nets rerouted; 7 checks passed
 signoff_eco,2026-12-25,31aae22,signoff,+0.017,0.0,+0.065,0,0,108082,5223170,ECO revision SIGNOFF PASS: 30 checks; no cell changed; 149 nets rerouted
+extraction_compare,2026-12-26,31aae22,final,-0.285,,+0.092,,,,,flow's extractor scaled 1.12/0.88 on the signed-off base; sign-off read +0.017; runs/correlated_timing.rst
+slice_regions,2026-12-26,dafc222,signoff,+0.186,0.0,+0.054,0,0,108058,,slice regions and repair at slow capacitance; flow read +0.183/+0.055; record only failed
+mutant_sigma,2026-12-26,0969152,signoff,,,,,,108058,,width_sweep case; coverage 99.8% lines 99.1% branches; mutant 30 survives; runs/mutant_sigma.rst
+eco_limits_both,2026-12-26,abb97e7,signoff,,,,,,,,ECO sdc check with the sample input at 3.6 ns fails on 68 inputs with both limits files included
+eco_slow_rc,2026-12-26,9e01701,eco,+0.091,0.0,+0.054,0,0,108058,,ECO at slow capacitance and hold margin 0: 31 hold buffers and 6 resizes
+eco_margin,2026-12-26,9e01701,signoff,+0.186,0.0,+0.054,0,0,108058,,ECO with hold margin under 0: 5 resizes; frozen and electrical failed
+eco_repeaters,2026-12-26,306788e,eco,+0.183,0.0,+0.055,0,0,108058,,130 repeaters and 1 antenna diode added; flow's correlated timing
+eco_limits_entries,2026-12-26,b6e8db8,signoff,,,,,,,,ECO limits file with the two stream entries alone: lock sdc goals frozen passed
+eco_repeaters_signoff,2026-12-26,306788e,signoff,+0.186,0.0,+0.054,0,0,108058,,whole ECO sign-off: 29 checks passed; goals stopped on a goal defined twice; recorded
