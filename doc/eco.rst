@@ -153,12 +153,14 @@ Interface slack
 
 Setup slack is taken at the slow corner and hold slack at the fast corner,
 in functional mode for the streams and AHB-Lite and in shift mode for the
-scan pins. Each figure is the worst endpoint of the sign-off's timing
-facts (``timing/MODE/CORNER/sta.tsv``) whose path starts or ends at the
-interface's pins. Base figures come from the full sign-off of the base
-layout (SIGNOFF PASS, ``runs/signoff_base.rst``), ECO figures from the
-sign-off of the ECO layout, each against its own budgets. The whole
-sign-off of the ECO revision also passed (``runs/eco.rst``).
+scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
+worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
+whose path starts or ends at the interface's pins, each revision against its
+own budgets. The figures come from the release run ``release_1.0``, in
+which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
+prints the table from the two sign-off folders
+(``python3 scripts/interface_slack.py build/signoff/nzega_meu
+build/signoff/nzega_meu_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -169,49 +171,50 @@ sign-off of the ECO revision also passed (``runs/eco.rst``).
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.168
-     - 0.141
-     - 0.367
-     - 0.142
+     - 1.177
+     - 0.091
+     - 0.237
+     - 0.092
    * - sample stream, ``smp_ready``
-     - 2.424
-     - 0.428
-     - 1.625
-     - 0.428
+     - 2.234
+     - 0.508
+     - 1.436
+     - 0.507
    * - moment stream, ``mom_ready``
-     - 1.313
-     - 0.124
-     - 0.565
-     - 0.226
+     - 1.285
+     - 0.179
+     - 0.270
+     - 0.384
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.622
-     - 0.181
-     - 2.367
-     - 0.315
+     - 3.110
+     - 0.152
+     - 1.470
+     - 0.402
    * - AHB-Lite inputs
-     - 9.660
-     - 0.130
-     - 9.660
-     - 0.130
+     - 9.917
+     - 0.126
+     - 9.917
+     - 0.126
    * - AHB-Lite outputs
-     - 7.387
-     - 0.193
-     - 7.387
-     - 0.193
+     - 7.837
+     - 0.177
+     - 7.837
+     - 0.177
    * - scan inputs
-     - 7.212
-     - 0.335
-     - 7.211
-     - 0.335
+     - 6.825
+     - 0.307
+     - 6.823
+     - 0.307
    * - scan outputs
-     - 29.185
-     - 0.277
-     - 29.186
-     - 0.276
+     - 27.726
+     - 0.279
+     - 27.728
+     - 0.279
 
-The sample stream loses the 0.8 ns by which its budget grew, and nothing
-more. The moment input loses 0.4 ns to its budget and about 0.35 ns to the
-longer wire from the north edge, and the outputs lose 0.4 ns and about
-0.85 ns. The AHB-Lite and scan figures do not move. The worst paths of the
-whole design lie inside it and are the same in both revisions: setup slack
-+0.017 ns and hold slack +0.065 ns.
+The sample inputs lose 0.94 ns, of which 0.8 ns is the wider budget; the
+rest was not traced. ``smp_ready`` loses the 0.8 ns alone. The moment input loses 0.4 ns to its budget and about 0.6 ns to the
+longer wire from the north edge. The moment outputs lose 0.4 ns to their
+budget and about 1.2 ns to the haul to the north edge, repeater included,
+and their hold slack grows by the same haul. The AHB-Lite and scan figures
+do not move. The worst paths of the whole design lie inside it and are the
+same in both revisions: setup slack +0.186 ns and hold slack +0.054 ns.

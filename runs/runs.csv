@@ -26,3 +26,4 @@ eco_margin,2026-12-26,9e01701,signoff,+0.186,0.0,+0.054,0,0,108058,,ECO with hol
 eco_repeaters,2026-12-26,306788e,eco,+0.183,0.0,+0.055,0,0,108058,,130 repeaters and 1 antenna diode added; flow's correlated timing
 eco_limits_entries,2026-12-26,b6e8db8,signoff,,,,,,,,ECO limits file with the two stream entries alone: lock sdc goals frozen passed
 eco_repeaters_signoff,2026-12-26,306788e,signoff,+0.186,0.0,+0.054,0,0,108058,,whole ECO sign-off: 29 checks passed; goals stopped on a goal defined twice; recorded
+release_1.0,2026-12-26,a960ca6,signoff,+0.186,0.0,+0.054,0,0,108058,,clean checkout: make signoff 49 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks; own checks pass
