@@ -82,3 +82,37 @@ Not run in this release run: the kit's extra DRC rules
 ``make formal_sigma``, which are not part of ``make signoff``, and CI,
 which ran separately on commit 306788e from a fresh clone with an empty
 HOME and passed.
+
+Checks added for this release
+-----------------------------
+
+Each new check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``slice_regions`` in ``make check_place``
+     - the placed layout of commit 31aae22, which has no regions
+     - ``FAIL slice_regions: 16 faults, such as no region slice_0``
+   * - ``make check_eco_limits``
+     - a copy of the ECO limits with the sample budget set back to 3.6 ns
+     - ``FAIL eco_limits: ... is not what scripts/eco_limits.py makes``
+   * - ``scripts/signoff_summary.py`` in ``make release``
+     - a report of the other revision, of an ``--only`` run, with a FAIL
+       verdict, or of a DEF that the run did not judge
+     - fails with the reason (``runs/eco.rst``)
+   * - ``scripts/interface_slack.py``
+     - a sign-off folder without timing facts
+     - ``FAIL interface_slack: cannot read .../timing/func/slow_1p08V_125C/sta.tsv``
+   * - ``scripts/picture.py``
+     - a missing DEF, a folder, an empty or cut DEF, a DEF without unit
+       names
+     - ``picture.py: cannot read DEF ...`` and the like, exit 1
+   * - ``make mutant_sigma``, ``make formal_sigma``
+     - an RTL copy whose anchor line is reformatted; the proof without the
+       input rule
+     - ``anchor found 0 times``; the proof task fails as expected
+       (``runs/mutant_sigma.rst``)
