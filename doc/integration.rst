@@ -143,8 +143,10 @@ and the constraints of both modes. ``make handoff_eco`` builds the same set
 for the ECO revision in ``build/handoff_eco/``, from the ECO's routed
 database and the constraints in ``eco/constraints/``. ``make`` builds both.
 Each Liberty view is written in a session with only its own corner loaded.
-The SPEF files at the slow and fast corners scale the nominal extraction's
-capacitance by 1.12 and 0.88, as the sign-off's RC corners do. The Liberty
+The SPEF files come from the final extraction, made with the extractor and
+rules that sign-off runs, and those at the slow and fast corners scale its
+nominal capacitance by 1.12 and 0.88 in their unit line, as the sign-off's
+RC corners do. The Liberty
 views keep ``test_mode`` and ``scan_en`` free, so they include the scan
 paths, and you select the mode by case analysis at the top. The netlist has
 no fill cells and no supply connections. The LEF blocks Metal1 to TopMetal1
