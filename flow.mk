@@ -36,13 +36,14 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && sum=$$( (cat $(2); echo '$(SETTINGS)') 
     if [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(STAMP_DIR)/$(1); fi && \
     echo $(STAMP_DIR)/$(1))
 
-.PHONY: synth floorplan pdn scan global_place place cts route repair_routed final gds check_place picture
+.PHONY: synth floorplan pdn scan global_place spares place cts route repair_routed final gds check_place picture
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 global_place: $(LAYOUT_DIR)/4_global_place.odb
+spares: $(LAYOUT_DIR)/4_spares.odb
 place: $(LAYOUT_DIR)/5_place.odb check_place
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
@@ -66,7 +67,11 @@ $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/2_pdn.odb $(call stamp,scan,flow/scan_sw
 $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,global_place,flow/global_place.tcl flow/slice_regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/global_place.tcl,$(LAYOUT_DIR)/logs/4_global_place.log)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
+# Spare cell islands on a grid, with the moment bus repeaters at the hauls' middles
+$(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,spares,flow/spares.tcl flow/moment_bus.tcl $(FLOW_COMMON))
+	$(call layout_step,flow/spares.tcl,$(LAYOUT_DIR)/logs/4_spares.log)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON))

@@ -10,9 +10,14 @@ export HANDOFF_DIR HANDOFF_WORK
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_CORNER_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_BLOCK_FILES := $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
-HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_BLOCK_FILES) $(HANDOFF_CORNER_FILES)
+HANDOFF_FILES := $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_BLOCK_FILES) $(HANDOFF_CORNER_FILES) $(HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv
 
-.PHONY: handoff feed_points check_layout check_clock_tree check_utilization check_gds_layers
+# Spare cells: the kinds that every island holds, and their reach
+CELL_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_KINDS ?= inv_1 inv_4 buf_1 buf_4 nand2_1 nor2_1 and2_1 or2_1 xor2_1 xnor2_1 mux2_1 a21oi_1 o21ai_1 antennanp
+SPARE_REACH_UM ?= 150
+
+.PHONY: handoff feed_points check_layout check_clock_tree check_utilization check_gds_layers check_spares
 
 # Check that every view is there and not empty
 handoff: $(HANDOFF_FILES)
@@ -29,6 +34,11 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(LAYOUT
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(call layout_step,flow/handoff.tcl,$(HANDOFF_WORK)/handoff_$*.log)
 
+# List every spare cell with its kind, place and use
+$(HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv: $(LAYOUT_DIR)/8_final.def scripts/spare_cells.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/spare_cells.py list $< --lef $(CELL_LEF) --output $@
+
 # The slow corner's session also writes the abstract, the netlist and the constraints
 $(HANDOFF_BLOCK_FILES): $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
 	test -s $@
@@ -38,7 +48,12 @@ feed_points: $(LAYOUT_DIR)/8_final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $< signoff/$(DESIGN_TOP).power.toml
 
 # Checks of the final layout that sign-off does not make
-check_layout: check_clock_tree check_utilization check_gds_layers
+check_layout: check_clock_tree check_utilization check_gds_layers check_spares
+
+# Distance from every standard cell to the nearest spare of each kind
+check_spares: $(LAYOUT_DIR)/8_final.def
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_cells.py check $< --lef $(CELL_LEF) --kinds $(SPARE_KINDS) --limit $(SPARE_REACH_UM) | tee $(CHECK_DIR)/spares.log
 
 # Insertion delay and skew of clk over every sink at the slow and fast corners
 check_clock_tree: $(LAYOUT_DIR)/8_final.odb $(HANDOFF_DIR)/$(DESIGN_TOP)_slow.spef $(HANDOFF_DIR)/$(DESIGN_TOP)_fast.spef

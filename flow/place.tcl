@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 
-open_step 4_global_place
+open_step 4_spares
 estimate_parasitics -placement
 
 # Buffer the ports, and split the loads of tie cells
