@@ -14,7 +14,7 @@ eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 # Pin the ECO's own thread count, so that it repeats exactly. The setting is
 # private, because the base layout steps that it depends on must keep theirs.
 $(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
+$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
 	LAYOUT_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(ECO_DIR)/logs/8_extract.log flow/extract.tcl
@@ -36,13 +36,13 @@ ECO_SDC_SHIFT ?= eco/constraints/nzega_meu_shift.sdc
 
 ECO_HANDOFF_CORNER_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 ECO_HANDOFF_BLOCK_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).lef $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).v $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
-ECO_HANDOFF_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds $(ECO_HANDOFF_BLOCK_FILES) $(ECO_HANDOFF_CORNER_FILES)
+ECO_HANDOFF_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds $(ECO_HANDOFF_BLOCK_FILES) $(ECO_HANDOFF_CORNER_FILES) $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv
 
 # The base session's database, folders and constraints, swapped for the revision's
 ECO_HANDOFF_SETTINGS = HANDOFF_DATABASE=$(ECO_DIR)/8_final.odb HANDOFF_SPEF=$(ECO_DIR)/8_final.spef HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
 	SDC_FLOW=$(ECO_SDC) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)
 
-.PHONY: handoff_eco
+.PHONY: handoff_eco check_spares_eco
 
 # Check that every view is there and not empty
 handoff_eco: $(ECO_HANDOFF_FILES)
@@ -58,6 +58,16 @@ $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(ECO_DIR)/8_final.odb flow/handoff.tcl flow/corners.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(wildcard eco/constraints/*.sdc)
 	mkdir -p $(ECO_HANDOFF_WORK)
 	HANDOFF_CORNER=$* $(ECO_HANDOFF_SETTINGS) $(call layout_step,flow/handoff.tcl,$(ECO_HANDOFF_WORK)/handoff_$*.log)
+
+# List every spare cell, marking those that the ECO uses
+$(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv: $(ECO_DIR)/8_final.def scripts/spare_cells.py
+	mkdir -p $(ECO_HANDOFF_DIR)
+	python3 scripts/spare_cells.py list $< --lef $(CELL_LEF) --output $@
+
+# The spares that the ECO leaves free must still reach every cell
+check_spares_eco: $(ECO_DIR)/8_final.def
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_cells.py check $< --lef $(CELL_LEF) --kinds $(SPARE_KINDS) --limit $(SPARE_REACH_UM) --free-only | tee $(CHECK_DIR)/spares_eco.log
 
 # The slow corner's session also writes the abstract, the netlist and the constraints
 $(ECO_HANDOFF_BLOCK_FILES): $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib

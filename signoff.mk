@@ -19,7 +19,7 @@ own_checks: gds handoff
 
 # Build and judge the revision changed by the ECO
 signoff_eco: gds check_eco_limits
-	$(MAKE) eco eco_gds handoff_eco equiv_eco
+	$(MAKE) eco eco_gds handoff_eco equiv_eco check_spares_eco
 	signoff run signoff/nzega_meu_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco
 
 # Fail on a missing or empty file: $(call check_files,FILES)

@@ -39,12 +39,12 @@ reason = "scan chains are stitched after placement"
 [decks]
 extra_rules = false
 
-# The base layout, of which only the moment pins and the repaired cells may change
+# The base layout, of which only the moment pins and the metal and via layers may change
 [frozen]
 start = "$build/layout/8_final.def"
-keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 except = ["mom_*"]
-reason = "the ECO moves the moment bus from the east edge to the north edge above the east region"
+reason = "the ECO moves the moment bus from the east edge to the north edge above the east region, with spare buffers of the base as its repeaters"
 
 # Modes, macros, crossings and allowed cases below are those of signoff/nzega_meu.toml.
 # Change both files together.
