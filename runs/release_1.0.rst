@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit a960ca6. It was cloned afresh into a folder beside
-the working checkout, with ``build/`` a link to an empty folder under
-``/var/cache``, and ``make signoff`` was run there once (run
+Release 1.0 is commit a960ca6. It was cloned afresh, with ``build/`` made
+a link to a new, empty cache folder outside the checkout, and
+``make signoff`` was run there once (run
 ``release_1.0``). It built the RTL to GDS, the hand-off views of both
 revisions, the ECO, the project's own checks and both sign-offs, and
 collected the release folders, in 49 minutes 34 seconds at four threads::
