@@ -60,3 +60,27 @@ release_eco: handoff_eco
 		--judged $(ECO_RELEASE)/$(DESIGN_TOP).def $(ECO_RELEASE)/$(DESIGN_TOP).gds --output $(ECO_RELEASE)/signoff_summary.txt
 	@$(call check_files,$(ECO_RELEASE_FILES))
 	@echo "ECO revision complete in $(ECO_RELEASE)"
+
+# The drc check with the kit's extra rules, which a whole sign-off of this
+# size leaves out, on both revisions side by side
+DRC_EXTRA_DIR ?= $(BUILD_DIR)/drc_extra
+
+.PHONY: drc_extra drc_extra_base drc_extra_eco
+
+drc_extra:
+	$(MAKE) -j2 drc_extra_base drc_extra_eco
+
+drc_extra_base: gds
+	$(call drc_extra_run,$(DESIGN_TOP))
+
+drc_extra_eco: eco_gds
+	$(call drc_extra_run,$(DESIGN_TOP)_eco)
+
+# Run one configuration's drc check with the extra rules: $(call drc_extra_run,NAME)
+define drc_extra_run
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA_DIR)/$(1).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(1).toml || { echo "no extra_rules setting in signoff/$(1).toml"; exit 1; }
+	signoff run $(DRC_EXTRA_DIR)/$(1).toml -D build=$(BUILD_DIR) --only drc --out $(DRC_EXTRA_DIR)/$(1) 2>&1 | tee $(DRC_EXTRA_DIR)/$(1).log
+	grep -q '^PASS  drc' $(DRC_EXTRA_DIR)/$(1).log
+endef
