@@ -133,6 +133,46 @@ by ``hclk``, and each chain starts with its falling-edge registers. Hold
 ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
 directly on the registers.
 
+Spare cells
+-----------
+
+Both revisions carry 3,127 spare cells in 214 islands spread over every
+standard-cell area, so that a later logic change can be made in the metal and
+via layers alone. Every standard cell lies within 150 um of a spare inverter
+and buffer of two sizes, NAND, NOR, AND, OR, XOR and XNOR gates, a 2:1 mux,
+AOI and OAI gates and an antenna diode. ``specification.rst`` gives the
+plan. The spares idle with their inputs tied low and their outputs open, and
+they draw leakage alone.
+
+``nzega_meu_spares.csv`` in each hand-off folder lists every spare and tie
+cell. It is written from the routed DEF by ``scripts/spare_cells.py`` and
+holds one line per cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``name``
+     - instance name, ``spare_ISLAND_KIND_N``
+   * - ``island``, ``kind``, ``master``
+     - island, kind and library cell
+   * - ``x_um``, ``y_um``
+     - origin of the placed cell, in um from the die's southwest corner
+   * - ``state``
+     - ``free`` (inputs tied), ``used`` (rewired by an ECO) or ``tie``
+   * - ``input_nets``, ``output_net``
+     - the nets on its pins
+
+To use a spare in a change of your own, take a ``free`` cell of the right
+kind near the logic that changes, unhook its inputs from the island's tie
+net, connect it, and route the touched nets again. Leave one spare of each
+kind free in every island, so the next change still finds one within
+150 um. ``make check_spares`` measures that reach on the base layout and
+``make check_spares_eco`` on the ECO revision, counting free spares alone.
+In the ECO revision's list the 131 repeaters of the moment bus are marked
+``used``.
+
 Deliverables
 ------------
 
@@ -198,6 +238,10 @@ both revisions are the one cell ``nzega_meu``.
      - yes
    * - ``signoff_summary.txt``
      - verdict, result of each check and the main figures of that run
+     - yes
+     - yes
+   * - ``nzega_meu_spares.csv``
+     - every spare and tie cell with its kind, place and use
      - yes
      - yes
    * - ``eco.tcl``

@@ -757,6 +757,48 @@ slice's registers and the adder that forms its final sum and write data, so
 that adder never straddles a macro row. About 490 cells fill each region to
 about half.
 
+Spare cells stand in islands over every standard-cell area, so that a
+logic change after the masks are made costs metal and via layers alone. A
+grid of 21 by 15 points, 163.5 um apart in x and 163.3 um in y, is laid over
+the core. A point on a row gets its island at the emptiest place within
+40 um, nearer places preferred, and a point over a macro moves out to the nearest place where an
+island fits, which lies in the west strip, a channel or the east region.
+An island that would stand within half a pitch of one already placed is
+dropped, which leaves 214 islands. Islands keep out of the slice regions.
+Every island holds one each of the cells in the table below, inputs tied
+low through its own ``sg13g2_tielo`` cells (at most 8 inputs each, placed
+among them) and outputs open. The islands nearest the middles of the
+moment bus hauls to the north edge (see ``eco.rst``) carry one more
+``sg13g2_buf_4`` for each haul, 131 in four islands of the east region. The
+spares come to 3,127 cells, 2.4% of the design's cells, and the ties to
+871. Every standard cell of the layout, fill included, lies within 150 um of
+a spare of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - inverters
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+   * - buffers
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4`` (the moment haul repeater)
+   * - two-input gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+   * - mux
+     - ``sg13g2_mux2_1``
+   * - AOI and OAI
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+   * - antenna diode
+     - ``sg13g2_antennanp``
+
+A spare is named ``spare_ISLAND_KIND_N`` and its tie nets
+``spare_ISLAND_tie_N``, where the island is named after its grid point
+(``c20_r11`` is column 20, row 11, counted from the southwest) and the kind
+is the cell name without ``sg13g2_``. The spares are placed after global
+placement as fixed cells and kept from the repairs and the tree builder.
+
 Every macro read ends in a register within 30 um of the macro's pins. At
 the slow corner a read takes up to 7.03 ns with the 5% derate, which with
 0.24 ns of uncertainty and 0.32 ns of setup leaves about 0.4 ns for wire and
