@@ -47,6 +47,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DIR)/layout/5_place.def --out $(CI_DIR)/signoff_early
 	@echo "ci: routing and slack"
 	$(CI_MAKE) check_route
+	@echo "ci: reach of the spare cells"
+	$(CI_MAKE) CHECK_DIR=$(CI_DIR)/checks check_spares
 	@echo "ci: equivalence of the synthesized and routed netlists with the RTL"
 	$(CI_MAKE) equiv_synth equiv
 	@echo "ci: all passed"
