@@ -86,3 +86,10 @@ eco_limits:
 # Fail where the committed ECO limits are not those that the locked limits give
 check_eco_limits:
 	python3 scripts/eco_limits.py --check --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS)
+
+# Table of the spare repeaters of the ECO with the slack at each moment pin,
+# from the ECO run and its sign-off
+.PHONY: eco_repeaters
+
+eco_repeaters: $(ECO_DIR)/8_final.odb
+	python3 scripts/eco_repeaters.py $(ECO_DIR)/repeaters.txt $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco --output doc/eco_repeaters.rst

@@ -14,14 +14,17 @@ You build the revision from the base revision's routed database with
 from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then holds
 ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
 ``nzega_meu.gds`` under the same names as the base. The script
-``eco/eco.tcl`` moves the pins, puts a repeater on each long output haul,
-routes the moved nets again, repairs the extracted layout with buffers
-only, and lists every cell that it changed in ``changes.txt``. The repair
-reads the slow corner's capacitance, and the result is timed on the
-extractor that sign-off runs, as in the base flow. It stops if the change exceeds 3,000 cells or
-adds a register. Sign-off of the revision uses
-``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
-the base revision's routed DEF.
+``eco/eco.tcl`` changes the metal and via layers alone. It moves the pins,
+takes a spare buffer of the base as the repeater of each long haul, rewires
+it from its tie net, and routes the touched nets again. An antenna that the
+new wires break would be repaired by joining a spare diode to the net. The
+script stops if a cell was added, removed, resized or moved. The result is
+timed on the extractor that sign-off runs, as in the base flow. Sign-off of
+the revision uses ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table
+holds the layout to the base revision's routed DEF, ``placement`` and
+``base_layers`` included, so the sign-off shows that the revisions differ in
+metal and via layers alone. Masks of the front end and of the cells are
+shared.
 
 ``make handoff_eco`` writes the revision's hand-off views to
 ``$(BUILD_DIR)/handoff_eco/``, with the same session as the base views and
@@ -107,46 +110,39 @@ not found exactly once, and is committed. You rewrite it with
 the script makes from the present locked file. It runs in ``make ci`` and
 before the revision's sign-off in ``make signoff``.
 
-Cell changes
-------------
+Spare repeaters
+---------------
 
-The ECO adds 131 cells and changes no cell of the base layout. The port
-buffers of the moment outputs stay beside the old pins on the east edge, so
-every moved output crosses 785 to 925 um of the east region to its new pin.
-Each of the 130 outputs gets an ``sg13g2_buf_4`` repeater at the middle of
-that haul, placed with every base cell locked. The repair that follows
-finds no limit or slack to mend, and the router adds one antenna diode on a
-rerouted net. The figures come from ``changes.txt`` of the ECO run and
-agree with the ``frozen`` check of its sign-off.
+The port buffers of the moment stream stay beside the old pins on the east
+edge, so every moved pin lies 0.9 to 1.5 mm of wire from the cell at its
+other end, which is near the load limit of a port buffer. Each of these 131
+hauls (130 outputs and ``mom_ready``) gets an ``sg13g2_buf_4`` repeater
+near its middle. The base carries one spare ``sg13g2_buf_4`` for every haul
+in the four islands nearest the middles, besides the one in every island.
+The ECO pairs hauls and free spares by distance, the closest pairs first,
+and holds back one buffer in every island, so each island keeps a spare of
+each kind. On an output the repeater drives the port, and the net from the
+port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
+repeater drives the old input buffer. No other cell changes, and the fill is
+the base revision's.
 
-.. list-table::
-   :header-rows: 1
+The repeaters stand 8.7 to 177.7 um from the middles of their hauls, 75 um
+at the median. The table below gives each one with the worst setup and hold
+slack at its pin, from the revision's sign-off. A least-squares fit of the
+outputs' setup slack against the distance from the middle and the haul
+length gives the cost of a repeater off the middle, which is small against
+the slack of at least 1.4 ns that every output keeps (``runs/eco.rst``).
+The antenna check found no net to repair, so no spare diode was used.
 
-   * - kind
-     - cells
-     - unit
-   * - added, repeaters (``sg13g2_buf_4``)
-     - 130
-     - formatter outputs
-   * - added, antenna diode (``sg13g2_antennanp``)
-     - 1
-     - formatter outputs
-   * - resized
-     - 0
-     -
-   * - moved
-     - 0
-     -
-   * - removed
-     - 0
-     -
-   * - registers added
-     - 0
-     -
+.. include:: eco_repeaters.rst
 
-The base cells are kept from resizing during the repair, because
-legalization can move a larger cell by a site, and the base placement is
-frozen. ``runs/eco.rst`` gives the runs that led to this form.
+Nets rerouted
+-------------
+
+The router lays the 131 moved nets, the 131 new ``mom_haul_N`` nets and the
+tie nets that lost a load, and it may move the wires of neighbours that
+cross them. The ``frozen`` check of the revision's sign-off counts the nets
+whose wiring differs from the base.
 
 Interface slack
 ---------------
@@ -156,7 +152,7 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
-own budgets. The figures come from the release run ``release_1.0``, in
+own budgets. The figures come from the release run ``release_1.1``, in
 which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
 prints the table from the two sign-off folders
 (``python3 scripts/interface_slack.py build/signoff/nzega_meu
@@ -171,50 +167,51 @@ build/signoff/nzega_meu_eco``).
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.177
-     - 0.091
-     - 0.237
-     - 0.092
+     - 1.363
+     - 0.107
+     - 0.281
+     - 0.108
    * - sample stream, ``smp_ready``
-     - 2.234
-     - 0.508
-     - 1.436
-     - 0.507
+     - 2.382
+     - 0.463
+     - 1.584
+     - 0.462
    * - moment stream, ``mom_ready``
-     - 1.285
-     - 0.179
-     - 0.270
-     - 0.384
+     - 1.234
+     - 0.131
+     - 0.248
+     - 0.325
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.110
-     - 0.152
-     - 1.470
-     - 0.402
+     - 3.114
+     - 0.246
+     - 1.552
+     - 0.511
    * - AHB-Lite inputs
-     - 9.917
-     - 0.126
-     - 9.917
-     - 0.126
+     - 9.927
+     - 0.123
+     - 9.927
+     - 0.123
    * - AHB-Lite outputs
-     - 7.837
-     - 0.177
-     - 7.837
-     - 0.177
+     - 7.760
+     - 0.188
+     - 7.760
+     - 0.188
    * - scan inputs
-     - 6.825
-     - 0.307
-     - 6.823
-     - 0.307
+     - 7.492
+     - 0.319
+     - 7.490
+     - 0.319
    * - scan outputs
-     - 27.726
-     - 0.279
-     - 27.728
-     - 0.279
+     - 28.282
+     - 0.296
+     - 28.285
+     - 0.295
 
-The sample inputs lose 0.94 ns, of which 0.8 ns is the wider budget; the
-rest was not traced. ``smp_ready`` loses the 0.8 ns alone. The moment input loses 0.4 ns to its budget and about 0.6 ns to the
-longer wire from the north edge. The moment outputs lose 0.4 ns to their
+The sample inputs lose 1.08 ns, of which 0.8 ns is the wider budget; the
+rest was not traced. ``smp_ready`` loses the 0.8 ns alone. The moment input
+loses 0.4 ns to its budget and about 0.6 ns to the longer wire from the
+north edge, repeater included. The moment outputs lose 0.4 ns to their
 budget and about 1.2 ns to the haul to the north edge, repeater included,
-and their hold slack grows by the same haul. The AHB-Lite and scan figures
-do not move. The worst paths of the whole design lie inside it and are the
-same in both revisions: setup slack +0.186 ns and hold slack +0.054 ns.
+and their hold slack grows by the haul. The AHB-Lite and scan figures do
+not move. The worst paths of the whole design lie inside it and are the
+same in both revisions: setup slack +0.172 ns and hold slack +0.086 ns.
