@@ -295,3 +295,69 @@ cells from being resized during repair, so that the repair can only add
 buffers. All 130 outputs got a repeater, the repair found nothing else to
 do, and the router added one antenna diode. The routed netlist was proved
 equal to the RTL (``make equiv_eco``, 34 s).
+
+Metal-only ECO on spare buffers
+-------------------------------
+
+Release 1.0 made the ECO revision with 130 new repeaters and one new
+antenna diode, so the two revisions differed in every layer. The base now
+carries spare cells (``spare_cells.rst``), and ``eco/eco.tcl`` takes its
+repeaters from them. It no longer removes the fill, runs no repair and
+legalizes nothing. For each haul longer than 800 um it takes the free
+``sg13g2_buf_4`` nearest the haul's middle, the closest pairs first and one
+held back in every island, moves its input from the island's tie net onto
+the haul, and routes the moved nets, the new ``mom_haul_N`` nets and the tie
+nets that lost a load. It then runs the antenna check, with up to three
+rounds that would join a free spare diode to a net that breaks the rule.
+The script stops if any cell differs from the start in name, cell or place.
+
+The first form repeated the 130 outputs alone. ``mom_ready`` then crossed
+from the north edge to its input buffer unrepeated, and the flow's final
+timing gave -0.070 ns at ``u_fmt.fmt_free[5]``, where the input buffer took
+0.54 ns to drive the haul. The base now carries a spare for ``mom_ready``
+too, and the ECO treats an input's haul like an output's, with the repeater
+between the pin and the old input buffer. With that the flow gave +0.128 ns
+at the same register, and the ECO's sign-off +0.248 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hauls repeated
+     - cells added, removed, resized or moved
+     - antenna repairs
+     - flow setup (ns)
+     - flow hold (ns)
+   * - ``eco_spares_outputs``
+     - 130
+     - 0
+     - 0
+     - -0.070
+     - +0.088
+   * - ``eco_spares``
+     - 131
+     - 0
+     - 0
+     - +0.128
+     - +0.086
+
+The ECO takes 1.6 minutes at two threads, against about 20 for the repair
+round of release 1.0. Its sign-off (run ``eco_spares``, whole, with the
+``ir``, ``lvs``, ``drc``, ``rtl``, ``goals`` and ``record`` checks run again
+on their own after the first run was stopped for lack of memory) passed
+``frozen`` with ``placement`` and ``base_layers`` kept::
+
+    PASS  frozen       9 of 9 items passed, 616 s
+            note: pins: frozen.except allows 131 changes
+            note: pin_order: frozen.except allows 131 changes
+
+The repeaters stand 8.7 to 177.7 um from the middles of their hauls, 75 um
+at the median, because the hauls' spares sit in four islands. Against
+release 1.0, whose repeaters were placed at the middles, the setup slack at
+the moment outputs fell by 0.087 ns on average, and the same pins in the
+base revision fell by 0.073 ns, so about 14 ps is left for the ECO itself.
+Neither that difference nor the slack itself follows the distance from the
+middle. A least-squares fit over the 130 outputs gives -1.8 ps per 100 um
+(``scripts/eco_repeaters.py``). A quarter of the haul on either side of the
+middle costs little, since each half of a 1 mm haul is a short line for an
+``sg13g2_buf_4``, and the worst output keeps 1.552 ns of setup slack.
