@@ -9,6 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 UNITS = [
+    ("spare cells", r"^spare_", 0x7CFC00),
     ("lag unit", r"^u_lag\.", 0xE8731A),
     ("sample input", r"^u_sample\.", 0xF2C12E),
     ("accumulator slices", r"^g_acc", 0x2E8BC0),
