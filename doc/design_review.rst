@@ -7,7 +7,8 @@ that they could show is a row below, with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A second
 reading added rows C1 to C6, each worked through on the plan as it then
 stood. A reading of the signed-off repository before release 1.0 added rows
-D1 to D6, each shown on the committed files and runs.
+D1 to D6, each shown on the committed files and runs. A reading of release
+1.0 on its way to tapeout added rows E1 to E5.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,33 @@ D1 to D6, each shown on the committed files and runs.
      - ``scripts/picture.py`` gives every unnamed cell the unit of the
        named cells on its nets, else of its nearest neighbours.
      - the script reports how many cells each rule placed, and fails on a DEF without unit names
+   * - E1
+     - The base held no spare cells, so any logic change after the masks
+       are made would cost every mask.
+     - high
+     - 214 islands of spare cells on a grid over every standard-cell area,
+       3,127 spares in all, placed after global placement.
+     - ``make check_spares`` fails above 150 um from any standard cell to a spare of each kind, and failed on the release 1.0 layout (``runs/spare_cells.rst``)
+   * - E2
+     - The ECO added 130 repeaters and an antenna diode, so the two
+       revisions differed in every layer.
+     - high
+     - The ECO takes its repeaters from the base's spare buffers and adds,
+       removes, resizes and moves no cell.
+     - the ECO sign-off's ``frozen`` check keeps ``placement`` and ``base_layers`` (``runs/eco.rst``)
+   * - E3
+     - The kit's extra DRC rules were never run on the block.
+     - medium
+     - ``make drc_extra`` runs the drc check with them on both revisions.
+     - ``runs/drc_extra.rst``
+   * - E4
+     - The ECO's limits file called the moment stream's edge east.
+     - low
+     - ``scripts/eco_limits.py`` writes each stream's edge in the ECO
+       revision.
+     - ``make check_eco_limits``
+   * - E5
+     - The release 1.0 record named a folder of the machine it ran on.
+     - low
+     - Records say how the build folder was made, not where it lay.
+     - none; a reading of ``runs/``
