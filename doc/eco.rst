@@ -139,10 +139,27 @@ The antenna check found no net to repair, so no spare diode was used.
 Nets rerouted
 -------------
 
-The router lays the 131 moved nets, the 131 new ``mom_haul_N`` nets and the
-tie nets that lost a load, and it may move the wires of neighbours that
-cross them. The ``frozen`` check of the revision's sign-off counts the nets
-whose wiring differs from the base.
+The ``frozen`` check of the revision's sign-off counts 298 nets whose wiring
+differs from the base revision. A comparison of the two routed DEFs of the
+release run names them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - moment pins, moved to the north edge (``mom_*``)
+     - 131
+   * - hauls to the repeaters (``mom_haul_N``)
+     - 131
+   * - tie nets of the islands that gave a repeater
+     - 25
+   * - other nets whose wires the router laid again, one of them a clock
+       net behind a clock gate (``clknet_3_4__f__001478_``)
+     - 11
+
+No cell was added, removed, resized or moved, and the fill is unchanged, so
+the revisions differ in the metal and via layers alone.
 
 Interface slack
 ---------------

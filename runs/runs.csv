@@ -27,3 +27,12 @@ eco_repeaters,2026-12-26,306788e,eco,+0.183,0.0,+0.055,0,0,108058,,130 repeaters
 eco_limits_entries,2026-12-26,b6e8db8,signoff,,,,,,,,ECO limits file with the two stream entries alone: lock sdc goals frozen passed
 eco_repeaters_signoff,2026-12-26,306788e,signoff,+0.186,0.0,+0.054,0,0,108058,,whole ECO sign-off: 29 checks passed; goals stopped on a goal defined twice; recorded
 release_1.0,2026-12-26,a960ca6,signoff,+0.186,0.0,+0.054,0,0,108058,,clean checkout: make signoff 49 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks; own checks pass
+spares_first,2026-12-26,,final,+0.166,0.0,+0.084,0,0,108058,,214 spare islands with two diodes each (3340 spares); flow's correlated timing; reach 141 um at placement
+spares_base,2026-12-26,d7ffec6,final,+0.165,0.0,+0.086,0,0,108058,,214 islands one diode (3127 spares); reach 144.5 um; ECO hauls include mom_ready
+eco_spares_outputs,2026-12-26,,eco,-0.070,-0.1,+0.088,0,0,108058,,metal-only ECO on 130 spare buffers; mom_ready unrepeated
+eco_spares,2026-12-26,0ecb8da,eco,+0.128,0.0,+0.086,0,0,108058,,metal-only ECO on 131 spare buffers; no cell changed; no antenna repair
+macro_leaf,2026-12-26,,final,+0.073,0.0,+0.094,0,0,108058,,macro clock pins moved to read registers' leaves; dropped
+spares_base_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,whole base sign-off: SIGNOFF PASS 30 checks; record passed
+eco_spares_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,whole ECO sign-off stopped for lack of memory after 25 checks passed (frozen with placement and base_layers); ir lvs drc rtl passed in a run of their own
+release_1.1,2026-12-26,e502763,signoff,+0.172,0.0,+0.086,0,0,108058,,clean checkout: make signoff 50 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks (frozen with placement and base_layers); own checks pass
+drc_extra_base,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the base GDS: PASS, 0 markers, 69 min
