@@ -114,7 +114,7 @@ Spare repeaters
 ---------------
 
 The port buffers of the moment stream stay beside the old pins on the east
-edge, so every moved pin lies 0.9 to 1.5 mm of wire from the cell at its
+edge, so every moved pin lies 1.2 to 1.6 mm (x plus y) from the cell at its
 other end, which is near the load limit of a port buffer. Each of these 131
 hauls (130 outputs and ``mom_ready``) gets an ``sg13g2_buf_4`` repeater
 near its middle. The base carries one spare ``sg13g2_buf_4`` for every haul
@@ -130,8 +130,8 @@ The repeaters stand 8.7 to 177.7 um from the middles of their hauls, 75 um
 at the median. The table below gives each one with the worst setup and hold
 slack at its pin, from the revision's sign-off. A least-squares fit of the
 outputs' setup slack against the distance from the middle and the haul
-length gives the cost of a repeater off the middle, which is small against
-the slack of at least 1.4 ns that every output keeps (``runs/eco.rst``).
+length gives -1.8 ps for every 100 um off the middle, which is lost in the
+slack of at least 1.552 ns that every output keeps (``runs/eco.rst``).
 The antenna check found no net to repair, so no spare diode was used.
 
 .. include:: eco_repeaters.rst
@@ -155,7 +155,7 @@ release run names them.
    * - tie nets of the islands that gave a repeater
      - 25
    * - other nets whose wires the router laid again, one of them a clock
-       net behind a clock gate (``clknet_3_4__f__001478_``)
+       net (``clknet_3_4__f__001478_``)
      - 11
 
 No cell was added, removed, resized or moved, and the fill is unchanged, so
