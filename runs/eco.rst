@@ -358,6 +358,7 @@ the moment outputs fell by 0.087 ns on average, and the same pins in the
 base revision fell by 0.073 ns, so about 14 ps is left for the ECO itself.
 Neither that difference nor the slack itself follows the distance from the
 middle. A least-squares fit over the 130 outputs gives -1.8 ps per 100 um
-(``scripts/eco_repeaters.py``). A quarter of the haul on either side of the
-middle costs little, since each half of a 1 mm haul is a short line for an
-``sg13g2_buf_4``, and the worst output keeps 1.552 ns of setup slack.
+(``scripts/eco_repeaters.py``). A repeater 178 um off the middle of a haul
+of 1.2 to 1.6 mm leaves its halves at most 30% apart in length, each of
+them a short line for an ``sg13g2_buf_4``, and the worst output keeps
+1.552 ns of setup slack in the revision's sign-off.
