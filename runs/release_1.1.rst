@@ -82,9 +82,10 @@ moved no cell. ``doc/eco.rst`` gives the slack at each interface, printed by
 and ``doc/eco_repeaters.rst`` each repeater, written by ``make
 eco_repeaters`` from this run.
 
-The kit's extra DRC rules ran after the release run, on the base from the
-working build's identical layout and on the ECO from this run's GDS
-(``make drc_extra``, ``runs/drc_extra.rst``). Not run in this release run:
+The kit's extra DRC rules ran outside the release run, on the base from
+the working build's identical layout before it and on the ECO from this
+run's GDS after it (``make drc_extra``, ``runs/drc_extra.rst``). Both
+passed with no marker. Not run in this release run:
 ``make mutant_sigma`` and ``make formal_sigma``, which are not part of
 ``make signoff``, and CI, which runs on landing.
 

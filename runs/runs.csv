@@ -36,3 +36,4 @@ spares_base_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,who
 eco_spares_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,whole ECO sign-off stopped for lack of memory after 25 checks passed (frozen with placement and base_layers); ir lvs drc rtl passed in a run of their own
 release_1.1,2026-12-26,e502763,signoff,+0.172,0.0,+0.086,0,0,108058,,clean checkout: make signoff 50 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks (frozen with placement and base_layers); own checks pass
 drc_extra_base,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the base GDS: PASS, 0 markers, 69 min
+drc_extra_eco,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the ECO GDS of the release run: PASS, 0 markers, 70 min

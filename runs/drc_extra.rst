@@ -1,0 +1,55 @@
+Extra DRC rules
+===============
+
+Sign-off leaves the kit's extra DRC rules out of a design of over 10,000
+cells, and release 1.0 never ran them. ``make drc_extra`` runs the sign-off's
+``drc`` check with them on both revisions, each with its own output folder.
+It writes a copy of each sign-off configuration with
+``decks.extra_rules = true`` into ``build/drc_extra/`` and fails unless both
+runs print ``PASS  drc``. The main deck runs as in every sign-off, and the
+extra rules run in six parts side by side, each in a KLayout process of its
+own that takes up to 7.6 GB.
+
+Release 1.1
+-----------
+
+Both runs read the GDS of release 1.1. The base run read the GDS of the
+working build ``spares_base``, while the release run (``release_1.1``) was
+still to come. That build's routed DEF is byte for byte the release run's,
+and its GDS differs from the release run's only in the time stamps of the
+GDS records. KLayout's ``strmcmp`` finds the two layouts identical. The
+ECO run read the release run's own GDS, in its checkout, after the release
+run had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict of the drc check
+     - markers of the extra rules
+     - run time
+   * - base
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 69 minutes
+   * - ECO
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 70 minutes
+
+The base run's log (the ECO run's reads the same, in 4,184 s)::
+
+    PASS  drc          3 of 3 items passed, 4124 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The note that the extra rules were left out, which every whole sign-off
+prints, is absent. The longest part (3,706 s) holds the rules over the
+most layers. The macros are the kit's and are checked as black boxes, as in
+the whole sign-off, and density was not judged, since the sign-off
+configuration does not ask for it.
+
+A run of both revisions side by side beside a whole sign-off ran out of
+memory on this machine of 47 GB, and the process with the most memory was
+stopped: once a part of the extra rules, once the ECO revision's sign-off.
+Run ``make drc_extra`` alone.
