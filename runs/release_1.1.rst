@@ -87,7 +87,9 @@ the working build's identical layout before it and on the ECO from this
 run's GDS after it (``make drc_extra``, ``runs/drc_extra.rst``). Both
 passed with no marker. Not run in this release run:
 ``make mutant_sigma`` and ``make formal_sigma``, which are not part of
-``make signoff``, and CI, which runs on landing.
+``make signoff``, and CI, which ran separately on commit c2c3106 from a
+fresh clone with an empty HOME and passed in 625 s, the reach of the spare
+cells included.
 
 Checks added for this release
 -----------------------------
