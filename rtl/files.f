@@ -2,6 +2,7 @@ rtl/meu_pkg.sv
 rtl/meu_sync2.sv
 rtl/meu_reset_sync.sv
 rtl/meu_clock_gate.sv
+rtl/meu_gate_check.sv
 rtl/meu_sram_2p.sv
 rtl/meu_sram_1p.sv
 rtl/meu_log2.sv
