@@ -10,6 +10,11 @@ synth = "$build/synth/nzega_meu.v"
 def = "$build/layout/8_final.def"
 gds = "$build/layout/nzega_meu.gds"
 
+# Workload power at most 10% below release 1.1's 180.34 mW
+[[goal]]
+figure = "power_mw"
+max = 162.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nzega_meu_func.sdc"]

@@ -16,6 +16,11 @@ synth = "$build/synth/nzega_meu.v"
 def = "$build/eco/8_final.def"
 gds = "$build/eco/nzega_meu.gds"
 
+# Workload power at most 10% below release 1.1's 180.34 mW
+[[goal]]
+figure = "power_mw"
+max = 162.0
+
 [[mode]]
 name = "func"
 sdc = ["eco/constraints/nzega_meu_func.sdc"]
