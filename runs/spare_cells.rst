@@ -81,3 +81,22 @@ still a history macro read (``macro_clock_arrival.rst``).
 The placed cells include the 3,127 spares and 871 ties, so the logic and its
 repair hold about the same number of cells as before. The spares add
 nothing measurable to power, since their inputs never switch.
+
+One island missing
+------------------
+
+The reach check was also run on a copy of release 1.1's routed DEF
+(``build/layout/8_final.def`` of the working build, byte for byte the
+release run's) from which the 18 spares of island ``c10_r07`` were removed,
+with the component count of the section lowered to match. Every kind then
+missed the limit, with the farthest cells near the empty grid point::
+
+    spare cells: 3113 of 14 kinds in 213 islands, 364111 components
+      inv_1         213 spares, farthest cell   171.6 um at (1975.9, 1249.3) from island c11_r06  FAIL
+    largest distance to a spare of each kind: 171.6 um, limit 150.0 um
+    FAIL: beyond the limit: a21oi_1, and2_1, antennanp, buf_1, buf_4, inv_1, ...
+
+So a single lost island is enough to fail the 150 um limit, and the check
+does not pass on the grid's spacing alone. With the copy's count left at
+the original value the script stopped earlier, on the mismatch between the
+components read and the count that the section gives.
