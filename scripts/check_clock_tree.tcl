@@ -82,6 +82,68 @@ foreach {name value limit target} [list insertion $latest $insertion_limit $inse
     }
 }
 
+# Find the sinks behind each clock gate through the tree's buffers and inverters
+set gated_sinks {}
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                dict set gated_sinks [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"] 1
+            }
+        }
+    }
+}
+
+# Hold every register to a clock, counting those behind the gates
+set registers 0
+set unclocked {}
+set clocked_pins {}
+foreach clock_name {clk hclk} {
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock [get_clocks $clock_name] -clock_pins] {
+            dict set clocked_pins [get_full_name $pin] 1
+        }
+    }
+}
+set gated_registers 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} continue
+    incr registers
+    if {[dict exists $gated_sinks $name]} {
+        incr gated_registers
+    }
+    if {![dict exists $clocked_pins $name]} {
+        lappend unclocked $name
+    }
+}
+puts [format "%d registers, %d of them behind %d clock gates" $registers $gated_registers $gates]
+if {[llength $unclocked]} {
+    puts "FAIL registers_$corner: [llength $unclocked] of $registers registers reached by no clock, first [lindex $unclocked 0]"
+    incr failures
+} elseif {$gates && $gated_registers == 0} {
+    puts "FAIL gated_$corner: no register found behind the $gates clock gates"
+    incr failures
+} else {
+    puts "PASS registers_$corner: all $registers registers reached by clk or hclk, $gated_registers through a clock gate"
+}
+
 # Hold every macro clock pin to the tree
 set macro_pins 0
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]] {
