@@ -347,14 +347,8 @@ foreach island $islands {
 global_connect
 
 # Report the islands and their cells
-set design_cells 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        incr design_cells
-    }
-}
 set spares [expr {$cell_count - [dict get $kind_count tielo]}]
-puts "spare cells: $spares in [llength $islands] islands, with [dict get $kind_count tielo] tie cells, [format %.2f [expr {100.0 * $spares / ($design_cells - $cell_count)}]]% of the other cells"
+puts "spare cells: $spares in [llength $islands] islands, with [dict get $kind_count tielo] tie cells"
 dict for {kind count} $kind_count {
     puts "  $kind $count"
 }
