@@ -84,3 +84,12 @@ define drc_extra_run
 	signoff run $(DRC_EXTRA_DIR)/$(1).toml -D build=$(BUILD_DIR) --only drc --out $(DRC_EXTRA_DIR)/$(1) 2>&1 | tee $(DRC_EXTRA_DIR)/$(1).log
 	grep -q '^PASS  drc' $(DRC_EXTRA_DIR)/$(1).log
 endef
+
+# Power of the base revision's sign-off by unit and kind
+POWER_SO_DIR ?= $(SIGNOFF_OUT)/$(DESIGN_TOP)
+POWER_LABEL ?= $(DESIGN_TOP)
+
+.PHONY: power_breakdown
+
+power_breakdown:
+	python3 scripts/power_breakdown.py $(POWER_SO_DIR) --label "$(POWER_LABEL)" --out $(BUILD_DIR)/power_breakdown.rst
