@@ -21,8 +21,10 @@ MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 OPENROAD ?= openroad
+# Core clock tree top: builder, or designed (flow/clock_top.tcl)
+CLOCK_TOP ?= builder
 
-export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -30,9 +32,10 @@ FLOW_COMMON := flow/settings.tcl
 
 # Stamp the content of a step's inputs and settings, so that a step runs again
 # when they change, and not when a fresh checkout only renews their dates
+# A third argument holds settings of that step alone.
 STAMP_DIR = $(BUILD_DIR)/stamps
 SETTINGS = $(MACROS) $(DONT_USE_CELLS) $(THREADS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CTS_ARGS)
-stamp = $(shell mkdir -p $(STAMP_DIR) && sum=$$( (cat $(2); echo '$(SETTINGS)') | sha256sum | cut -d' ' -f1) && \
+stamp = $(shell mkdir -p $(STAMP_DIR) && sum=$$( (cat $(2); echo '$(SETTINGS)$(if $(3), $(3))') | sha256sum | cut -d' ' -f1) && \
     if [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(STAMP_DIR)/$(1); fi && \
     echo $(STAMP_DIR)/$(1))
 
@@ -74,7 +77,7 @@ $(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,spares
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl $(FLOW_COMMON))
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP))
 	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))

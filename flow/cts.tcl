@@ -7,9 +7,14 @@ estimate_parasitics -placement
 
 # Build the trees from the southwest pin to balanced leaves
 # IHP's fan-out limit of 8 binds the leaves; the upper levels get the router's
-# non-default rule of double spacing.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr half {*}[env_or CTS_ARGS ""]
+# non-default rule of double spacing. CLOCK_TOP=designed lays the core clock's
+# trunk by script and leaves the builder the leaves below it.
+if {[env_or CLOCK_TOP builder] eq "designed"} {
+    source flow/clock_top.tcl
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+        -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr half {*}[env_or CTS_ARGS ""]
+}
 
 # Time against the built tree, with the port budgets from its mean arrival
 set ::clock_tree_built 1
