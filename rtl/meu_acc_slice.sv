@@ -49,6 +49,9 @@ module meu_acc_slice #(
   logic [31:0] wr_data;
   logic [31:0] stored;
   logic [31:0] sum;
+  logic        fin_load;
+  logic [31:0] fin_next;
+  logic        fin_clk;
 
   // select accesses
   assign acc_read = read_valid && (read_pulse > 3'(LAG));
@@ -71,6 +74,7 @@ module meu_acc_slice #(
 
   meu_sram_2p u_sram (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
@@ -81,11 +85,31 @@ module meu_acc_slice #(
   );
 
   // hold the final sum of a last-pulse gate
-  always_ff @(posedge clk) begin
-    if (term_valid && term_last_pulse) begin
-      fin_sum <= (term_pulse >= 3'(LAG)) ? sum : 32'd0;
-    end
+  assign fin_load = term_valid && term_last_pulse;
+  assign fin_next = (term_pulse >= 3'(LAG)) ? sum : 32'd0;
+
+  meu_clock_gate u_fin_cg (
+    .clk     (clk),
+    .en      (fin_load),
+    .test_en (scan_en),
+    .gclk    (fin_clk)
+  );
+
+  always_ff @(posedge fin_clk) begin
+    fin_sum <= fin_next;
   end
+
+  meu_gate_check #(
+    .WIDTH (32)
+  ) u_fin_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (fin_load),
+    .load    (fin_load),
+    .d       (fin_next),
+    .q       (fin_sum)
+  );
 
   // check that parking never shares a port cycle with accumulation
   if (PARKS) begin : g_park_check

@@ -1,6 +1,7 @@
 // Two-port SRAM wrapper
 module meu_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
@@ -22,23 +23,66 @@ module meu_sram_2p (
   logic [31:0] wr_data_fall;
   logic        read_en;
   logic        write_en;
+  logic        read_done;
+  logic        read_clk;
+  logic        write_clk;
+  logic        dout_clk;
   logic [31:0] mem_dout;
 
-  // capture requests
-  always_ff @(posedge clk) begin
-    rd_en_rise <= rd_en;
-    rd_addr_rise <= rd_addr;
-    wr_en_rise <= wr_en;
-    wr_addr_rise <= wr_addr;
-    wr_data_rise <= wr_data;
+  // capture request flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en_rise <= 1'b0;
+      wr_en_rise <= 1'b0;
+    end else begin
+      rd_en_rise <= rd_en;
+      wr_en_rise <= wr_en;
+    end
   end
 
   // Launch every macro input half a cycle late, because the macro needs up
   // to 1.03 ns of hold and the falling edge gives it without delay cells.
-  always_ff @(negedge clk) begin
-    rd_en_fall <= rd_en_rise;
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en_fall <= 1'b0;
+      wr_en_fall <= 1'b0;
+    end else begin
+      rd_en_fall <= rd_en_rise;
+      wr_en_fall <= wr_en_rise;
+    end
+  end
+
+  // Gate address and data on the request. The falling-edge half of each bank
+  // takes the falling edge of the same gated pulse, so its enable was latched
+  // at the rising edge before and needs no half-cycle path.
+  meu_clock_gate u_read_cg (
+    .clk     (clk),
+    .en      (rd_en),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_addr_rise <= rd_addr;
+  end
+
+  always_ff @(negedge read_clk) begin
     rd_addr_fall <= rd_addr_rise;
-    wr_en_fall <= wr_en_rise;
+  end
+
+  meu_clock_gate u_write_cg (
+    .clk     (clk),
+    .en      (wr_en),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_addr_rise <= wr_addr;
+    wr_data_rise <= wr_data;
+  end
+
+  always_ff @(negedge write_clk) begin
     wr_addr_fall <= wr_addr_rise;
     wr_data_fall <= wr_data_rise;
   end
@@ -85,9 +129,85 @@ module meu_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
-  // register read data at the pins
-  always_ff @(posedge clk) begin
+  // register read data after a read only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= rd_en_fall;
+    end
+  end
+
+  meu_clock_gate u_dout_cg (
+    .clk     (clk),
+    .en      (read_done),
+    .test_en (scan_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     rd_data <= mem_dout;
   end
+
+  // check the gated banks
+  meu_gate_check #(
+    .WIDTH (9)
+  ) u_read_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (rd_en),
+    .load    (rd_en),
+    .d       (rd_addr),
+    .q       (rd_addr_rise)
+  );
+
+  meu_gate_check #(
+    .WIDTH (9)
+  ) u_read_fall_check (
+    .clk     (!clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (rd_en_rise),
+    .load    (rd_en_rise),
+    .d       (rd_addr_rise),
+    .q       (rd_addr_fall)
+  );
+
+  meu_gate_check #(
+    .WIDTH (41)
+  ) u_write_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (wr_en),
+    .load    (wr_en),
+    .d       ({wr_addr, wr_data}),
+    .q       ({wr_addr_rise, wr_data_rise})
+  );
+
+  meu_gate_check #(
+    .WIDTH (41)
+  ) u_write_fall_check (
+    .clk     (!clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (wr_en_rise),
+    .load    (wr_en_rise),
+    .d       ({wr_addr_rise, wr_data_rise}),
+    .q       ({wr_addr_fall, wr_data_fall})
+  );
+
+  meu_gate_check #(
+    .WIDTH (32)
+  ) u_dout_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (read_done),
+    .load    (read_done),
+    .d       (mem_dout),
+    .q       (rd_data)
+  );
 
 endmodule

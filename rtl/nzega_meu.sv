@@ -221,6 +221,7 @@ module nzega_meu
   for (genvar h = 0; h < 6; h++) begin : g_hist
     meu_sram_2p u_hist (
       .clk     (clk),
+      .rst_n   (rst_core_n),
       .scan_en (scan_en),
       .rd_en   (hist_rd_en[h]),
       .rd_addr (hist_rd_addr),
