@@ -2,6 +2,7 @@
 module meu_lag_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               beat_valid,
   input  logic [8:0]         beat_gate,
@@ -58,7 +59,13 @@ module meu_lag_unit (
   logic [7:0][31:0]        operand;
   logic [2:0][31:0]        hist_h;
   logic [2:0][31:0]        hist_v;
+  logic [15:0][24:0]       part_high;
+  logic [15:0][25:0]       part_low;
+  logic [15:0][24:0]       part_high_next;
+  logic [15:0][25:0]       part_low_next;
   wire  [15:0][23:0]       term_next;
+  logic [6:1]              stage_load;
+  logic [6:1]              stage_clk;
 
   // read all three slots of the gate
   assign hist_rd_en = {6{beat_valid}};
@@ -73,15 +80,45 @@ module meu_lag_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    gate_stage <= {gate_stage[5:1], beat_gate};
-    pulse_stage <= {pulse_stage[5:1], beat_pulse};
-    slot_stage <= {slot_stage[2:1], beat_slot};
-    last_pulse_stage <= {last_pulse_stage[5:1], beat_last_pulse};
-    last_gate_stage <= {last_gate_stage[5:1], beat_last_gate};
-    tag_stage <= {tag_stage[5:1], beat_tag};
-    engine_stage <= {engine_stage[5:1], beat_engine};
-    data_stage <= {data_stage[2:1], beat_data};
+  // gate each stage on the valid of the stage before
+  assign stage_load = {valid_stage[5:1], beat_valid};
+
+  for (genvar k = 1; k <= 6; k++) begin : g_stage
+    meu_clock_gate u_cg (
+      .clk     (clk),
+      .en      (stage_load[k]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    gate_stage[1] <= beat_gate;
+    pulse_stage[1] <= beat_pulse;
+    slot_stage[1] <= beat_slot;
+    last_pulse_stage[1] <= beat_last_pulse;
+    last_gate_stage[1] <= beat_last_gate;
+    tag_stage[1] <= beat_tag;
+    engine_stage[1] <= beat_engine;
+    data_stage[1] <= beat_data;
+  end
+
+  for (genvar k = 2; k <= 6; k++) begin : g_control
+    always_ff @(posedge stage_clk[k]) begin
+      gate_stage[k] <= gate_stage[k - 1];
+      pulse_stage[k] <= pulse_stage[k - 1];
+      last_pulse_stage[k] <= last_pulse_stage[k - 1];
+      last_gate_stage[k] <= last_gate_stage[k - 1];
+      tag_stage[k] <= tag_stage[k - 1];
+      engine_stage[k] <= engine_stage[k - 1];
+    end
+  end
+
+  for (genvar k = 2; k <= 3; k++) begin : g_data
+    always_ff @(posedge stage_clk[k]) begin
+      slot_stage[k] <= slot_stage[k - 1];
+      data_stage[k] <= data_stage[k - 1];
+    end
   end
 
   // Write the sample into slot p mod 3 one cycle after the slot was read,
@@ -113,7 +150,7 @@ module meu_lag_unit (
   end
 
   // register operands
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     operand[0] <= data_stage[3][31:0];
     operand[1] <= data_stage[3][63:32];
     operand[4:2] <= hist_h;
@@ -135,8 +172,6 @@ module meu_lag_unit (
     logic signed [8:0]  left_b_low;
     logic signed [7:0]  right_b_high;
     logic signed [8:0]  right_b_low;
-    logic signed [24:0] part_high;
-    logic signed [25:0] part_low;
     logic signed [33:0] full;
     logic signed [23:0] rounded;
 
@@ -156,24 +191,29 @@ module meu_lag_unit (
     assign right_b_low = {1'b0, right_b[7:0]};
 
     // multiply by the high and low bytes
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (TERM_IMAG[s]) begin
-        part_high <= left_a * left_b_high - right_a * right_b_high;
-        part_low <= left_a * left_b_low - right_a * right_b_low;
+        part_high_next[s] = left_a * left_b_high - right_a * right_b_high;
+        part_low_next[s] = left_a * left_b_low - right_a * right_b_low;
       end else begin
-        part_high <= left_a * left_b_high + right_a * right_b_high;
-        part_low <= left_a * left_b_low + right_a * right_b_low;
+        part_high_next[s] = left_a * left_b_high + right_a * right_b_high;
+        part_low_next[s] = left_a * left_b_low + right_a * right_b_low;
       end
     end
 
     // Join, round and scale. The scaled value lies within -2^22 .. 2^22
     // for any inputs, so the 24-bit clamp can never act and is left out.
-    assign full = (34'(part_high) <<< 8) + 34'(part_low);
+    assign full = (34'($signed(part_high[s])) <<< 8) + 34'($signed(part_low[s]));
     assign rounded = 24'((full + 34'sd256) >>> 9);
     assign term_next[s] = rounded;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
+    part_high <= part_high_next;
+    part_low <= part_low_next;
+  end
+
+  always_ff @(posedge stage_clk[6]) begin
     terms <= term_next;
   end
 
@@ -189,5 +229,79 @@ module meu_lag_unit (
   assign term_last_gate = last_gate_stage[6];
   assign term_tag = tag_stage[6];
   assign term_engine = engine_stage[6];
+
+  // check the gated stages
+  meu_gate_check #(
+    .WIDTH (83)
+  ) u_stage1_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (stage_load[1]),
+    .load    (beat_valid),
+    .d       ({beat_gate, beat_pulse, beat_slot, beat_last_pulse, beat_last_gate,
+               beat_tag, beat_engine, beat_data}),
+    .q       ({gate_stage[1], pulse_stage[1], slot_stage[1], last_pulse_stage[1],
+               last_gate_stage[1], tag_stage[1], engine_stage[1], data_stage[1]})
+  );
+
+  for (genvar k = 2; k <= 3; k++) begin : g_data_check
+    meu_gate_check #(
+      .WIDTH (83)
+    ) u_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (stage_load[k]),
+      .load    (valid_stage[k - 1]),
+      .d       ({gate_stage[k - 1], pulse_stage[k - 1], slot_stage[k - 1],
+                 last_pulse_stage[k - 1], last_gate_stage[k - 1], tag_stage[k - 1],
+                 engine_stage[k - 1], data_stage[k - 1]}),
+      .q       ({gate_stage[k], pulse_stage[k], slot_stage[k], last_pulse_stage[k],
+                 last_gate_stage[k], tag_stage[k], engine_stage[k], data_stage[k]})
+    );
+  end
+
+  meu_gate_check #(
+    .WIDTH (17 + 256)
+  ) u_stage4_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (stage_load[4]),
+    .load    (valid_stage[3]),
+    .d       ({gate_stage[3], pulse_stage[3], last_pulse_stage[3], last_gate_stage[3],
+               tag_stage[3], engine_stage[3], hist_v, hist_h, data_stage[3]}),
+    .q       ({gate_stage[4], pulse_stage[4], last_pulse_stage[4], last_gate_stage[4],
+               tag_stage[4], engine_stage[4], operand})
+  );
+
+  meu_gate_check #(
+    .WIDTH (17 + 816)
+  ) u_stage5_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (stage_load[5]),
+    .load    (valid_stage[4]),
+    .d       ({gate_stage[4], pulse_stage[4], last_pulse_stage[4], last_gate_stage[4],
+               tag_stage[4], engine_stage[4], part_high_next, part_low_next}),
+    .q       ({gate_stage[5], pulse_stage[5], last_pulse_stage[5], last_gate_stage[5],
+               tag_stage[5], engine_stage[5], part_high, part_low})
+  );
+
+  meu_gate_check #(
+    .WIDTH (17 + 384)
+  ) u_stage6_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (stage_load[6]),
+    .load    (valid_stage[5]),
+    .d       ({gate_stage[5], pulse_stage[5], last_pulse_stage[5], last_gate_stage[5],
+               tag_stage[5], engine_stage[5], term_next}),
+    .q       ({gate_stage[6], pulse_stage[6], last_pulse_stage[6], last_gate_stage[6],
+               tag_stage[6], engine_stage[6], terms})
+  );
 
 endmodule

@@ -189,6 +189,7 @@ module nzega_meu
   meu_lag_unit u_lag (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_gate       (beat_gate),
     .beat_pulse      (beat_pulse),
