@@ -4,6 +4,7 @@ module meu_array_pipe #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    read_valid,
   input  logic [8:0]              read_gate,
@@ -64,6 +65,14 @@ module meu_array_pipe #(
   logic [1:0]             fin_engine;
   logic [2:0]             park_read;
   logic [2:0]             park_set;
+  logic [2:0]             read_load;
+  logic [2:0]             read_clk;
+  logic [2:0]             term_load;
+  logic [2:0]             term_clk;
+  logic                   fin_load;
+  logic                   fin_clk;
+  logic                   park_clk;
+  logic [95:0]            park_word;
 
   // step control through the three columns
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,21 +85,63 @@ module meu_array_pipe #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_gate_stage <= {read_gate_stage[1:0], read_gate};
-    read_pulse_stage <= {read_pulse_stage[1:0], read_pulse};
-    term_gate_stage <= {term_gate_stage[1:0], term_gate};
-    term_pulse_stage <= {term_pulse_stage[1:0], term_pulse};
-    term_last_pulse_stage <= {term_last_pulse_stage[1:0], term_last_pulse};
-    term_last_gate_stage <= {term_last_gate_stage[1:0], term_last_gate};
-    term_tag_stage <= {term_tag_stage[1:0], term_tag};
-    term_engine_stage <= {term_engine_stage[1:0], term_engine};
+  // gate each column's stage on the valid of the stage before
+  assign read_load = {read_valid_stage[1:0], read_valid};
+  assign term_load = {term_valid_stage[1:0], term_valid};
+
+  for (genvar k = 0; k < 3; k++) begin : g_stage
+    meu_clock_gate u_read_cg (
+      .clk     (clk),
+      .en      (read_load[k]),
+      .test_en (scan_en),
+      .gclk    (read_clk[k])
+    );
+
+    meu_clock_gate u_term_cg (
+      .clk     (clk),
+      .en      (term_load[k]),
+      .test_en (scan_en),
+      .gclk    (term_clk[k])
+    );
   end
 
-  // step terms through the three columns
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk[0]) begin
+    read_gate_stage[0] <= read_gate;
+    read_pulse_stage[0] <= read_pulse;
+  end
+
+  always_ff @(posedge term_clk[0]) begin
+    term_gate_stage[0] <= term_gate;
+    term_pulse_stage[0] <= term_pulse;
+    term_last_pulse_stage[0] <= term_last_pulse;
+    term_last_gate_stage[0] <= term_last_gate;
+    term_tag_stage[0] <= term_tag;
+    term_engine_stage[0] <= term_engine;
     terms_west <= terms;
+  end
+
+  for (genvar k = 1; k < 3; k++) begin : g_control
+    always_ff @(posedge read_clk[k]) begin
+      read_gate_stage[k] <= read_gate_stage[k - 1];
+      read_pulse_stage[k] <= read_pulse_stage[k - 1];
+    end
+
+    always_ff @(posedge term_clk[k]) begin
+      term_gate_stage[k] <= term_gate_stage[k - 1];
+      term_pulse_stage[k] <= term_pulse_stage[k - 1];
+      term_last_pulse_stage[k] <= term_last_pulse_stage[k - 1];
+      term_last_gate_stage[k] <= term_last_gate_stage[k - 1];
+      term_tag_stage[k] <= term_tag_stage[k - 1];
+      term_engine_stage[k] <= term_engine_stage[k - 1];
+    end
+  end
+
+  // step terms through the columns
+  always_ff @(posedge term_clk[1]) begin
     terms_middle <= terms_west;
+  end
+
+  always_ff @(posedge term_clk[2]) begin
     for (int s = 0; s < 16; s++) begin
       if (EAST[s]) begin
         terms_east[s] <= terms_middle[s];
@@ -123,8 +174,18 @@ module meu_array_pipe #(
     end
   end
 
-  // carry the middle column's sums east
-  always_ff @(posedge clk) begin
+  // Carry the middle column's sums east in the cycle after the slices take
+  // them, which is the cycle in which the gate's sums are marked valid.
+  assign fin_load = term_valid_stage[2] && term_last_pulse_stage[2];
+
+  meu_clock_gate u_fin_cg (
+    .clk     (clk),
+    .en      (fin_load),
+    .test_en (scan_en),
+    .gclk    (fin_clk)
+  );
+
+  always_ff @(posedge fin_clk) begin
     for (int s = 0; s < 16; s++) begin
       if (!EAST[s]) begin
         fin_middle[s] <= slice_fin[s];
@@ -144,11 +205,11 @@ module meu_array_pipe #(
     if (!rst_n) begin
       fin_gate_valid <= 1'b0;
     end else begin
-      fin_gate_valid <= term_valid_stage[2] && term_last_pulse_stage[2];
+      fin_gate_valid <= fin_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fin_clk) begin
     fin_gate <= term_gate_stage[2];
     fin_tag <= term_tag_stage[2];
     fin_last <= term_last_gate_stage[2];
@@ -175,14 +236,138 @@ module meu_array_pipe #(
   end
 
   // register the parked words one cycle after the macros
-  always_ff @(posedge clk) begin
-    if (park_read[2]) begin
-      if (park_set[2]) begin
-        pk_rdata <= {slice_rd_word[12], slice_rd_word[7], slice_rd_word[6]};
-      end else begin
-        pk_rdata <= {slice_rd_word[14], slice_rd_word[9], slice_rd_word[8]};
-      end
+  assign park_word = park_set[2] ?
+                     {slice_rd_word[12], slice_rd_word[7], slice_rd_word[6]} :
+                     {slice_rd_word[14], slice_rd_word[9], slice_rd_word[8]};
+
+  meu_clock_gate u_park_cg (
+    .clk     (clk),
+    .en      (park_read[2]),
+    .test_en (scan_en),
+    .gclk    (park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    pk_rdata <= park_word;
+  end
+
+  // check the gated banks
+  for (genvar k = 0; k < 3; k++) begin : g_check
+    logic [11:0] read_d;
+    logic [16:0] term_d;
+
+    if (k == 0) begin : g_first
+      assign read_d = {read_gate, read_pulse};
+      assign term_d = {term_gate, term_pulse, term_last_pulse, term_last_gate,
+                       term_tag, term_engine};
+    end else begin : g_next
+      assign read_d = {read_gate_stage[k - 1], read_pulse_stage[k - 1]};
+      assign term_d = {term_gate_stage[k - 1], term_pulse_stage[k - 1],
+                       term_last_pulse_stage[k - 1], term_last_gate_stage[k - 1],
+                       term_tag_stage[k - 1], term_engine_stage[k - 1]};
+    end
+
+    meu_gate_check #(
+      .WIDTH (12)
+    ) u_read_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (read_load[k]),
+      .load    (k == 0 ? read_valid : read_valid_stage[k - 1]),
+      .d       (read_d),
+      .q       ({read_gate_stage[k], read_pulse_stage[k]})
+    );
+
+    meu_gate_check #(
+      .WIDTH (17)
+    ) u_term_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (term_load[k]),
+      .load    (k == 0 ? term_valid : term_valid_stage[k - 1]),
+      .d       (term_d),
+      .q       ({term_gate_stage[k], term_pulse_stage[k], term_last_pulse_stage[k],
+                 term_last_gate_stage[k], term_tag_stage[k], term_engine_stage[k]})
+    );
+  end
+
+  meu_gate_check #(
+    .WIDTH (384)
+  ) u_west_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (term_load[0]),
+    .load    (term_valid),
+    .d       (terms),
+    .q       (terms_west)
+  );
+
+  meu_gate_check #(
+    .WIDTH (384)
+  ) u_middle_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (term_load[1]),
+    .load    (term_valid_stage[0]),
+    .d       (terms_west),
+    .q       (terms_middle)
+  );
+
+  for (genvar s = 0; s < 16; s++) begin : g_slice_check
+    if (EAST[s]) begin : g_east
+      meu_gate_check #(
+        .WIDTH (24)
+      ) u_east_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (term_load[2]),
+        .load    (term_valid_stage[1]),
+        .d       (terms_middle[s]),
+        .q       (terms_east[s])
+      );
+    end else begin : g_middle
+      meu_gate_check #(
+        .WIDTH (32)
+      ) u_fin_middle_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (fin_load),
+        .load    (fin_load),
+        .d       (slice_fin[s]),
+        .q       (fin_middle[s])
+      );
     end
   end
+
+  meu_gate_check #(
+    .WIDTH (13)
+  ) u_fin_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (fin_load),
+    .load    (fin_load),
+    .d       ({term_gate_stage[2], term_tag_stage[2], term_last_gate_stage[2],
+               term_engine_stage[2]}),
+    .q       ({fin_gate, fin_tag, fin_last, fin_engine})
+  );
+
+  meu_gate_check #(
+    .WIDTH (96)
+  ) u_park_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (park_read[2]),
+    .load    (park_read[2]),
+    .d       (park_word),
+    .q       (pk_rdata)
+  );
 
 endmodule

@@ -239,6 +239,7 @@ module nzega_meu
   ) u_array (
     .clk                   (clk),
     .rst_n                 (rst_core_n),
+    .scan_en               (scan_en),
     .read_valid            (read_valid),
     .read_gate             (read_gate),
     .read_pulse            (read_pulse),
