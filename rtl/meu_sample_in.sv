@@ -6,6 +6,7 @@ module meu_sample_in
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             smp_valid,
   output logic             smp_ready,
@@ -111,6 +112,23 @@ module meu_sample_in
   logic [1:0]          park_block;
   logic                block;
 
+  sample_t             sample;
+  logic [DEPTH-1:0]    entry_open;
+  logic [DEPTH-1:0]    entry_load;
+  sample_t [DEPTH-1:0] entry_next;
+  logic [DEPTH-1:0]    entry_clk;
+  logic                cfg_open;
+  logic                cfg_load;
+  meu_cfg_t            cfg_next;
+  logic                cfg_clk;
+  logic                beat_open;
+  logic [82:0]         beat_next;
+  logic                beat_clk;
+  logic                dc_open;
+  logic                dc_take;
+  logic [9:0]          dc_next;
+  logic                dc_clk;
+
   // take samples while there is room
   assign accept = smp_valid && smp_ready;
   assign head = fifo[rd_ptr];
@@ -120,12 +138,37 @@ module meu_sample_in
   assign rd_ptr_next = (rd_ptr == 2'd2) ? 2'd0 : rd_ptr + 2'd1;
   assign count_next = count + 2'(accept) - 2'(pop);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (accept && (wr_ptr == 2'(i))) begin
-        fifo[i] <= '{smp_last_pulse, smp_last_gate, smp_first_gate, smp_data};
-      end
+  // Open an entry's gate on smp_ready and keep smp_valid in its hold
+  // multiplexer, because the input pins have no time left for the gate.
+  assign sample = '{smp_last_pulse, smp_last_gate, smp_first_gate, smp_data};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_open[i] = smp_ready && (wr_ptr == 2'(i));
+    assign entry_load[i] = accept && (wr_ptr == 2'(i));
+    assign entry_next[i] = smp_valid ? sample : fifo[i];
+
+    meu_clock_gate u_cg (
+      .clk     (clk),
+      .en      (entry_open[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      fifo[i] <= entry_next[i];
     end
+
+    meu_gate_check #(
+      .WIDTH ($bits(sample_t))
+    ) u_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (entry_open[i]),
+      .load    (entry_load[i]),
+      .d       (entry_next[i]),
+      .q       (fifo[i])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -393,12 +436,35 @@ module meu_sample_in
     end
   end
 
-  // take the configuration at the dwell's first gate
-  always_ff @(posedge clk) begin
-    if (emit && take_cfg) begin
-      dwell_cfg <= cfg;
-    end
+  // Take the configuration at the dwell's first gate. The gate opens while
+  // the dwell waits at its first gate, from state registers only, and emit
+  // stays in the hold multiplexer, because it ends a long path.
+  assign cfg_open = !filling && head_valid && (gate == 9'd0) && (pulse == 8'd0);
+  assign cfg_load = emit && take_cfg;
+  assign cfg_next = cfg_load ? cfg : dwell_cfg;
+
+  meu_clock_gate u_cfg_cg (
+    .clk     (clk),
+    .en      (cfg_open),
+    .test_en (scan_en),
+    .gclk    (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    dwell_cfg <= cfg_next;
   end
+
+  meu_gate_check #(
+    .WIDTH ($bits(meu_cfg_t))
+  ) u_cfg_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (cfg_open),
+    .load    (cfg_load),
+    .d       (cfg_next),
+    .q       (dwell_cfg)
+  );
 
   // hold smp_ready low in reset, without a configuration and while filling
   always_ff @(posedge clk or negedge rst_n) begin
@@ -418,16 +484,38 @@ module meu_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    beat_gate <= gate;
-    beat_pulse <= offer_pulse;
-    beat_slot <= slot;
-    beat_last_pulse <= offer_last_pulse;
-    beat_last_gate <= offer_last_gate;
-    beat_tag <= tag;
-    beat_engine <= next_engine;
-    beat_data <= filling ? 64'd0 : head.data;
+  // Load the beat on emit only. Its gate opens whenever a gate can be
+  // offered, and emit stays in the hold multiplexer for the same reason.
+  assign beat_open = filling || head_valid;
+  assign beat_next = emit ? {gate, offer_pulse, slot, offer_last_pulse, offer_last_gate,
+                             tag, next_engine, filling ? 64'd0 : head.data} :
+                            {beat_gate, beat_pulse, beat_slot, beat_last_pulse,
+                             beat_last_gate, beat_tag, beat_engine, beat_data};
+
+  meu_clock_gate u_beat_cg (
+    .clk     (clk),
+    .en      (beat_open),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    {beat_gate, beat_pulse, beat_slot, beat_last_pulse, beat_last_gate,
+     beat_tag, beat_engine, beat_data} <= beat_next;
   end
+
+  meu_gate_check #(
+    .WIDTH (83)
+  ) u_beat_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (beat_open),
+    .load    (emit),
+    .d       (beat_next),
+    .q       ({beat_gate, beat_pulse, beat_slot, beat_last_pulse, beat_last_gate,
+               beat_tag, beat_engine, beat_data})
+  );
 
   // report errors and dwell starts
   always_ff @(posedge clk or negedge rst_n) begin
@@ -442,12 +530,33 @@ module meu_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit && offer_last_pulse && (gate == 9'd0)) begin
-      dc_tag <= tag;
-      dc_m <= {1'b0, pulse} + 9'd1;
-    end
+  // open the dwell constants' gate at each pulse's first gate
+  assign dc_open = (gate == 9'd0);
+  assign dc_take = emit && offer_last_pulse && (gate == 9'd0);
+  assign dc_next = dc_take ? {tag, {1'b0, pulse} + 9'd1} : {dc_tag, dc_m};
+
+  meu_clock_gate u_dc_cg (
+    .clk     (clk),
+    .en      (dc_open),
+    .test_en (scan_en),
+    .gclk    (dc_clk)
+  );
+
+  always_ff @(posedge dc_clk) begin
+    {dc_tag, dc_m} <= dc_next;
   end
+
+  meu_gate_check #(
+    .WIDTH (10)
+  ) u_dc_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (dc_open),
+    .load    (dc_take),
+    .d       (dc_next),
+    .q       ({dc_tag, dc_m})
+  );
 
   assign dc_cfg = dwell_cfg;
   assign pcfg_gates = gates;

@@ -153,6 +153,7 @@ module nzega_meu
   ) u_sample (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_data        (smp_data),
