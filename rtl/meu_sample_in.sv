@@ -485,8 +485,11 @@ module meu_sample_in
   end
 
   // Load the beat on emit only. Its gate opens whenever a gate can be
-  // offered, and emit stays in the hold multiplexer for the same reason.
-  assign beat_open = filling || head_valid;
+  // offered and no engine cools down for a last-pulse gate, and emit stays
+  // in the hold multiplexer for the same reason. A gate offered with
+  // last_pulse set is always a last-pulse gate, so the cooling term never
+  // closes the gate on an emit.
+  assign beat_open = (filling || head_valid) && !(last_pulse && (cool[next_engine] != 2'd0));
   assign beat_next = emit ? {gate, offer_pulse, slot, offer_last_pulse, offer_last_gate,
                              tag, next_engine, filling ? 64'd0 : head.data} :
                             {beat_gate, beat_pulse, beat_slot, beat_last_pulse,
