@@ -153,6 +153,7 @@ module nzega_meu
   ) u_sample (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .smp_valid       (smp_valid),
     .smp_ready       (smp_ready),
     .smp_data        (smp_data),
@@ -189,6 +190,7 @@ module nzega_meu
   meu_lag_unit u_lag (
     .clk             (clk),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_gate       (beat_gate),
     .beat_pulse      (beat_pulse),
@@ -221,6 +223,7 @@ module nzega_meu
   for (genvar h = 0; h < 6; h++) begin : g_hist
     meu_sram_2p u_hist (
       .clk     (clk),
+      .rst_n   (rst_core_n),
       .scan_en (scan_en),
       .rd_en   (hist_rd_en[h]),
       .rd_addr (hist_rd_addr),
@@ -237,6 +240,7 @@ module nzega_meu
   ) u_array (
     .clk                   (clk),
     .rst_n                 (rst_core_n),
+    .scan_en               (scan_en),
     .read_valid            (read_valid),
     .read_gate             (read_gate),
     .read_pulse            (read_pulse),
