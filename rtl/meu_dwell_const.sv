@@ -4,6 +4,7 @@ module meu_dwell_const
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              dc_load,
   input  logic              dc_tag,
@@ -27,19 +28,10 @@ module meu_dwell_const
   logic [15:0] log_low;
   logic [15:0] log_high;
   logic [15:0] lws;
+  logic        take_clk;
+  logic        thr_clk;
 
-  logic [8:0]  m_slot [2];
   logic [32:0] mnh_slot [2];
-  logic [32:0] mnv_slot [2];
-  logic [48:0] thr_slot [2];
-  logic [13:0] lm_slot [2][4];
-  logic [14:0] lws_slot [2];
-  logic [15:0] z_offset_slot [2];
-  logic [15:0] zdr_offset_slot [2];
-  logic [15:0] phidp_offset_slot [2];
-  logic [15:0] vel_scale_slot [2];
-  logic [15:0] rho_thr_slot [2];
-  logic [15:0] range_offset_slot [2];
 
   // step through the load
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,14 +43,31 @@ module meu_dwell_const
   end
 
   // take the dwell's values
-  always_ff @(posedge clk) begin
-    if (dc_load) begin
-      tag_q     <= dc_tag;
-      m_q       <= dc_m;
-      noise_v_q <= dc_cfg.noise_v;
-      snr_thr_q <= dc_cfg.snr_thr;
-    end
+  meu_clock_gate u_take_cg (
+    .clk     (clk),
+    .en      (dc_load),
+    .test_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    tag_q     <= dc_tag;
+    m_q       <= dc_m;
+    noise_v_q <= dc_cfg.noise_v;
+    snr_thr_q <= dc_cfg.snr_thr;
   end
+
+  meu_gate_check #(
+    .WIDTH (50)
+  ) u_take_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (dc_load),
+    .load    (dc_load),
+    .d       ({dc_tag, dc_m, dc_cfg.noise_v, dc_cfg.snr_thr}),
+    .q       ({tag_q, m_q, noise_v_q, snr_thr_q})
+  );
 
   // One multiplier forms M x NOISE_H, M x NOISE_V and the two bytes of
   // SNR_THR x MNH in the 4 cycles from the load.
@@ -80,11 +89,28 @@ module meu_dwell_const
 
   assign product = 42'(factor_wide) * 42'(factor_narrow);
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      thr_q <= 41'(product);
-    end
+  meu_clock_gate u_thr_cg (
+    .clk     (clk),
+    .en      (step[2]),
+    .test_en (scan_en),
+    .gclk    (thr_clk)
+  );
+
+  always_ff @(posedge thr_clk) begin
+    thr_q <= 41'(product);
   end
+
+  meu_gate_check #(
+    .WIDTH (41)
+  ) u_thr_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (step[2]),
+    .load    (step[2]),
+    .d       (41'(product)),
+    .q       (thr_q)
+  );
 
   // Two logarithm units take M - k in pairs, and a third the width scale.
   assign lag_low = dc_load ? dc_m : (m_q > 9'd1 ? m_q - 9'd1 : '0);
@@ -114,69 +140,165 @@ module meu_dwell_const
     .result (lws)
   );
 
-  // fill the slot of the dwell's tag
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int t = 0; t < 2; t++) begin
-        m_slot[t]            <= '0;
-        mnh_slot[t]          <= '0;
-        mnv_slot[t]          <= '0;
-        thr_slot[t]          <= '0;
-        lm_slot[t]           <= '{default: '0};
-        lws_slot[t]          <= '0;
-        z_offset_slot[t]     <= '0;
-        zdr_offset_slot[t]   <= '0;
-        phidp_offset_slot[t] <= '0;
-        vel_scale_slot[t]    <= '0;
-        rho_thr_slot[t]      <= '0;
-        range_offset_slot[t] <= '0;
-      end
-    end else begin
-      if (dc_load) begin
-        m_slot[dc_tag]            <= dc_m;
-        mnh_slot[dc_tag]          <= 33'(product);
-        z_offset_slot[dc_tag]     <= dc_cfg.z_offset;
-        zdr_offset_slot[dc_tag]   <= dc_cfg.zdr_offset;
-        phidp_offset_slot[dc_tag] <= dc_cfg.phidp_offset;
-        vel_scale_slot[dc_tag]    <= dc_cfg.vel_scale;
-        rho_thr_slot[dc_tag]      <= dc_cfg.rho_thr;
-        range_offset_slot[dc_tag] <= dc_cfg.range_offset;
-      end
-      if (step[1]) begin
-        mnv_slot[tag_q] <= 33'(product);
-      end
-      if (step[2]) begin
-        lm_slot[tag_q][0] <= 14'(log_low);
-        lm_slot[tag_q][2] <= 14'(log_high);
-        lws_slot[tag_q]   <= 15'(lws);
-      end
-      if (step[3]) begin
-        lm_slot[tag_q][1] <= 14'(log_low);
-        lm_slot[tag_q][3] <= 14'(log_high);
-        thr_slot[tag_q]   <= 49'(thr_q) + (49'(product) << 8);
+  // Fill the slot of the dwell's tag. Each slot has a gate for the load
+  // cycle and one for each of the three steps after it.
+  for (genvar t = 0; t < 2; t++) begin : g_slot
+    logic [3:0]  fill;
+    logic [3:0]  fill_clk;
+    logic [8:0]  m;
+    logic [32:0] mnh;
+    logic [32:0] mnv;
+    logic [48:0] thr;
+    logic [13:0] lm0;
+    logic [13:0] lm1;
+    logic [13:0] lm2;
+    logic [13:0] lm3;
+    logic [14:0] lws_value;
+    logic [15:0] z_offset;
+    logic [15:0] zdr_offset;
+    logic [15:0] phidp_offset;
+    logic [15:0] vel_scale;
+    logic [15:0] rho_thr;
+    logic [15:0] range_offset;
+
+    assign fill[0] = dc_load && (dc_tag == 1'(t));
+    assign fill[1] = step[1] && (tag_q == 1'(t));
+    assign fill[2] = step[2] && (tag_q == 1'(t));
+    assign fill[3] = step[3] && (tag_q == 1'(t));
+
+    for (genvar k = 0; k < 4; k++) begin : g_fill
+      meu_clock_gate u_cg (
+        .clk     (clk),
+        .en      (fill[k]),
+        .test_en (scan_en),
+        .gclk    (fill_clk[k])
+      );
+    end
+
+    always_ff @(posedge fill_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        m            <= '0;
+        mnh          <= '0;
+        z_offset     <= '0;
+        zdr_offset   <= '0;
+        phidp_offset <= '0;
+        vel_scale    <= '0;
+        rho_thr      <= '0;
+        range_offset <= '0;
+      end else begin
+        m            <= dc_m;
+        mnh          <= 33'(product);
+        z_offset     <= dc_cfg.z_offset;
+        zdr_offset   <= dc_cfg.zdr_offset;
+        phidp_offset <= dc_cfg.phidp_offset;
+        vel_scale    <= dc_cfg.vel_scale;
+        rho_thr      <= dc_cfg.rho_thr;
+        range_offset <= dc_cfg.range_offset;
       end
     end
-  end
 
-  // The logarithms of 9 and 16 bits never reach the top bits of their
-  // fields, which are therefore not stored.
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      dconst[t].m            = m_slot[t];
-      dconst[t].lm0          = 16'(lm_slot[t][0]);
-      dconst[t].lm1          = 16'(lm_slot[t][1]);
-      dconst[t].lm2          = 16'(lm_slot[t][2]);
-      dconst[t].lm3          = 16'(lm_slot[t][3]);
-      dconst[t].lws          = 16'(lws_slot[t]);
-      dconst[t].mnh          = mnh_slot[t];
-      dconst[t].mnv          = mnv_slot[t];
-      dconst[t].thr          = thr_slot[t];
-      dconst[t].z_offset     = z_offset_slot[t];
-      dconst[t].zdr_offset   = zdr_offset_slot[t];
-      dconst[t].phidp_offset = phidp_offset_slot[t];
-      dconst[t].vel_scale    = vel_scale_slot[t];
-      dconst[t].rho_thr      = rho_thr_slot[t];
-      dconst[t].range_offset = range_offset_slot[t];
+    always_ff @(posedge fill_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        mnv <= '0;
+      end else begin
+        mnv <= 33'(product);
+      end
+    end
+
+    always_ff @(posedge fill_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        lm0       <= '0;
+        lm2       <= '0;
+        lws_value <= '0;
+      end else begin
+        lm0       <= 14'(log_low);
+        lm2       <= 14'(log_high);
+        lws_value <= 15'(lws);
+      end
+    end
+
+    always_ff @(posedge fill_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        lm1 <= '0;
+        lm3 <= '0;
+        thr   <= '0;
+      end else begin
+        lm1 <= 14'(log_low);
+        lm3 <= 14'(log_high);
+        thr   <= 49'(thr_q) + (49'(product) << 8);
+      end
+    end
+
+    // check each gated bank against its load
+    meu_gate_check #(
+      .WIDTH (138)
+    ) u_dwell_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (fill[0]),
+      .load    (dc_load && (dc_tag == 1'(t))),
+      .d       ({dc_m, 33'(product), dc_cfg.z_offset, dc_cfg.zdr_offset, dc_cfg.phidp_offset,
+                 dc_cfg.vel_scale, dc_cfg.rho_thr, dc_cfg.range_offset}),
+      .q       ({m, mnh, z_offset, zdr_offset, phidp_offset, vel_scale, rho_thr, range_offset})
+    );
+
+    meu_gate_check #(
+      .WIDTH (33)
+    ) u_noise_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (fill[1]),
+      .load    (step[1] && (tag_q == 1'(t))),
+      .d       (33'(product)),
+      .q       (mnv)
+    );
+
+    meu_gate_check #(
+      .WIDTH (43)
+    ) u_log_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (fill[2]),
+      .load    (step[2] && (tag_q == 1'(t))),
+      .d       ({14'(log_low), 14'(log_high), 15'(lws)}),
+      .q       ({lm0, lm2, lws_value})
+    );
+
+    meu_gate_check #(
+      .WIDTH (77)
+    ) u_thr_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (fill[3]),
+      .load    (step[3] && (tag_q == 1'(t))),
+      .d       ({14'(log_low), 14'(log_high), 49'(thr_q) + (49'(product) << 8)}),
+      .q       ({lm1, lm3, thr})
+    );
+
+    assign mnh_slot[t] = mnh;
+
+    // The logarithms of 9 and 16 bits never reach the top bits of their
+    // fields, which are therefore not stored.
+    always_comb begin
+      dconst[t].m            = m;
+      dconst[t].lm0          = 16'(lm0);
+      dconst[t].lm1          = 16'(lm1);
+      dconst[t].lm2          = 16'(lm2);
+      dconst[t].lm3          = 16'(lm3);
+      dconst[t].lws          = 16'(lws_value);
+      dconst[t].mnh          = mnh;
+      dconst[t].mnv          = mnv;
+      dconst[t].thr          = thr;
+      dconst[t].z_offset     = z_offset;
+      dconst[t].zdr_offset   = zdr_offset;
+      dconst[t].phidp_offset = phidp_offset;
+      dconst[t].vel_scale    = vel_scale;
+      dconst[t].rho_thr      = rho_thr;
+      dconst[t].range_offset = range_offset;
     end
   end
 

@@ -300,6 +300,7 @@ module nzega_meu
   meu_dwell_const u_dconst (
     .clk     (clk),
     .rst_n   (rst_core_n),
+    .scan_en (scan_en),
     .dc_load (dc_load),
     .dc_tag  (dc_tag),
     .dc_m    (dc_m),

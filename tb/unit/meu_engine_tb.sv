@@ -52,6 +52,7 @@ module meu_engine_tb;
   meu_dwell_const u_dconst (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (1'b0),
     .dc_load (dc_load),
     .dc_tag  (dc_tag),
     .dc_m    (dc_m),
