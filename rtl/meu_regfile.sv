@@ -19,6 +19,7 @@ module meu_regfile
   input  logic        rst_n,
   input  logic        rst_core_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   output meu_cfg_t    cfg,
   output logic        cfg_valid,
   input  logic [5:0]  err_event,
@@ -45,6 +46,15 @@ module meu_regfile
   localparam logic [11:0] ADDR_RANGE_OFFSET = 12'h04C;
 
   localparam logic [31:0] BLOCK_ID = 32'h4D45_5531;
+
+  // writable fields of meu_cfg_t with their place in the packed set
+  localparam int FIELDS = 12;
+  localparam logic [11:0] FIELD_ADDR [FIELDS] = '{
+    ADDR_NOISE_H, ADDR_NOISE_V, ADDR_SNR_THR, ADDR_Z_OFFSET, ADDR_ZDR_OFFSET, ADDR_PHIDP_OFFSET,
+    ADDR_VEL_SCALE, ADDR_WIDTH_SCALE, ADDR_RHO_THR, ADDR_FILTER_W, ADDR_PHI_THR, ADDR_RANGE_OFFSET
+  };
+  localparam int FIELD_LSB [FIELDS] = '{172, 148, 132, 116, 100, 84, 68, 52, 36, 32, 16, 0};
+  localparam int FIELD_WIDTH [FIELDS] = '{24, 24, 16, 16, 16, 16, 16, 16, 16, 4, 16, 16};
 
   localparam meu_cfg_t CFG_RESET = '{
     noise_h:      24'h000000,
@@ -87,9 +97,11 @@ module meu_regfile
   logic [5:0]  errors_clear;
   logic [31:0] dwells;
   logic        core_ready;
+  logic        report_clk;
 
   // configuration transfer, fabric side
   meu_cfg_t cfg_xfer;
+  logic     xfer_clk;
   logic     fabric_link_up;
   logic     fabric_link_seen;
   logic     fabric_link_ok;
@@ -110,6 +122,7 @@ module meu_regfile
   logic cfg_req_sync;
   logic cfg_take;
   logic cfg_ack;
+  logic take_clk;
 
   // status transfer, core side
   logic        core_link_up;
@@ -126,6 +139,7 @@ module meu_regfile
   logic [31:0] stat_dwells_xfer;
   logic        stat_ready_xfer;
   logic [5:0]  stat_errors_xfer;
+  logic        stat_clk;
 
   // status transfer, fabric side
   logic stat_req_sync;
@@ -207,27 +221,57 @@ module meu_regfile
   assign write_ctrl = data_write & (data_addr == ADDR_CTRL);
   assign write_errors = data_write & (data_addr == ADDR_ERRORS);
 
-  // write the register set
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      cfg_regs <= CFG_RESET;
-    end else if (data_write) begin
-      case (data_addr)
-        ADDR_NOISE_H:      cfg_regs.noise_h <= hwdata[23:0];
-        ADDR_NOISE_V:      cfg_regs.noise_v <= hwdata[23:0];
-        ADDR_SNR_THR:      cfg_regs.snr_thr <= hwdata[15:0];
-        ADDR_Z_OFFSET:     cfg_regs.z_offset <= hwdata[15:0];
-        ADDR_ZDR_OFFSET:   cfg_regs.zdr_offset <= hwdata[15:0];
-        ADDR_PHIDP_OFFSET: cfg_regs.phidp_offset <= hwdata[15:0];
-        ADDR_VEL_SCALE:    cfg_regs.vel_scale <= hwdata[15:0];
-        ADDR_WIDTH_SCALE:  cfg_regs.width_scale <= hwdata[15:0];
-        ADDR_RHO_THR:      cfg_regs.rho_thr <= hwdata[15:0];
-        ADDR_FILTER_W:     cfg_regs.filter_w <= hwdata[3:0];
-        ADDR_PHI_THR:      cfg_regs.phi_thr <= hwdata[15:0];
-        ADDR_RANGE_OFFSET: cfg_regs.range_offset <= hwdata[15:0];
-        default:           cfg_regs <= cfg_regs;
-      endcase
+  // Write the register set. Each field of 8 bits or more has a clock gate
+  // that opens on its own write, and FILTER_W keeps a plain enable.
+  for (genvar f = 0; f < FIELDS; f++) begin : g_field
+    localparam int LSB = FIELD_LSB[f];
+    localparam int WIDTH = FIELD_WIDTH[f];
+
+    logic             write;
+    logic [WIDTH-1:0] value;
+
+    assign write = data_write && (data_addr == FIELD_ADDR[f]);
+
+    if (WIDTH >= 8) begin : g_gated
+      logic write_clk;
+
+      meu_clock_gate u_cg (
+        .clk     (hclk),
+        .en      (write),
+        .test_en (scan_en),
+        .gclk    (write_clk)
+      );
+
+      always_ff @(posedge write_clk or negedge hresetn) begin
+        if (!hresetn) begin
+          value <= CFG_RESET[LSB +: WIDTH];
+        end else begin
+          value <= hwdata[WIDTH-1:0];
+        end
+      end
+
+      meu_gate_check #(
+        .WIDTH (WIDTH)
+      ) u_check (
+        .clk     (hclk),
+        .rst_n   (hresetn),
+        .test_en (scan_en),
+        .en      (write),
+        .load    (data_write && (data_addr == FIELD_ADDR[f])),
+        .d       (hwdata[WIDTH-1:0]),
+        .q       (value)
+      );
+    end else begin : g_plain
+      always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+          value <= CFG_RESET[LSB +: WIDTH];
+        end else if (write) begin
+          value <= hwdata[WIDTH-1:0];
+        end
+      end
     end
+
+    assign cfg_regs[LSB +: WIDTH] = value;
   end
 
   // A reported event and a write of 1 to the same bit in one cycle leave the
@@ -333,11 +377,28 @@ module meu_regfile
   end
 
   // load the transfer register
-  always_ff @(posedge hclk) begin
-    if (cfg_fresh) begin
-      cfg_xfer <= cfg_regs;
-    end
+  meu_clock_gate u_xfer_cg (
+    .clk     (hclk),
+    .en      (cfg_fresh),
+    .test_en (scan_en),
+    .gclk    (xfer_clk)
+  );
+
+  always_ff @(posedge xfer_clk) begin
+    cfg_xfer <= cfg_regs;
   end
+
+  meu_gate_check #(
+    .WIDTH ($bits(meu_cfg_t))
+  ) u_xfer_check (
+    .clk     (hclk),
+    .rst_n   (hresetn),
+    .test_en (scan_en),
+    .en      (cfg_fresh),
+    .load    (cfg_fresh),
+    .d       (cfg_regs),
+    .q       (cfg_xfer)
+  );
 
   // request the configuration transfer
   always_ff @(posedge hclk or negedge fabric_link_n) begin
@@ -380,15 +441,34 @@ module meu_regfile
   end
 
   // load the pending copy
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  meu_clock_gate u_take_cg (
+    .clk     (clk),
+    .en      (cfg_take),
+    .test_en (scan_en),
+    .gclk    (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg <= '0;
       cfg_valid <= 1'b0;
-    end else if (cfg_take) begin
+    end else begin
       cfg <= cfg_xfer;
       cfg_valid <= 1'b1;
     end
   end
+
+  meu_gate_check #(
+    .WIDTH ($bits(meu_cfg_t) + 1)
+  ) u_take_check (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .test_en (scan_en),
+    .en      (cfg_take),
+    .load    (cfg_take),
+    .d       ({cfg_xfer, 1'b1}),
+    .q       ({cfg, cfg_valid})
+  );
 
   // mark the core half up
   always_ff @(posedge clk or negedge core_link_n) begin
@@ -438,13 +518,30 @@ module meu_regfile
   end
 
   // load the status transfer register
-  always_ff @(posedge clk) begin
-    if (stat_start) begin
-      stat_dwells_xfer <= stat_dwells;
-      stat_ready_xfer <= cfg_valid;
-      stat_errors_xfer <= err_pending | err_event;
-    end
+  meu_clock_gate u_stat_cg (
+    .clk     (clk),
+    .en      (stat_start),
+    .test_en (scan_en),
+    .gclk    (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk) begin
+    stat_dwells_xfer <= stat_dwells;
+    stat_ready_xfer <= cfg_valid;
+    stat_errors_xfer <= err_pending | err_event;
   end
+
+  meu_gate_check #(
+    .WIDTH (39)
+  ) u_stat_check (
+    .clk     (clk),
+    .rst_n   (rst_core_n),
+    .test_en (scan_en),
+    .en      (stat_start),
+    .load    (stat_start),
+    .d       ({stat_dwells, cfg_valid, err_pending | err_event}),
+    .q       ({stat_dwells_xfer, stat_ready_xfer, stat_errors_xfer})
+  );
 
   // request the status transfer
   always_ff @(posedge clk or negedge core_link_n) begin
@@ -481,15 +578,39 @@ module meu_regfile
   always_ff @(posedge hclk or negedge fabric_link_n) begin
     if (!fabric_link_n) begin
       stat_ack <= 1'b0;
+    end else begin
+      stat_ack <= stat_take | (stat_ack & stat_req_sync);
+    end
+  end
+
+  // keep the reported status
+  meu_clock_gate u_report_cg (
+    .clk     (hclk),
+    .en      (stat_take),
+    .test_en (scan_en),
+    .gclk    (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge fabric_link_n) begin
+    if (!fabric_link_n) begin
       dwells <= 32'd0;
       core_ready <= 1'b0;
     end else begin
-      stat_ack <= stat_take | (stat_ack & stat_req_sync);
-      if (stat_take) begin
-        dwells <= stat_dwells_xfer;
-        core_ready <= stat_ready_xfer;
-      end
+      dwells <= stat_dwells_xfer;
+      core_ready <= stat_ready_xfer;
     end
   end
+
+  meu_gate_check #(
+    .WIDTH (33)
+  ) u_report_check (
+    .clk     (hclk),
+    .rst_n   (fabric_link_n),
+    .test_en (scan_en),
+    .en      (stat_take),
+    .load    (stat_take),
+    .d       ({stat_dwells_xfer, stat_ready_xfer}),
+    .q       ({dwells, core_ready})
+  );
 
 endmodule

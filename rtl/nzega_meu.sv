@@ -407,6 +407,7 @@ module nzega_meu
     .rst_n       (rst_n),
     .rst_core_n  (rst_core_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .cfg         (cfg),
     .cfg_valid   (cfg_valid),
     .err_event   (err_event),
