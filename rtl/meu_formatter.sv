@@ -26,6 +26,7 @@ module meu_formatter (
   logic [15:0]  entry_clk;
   logic         out_clk;
   logic         sent_last;
+  logic         count_clk;
 
   // Load the output register on mom_ready straight from the pin, so that a
   // stall neither loses nor repeats a record.
@@ -47,6 +48,18 @@ module meu_formatter (
     always_ff @(posedge entry_clk[i]) begin
       word <= {rec_last, rec_data};
     end
+
+    meu_gate_check #(
+      .WIDTH (129)
+    ) u_entry_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (rec_valid && (tail == 4'(i))),
+      .load    (rec_valid && (tail == 4'(i))),
+      .d       ({rec_last, rec_data}),
+      .q       (word)
+    );
 
     assign queue[i] = word;
   end
@@ -89,19 +102,54 @@ module meu_formatter (
     mom_data <= queue[head][127:0];
   end
 
+  meu_gate_check #(
+    .WIDTH (128)
+  ) u_out_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (take),
+    .load    (take),
+    .d       (queue[head][127:0]),
+    .q       (mom_data)
+  );
+
   // Count radials that have left. The count follows a cycle later, to keep
   // mom_ready out of the 32-bit increment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_last <= 1'b0;
-      stat_dwells <= 32'd0;
     end else begin
       sent_last <= mom_valid && mom_ready && mom_last;
-      if (sent_last) begin
-        stat_dwells <= stat_dwells + 32'd1;
-      end
     end
   end
+
+  meu_clock_gate u_count_cg (
+    .clk     (clk),
+    .en      (sent_last),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_dwells <= 32'd0;
+    end else begin
+      stat_dwells <= stat_dwells + 32'd1;
+    end
+  end
+
+  meu_gate_check #(
+    .WIDTH (32)
+  ) u_count_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (sent_last),
+    .load    (sent_last),
+    .d       (stat_dwells + 32'd1),
+    .q       (stat_dwells)
+  );
 
   queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     rec_valid |-> (fmt_free != 6'd0));
