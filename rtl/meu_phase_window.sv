@@ -85,6 +85,15 @@ module meu_phase_window #(
   logic signed [WIDTH-1:0]  step_enter [2];
   logic signed [WIDTH-1:0]  step_leave [2];
 
+  logic [1:0]               arm;
+  logic [1:0]               advance;
+  logic [1:0]               age_clk;
+  logic [1:0]               arm_clk;
+  logic                     place_clk;
+  logic                     out_clk;
+  logic [32*WIDTH-1:0]      line_q;
+  logic [32*WIDTH-1:0]      line_d;
+
   // shift the delay line
   meu_clock_gate u_line_cg (
     .clk     (clk),
@@ -99,6 +108,28 @@ module meu_phase_window #(
       line[i] <= line[i-1];
     end
   end
+
+  always_comb begin
+    line_d[WIDTH-1:0] = in_data;
+    for (int i = 0; i < 32; i++) begin
+      line_q[WIDTH*i +: WIDTH] = line[i];
+      if (i > 0) begin
+        line_d[WIDTH*i +: WIDTH] = line[i-1];
+      end
+    end
+  end
+
+  meu_gate_check #(
+    .WIDTH (32 * WIDTH)
+  ) u_line_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (in_valid),
+    .load    (in_valid),
+    .d       (line_d),
+    .q       (line_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,18 +178,69 @@ module meu_phase_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (place_valid && engine_active[p]) begin
-        engine_age[p] <= engine_age[p] + 10'd1;
-      end
-      if (in_valid && in_first && (in_parity == 1'(p))) begin
-        engine_age[p] <= 10'd0;
-        engine_w[p] <= in_w;
-        engine_gates[p] <= in_gates;
-        engine_payload[p] <= in_payload;
-      end
+  // Count each engine's age under a gate that opens on its arm or advance,
+  // and keep its radial's values under one that opens on the arm alone.
+  for (genvar p = 0; p < 2; p++) begin : g_engine
+    logic [9:0]         age;
+    logic [3:0]         w;
+    logic [9:0]         gates;
+    logic [PAYLOAD-1:0] payload;
+
+    assign arm[p] = in_valid && in_first && (in_parity == 1'(p));
+    assign advance[p] = place_valid && engine_active[p];
+
+    meu_clock_gate u_age_cg (
+      .clk     (clk),
+      .en      (arm[p] || advance[p]),
+      .test_en (scan_en),
+      .gclk    (age_clk[p])
+    );
+
+    always_ff @(posedge age_clk[p]) begin
+      age <= arm[p] ? 10'd0 : age + 10'd1;
     end
+
+    meu_clock_gate u_arm_cg (
+      .clk     (clk),
+      .en      (arm[p]),
+      .test_en (scan_en),
+      .gclk    (arm_clk[p])
+    );
+
+    always_ff @(posedge arm_clk[p]) begin
+      w <= in_w;
+      gates <= in_gates;
+      payload <= in_payload;
+    end
+
+    assign engine_age[p] = age;
+    assign engine_w[p] = w;
+    assign engine_gates[p] = gates;
+    assign engine_payload[p] = payload;
+
+    meu_gate_check #(
+      .WIDTH (10)
+    ) u_age_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (arm[p] || advance[p]),
+      .load    ((in_valid && in_first && (in_parity == 1'(p))) || (place_valid && engine_active[p])),
+      .d       (arm[p] ? 10'd0 : age + 10'd1),
+      .q       (age)
+    );
+
+    meu_gate_check #(
+      .WIDTH (14 + PAYLOAD)
+    ) u_arm_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (arm[p]),
+      .load    (in_valid && in_first && (in_parity == 1'(p))),
+      .d       ({in_w, in_gates, in_payload}),
+      .q       ({w, gates, payload})
+    );
   end
 
   // pick the head, tail and center
@@ -172,7 +254,16 @@ module meu_phase_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The step registers load only on an entry, since every later reader
+  // waits for step_on or step_center.
+  meu_clock_gate u_place_cg (
+    .clk     (clk),
+    .en      (place_valid),
+    .test_en (scan_en),
+    .gclk    (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
     step_init <= head_start;
     step_use_head <= head_inside;
     step_use_tail <= tail_inside;
@@ -187,6 +278,22 @@ module meu_phase_window #(
     step_gates <= engine_gates[center_parity];
     step_payload <= engine_payload[center_parity];
   end
+
+  meu_gate_check #(
+    .WIDTH (33 + 3 * WIDTH + PAYLOAD)
+  ) u_place_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (place_valid),
+    .load    (place_valid),
+    .d       ({head_start, head_inside, tail_inside, head_end, line[5'd15 - 5'(head_w)],
+               line[5'd16 + 5'(tail_w)], line[15], center_parity,
+               9'(engine_age[center_parity] - 10'd15), center_end[center_parity],
+               engine_w[center_parity], engine_gates[center_parity], engine_payload[center_parity]}),
+    .q       ({step_init, step_use_head, step_use_tail, step_end, step_head, step_tail, step_value,
+               step_parity, step_gate, step_last, step_w, step_gates, step_payload})
+  );
 
   // substitute the end gates beyond the radial
   always_comb begin
@@ -221,6 +328,20 @@ module meu_phase_window #(
       end
     end
 
+    meu_gate_check #(
+      .WIDTH (SUMW + 2 * WIDTH)
+    ) u_step_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (step_on[p]),
+      .load    (step_on[p]),
+      .d       ({step_init[p] ? SUMW'(step_enter[p] * $signed({1'b0, engine_w[p], 1'b1})) : SUMW'(sum - step_leave[p] + step_enter[p]),
+                 step_init[p] ? step_enter[p] : first,
+                 step_end[p] ? step_enter[p] : last}),
+      .q       ({sum, first, last})
+    );
+
     assign engine_sum[p] = sum;
     assign engine_first[p] = first;
     assign engine_last[p] = last;
@@ -235,7 +356,14 @@ module meu_phase_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  meu_clock_gate u_out_cg (
+    .clk     (clk),
+    .en      (step_center),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     out_parity <= step_parity;
     out_gate <= step_gate;
     out_last <= step_last;
@@ -244,6 +372,18 @@ module meu_phase_window #(
     out_payload <= step_payload;
     out_center <= step_value;
   end
+
+  meu_gate_check #(
+    .WIDTH (25 + PAYLOAD + WIDTH)
+  ) u_out_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (step_center),
+    .load    (step_center),
+    .d       ({step_parity, step_gate, step_last, step_w, step_gates, step_payload, step_value}),
+    .q       ({out_parity, out_gate, out_last, out_w, out_gates, out_payload, out_center})
+  );
 
   assign out_sum = engine_sum[out_parity];
 
@@ -282,6 +422,18 @@ module meu_phase_window #(
         w <= engine_w[p];
       end
 
+      meu_gate_check #(
+        .WIDTH (SUMW + 2 * WIDTH + 6)
+      ) u_moment_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (step_on[p]),
+        .load    (step_on[p]),
+        .d       ({step_init[p], engine_sum[p], (WIDTH+1)'(step_enter[p] + step_leave[p]), step_leave[p], engine_w[p]}),
+        .q       ({init, sum, pair, leave, w})
+      );
+
       meu_clock_gate u_slope_cg (
         .clk     (clk),
         .en      (moment_on[p]),
@@ -298,15 +450,48 @@ module meu_phase_window #(
         end
       end
 
+      meu_gate_check #(
+        .WIDTH (SLOPEW)
+      ) u_slope_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (moment_on[p]),
+        .load    (moment_on[p]),
+        .d       (init ? SLOPEW'(0) : SLOPEW'(slope - sum + pair * $signed({1'b0, w}) + leave)),
+        .q       (slope)
+      );
+
       assign engine_slope[p] = slope;
     end
 
-    always_ff @(posedge clk) begin
+    logic late_clk;
+
+    meu_clock_gate u_late_cg (
+      .clk     (clk),
+      .en      (out_valid),
+      .test_en (scan_en),
+      .gclk    (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
       slope_parity <= out_parity;
       slope_gate <= out_gate;
       slope_last <= out_last;
       slope_w <= out_w;
     end
+
+    meu_gate_check #(
+      .WIDTH (15)
+    ) u_late_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (out_valid),
+      .load    (out_valid),
+      .d       ({out_parity, out_gate, out_last, out_w}),
+      .q       ({slope_parity, slope_gate, slope_last, slope_w})
+    );
 
     assign out_slope = engine_slope[slope_parity];
   end else begin : g_no_slope
