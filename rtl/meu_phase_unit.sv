@@ -98,6 +98,8 @@ module meu_phase_unit
   logic [9:0]               slot_gates [2];
   logic [3:0]               slot_w [2];
   logic [15:0]              slot_thr [2];
+  logic [1:0]               slot_fill;
+  logic [1:0]               slot_clk;
 
   // pass 0
   logic                     result_clk;
@@ -133,6 +135,7 @@ module meu_phase_unit
   logic                     issue_flush;
   logic                     entry;
   logic                     start;
+  logic                     start_clk;
 
   logic [REC_STAGE:1]       entry_pipe;
   logic [READ_STAGE:1]      entry_real;
@@ -160,6 +163,8 @@ module meu_phase_unit
 
   // rebuilt phase
   logic [23:0]              unfolded;
+  logic                     unfold;
+  logic                     unfold_clk;
   logic [15:0]              read_word;
   logic [23:0]              read_base;
   logic [15:0]              read_step;
@@ -189,8 +194,11 @@ module meu_phase_unit
   logic                     keep;
   logic signed [24:0]       y_value;
 
+  logic                     replace_clk;
   logic                     park_clk;
   logic [86:0]              park [15];
+  logic [87*15-1:0]         park_q;
+  logic [87*15-1:0]         park_d;
   logic [86:0]              park_out [REC_STAGE-PARK_STAGE-1];
 
   // second iteration
@@ -212,6 +220,10 @@ module meu_phase_unit
   logic                     out_valid;
   logic [8:0]               out_gate;
   logic                     out_last;
+  logic                     fit_valid;
+  logic                     fit_clk;
+  logic                     scale_clk;
+  logic                     record_clk;
 
   // radial configurations
   assign pcfg_full = &slot_valid;
@@ -231,12 +243,41 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pcfg_push) begin
-      slot_gates[slot_next] <= pcfg_gates;
-      slot_w[slot_next] <= pcfg_w;
-      slot_thr[slot_next] <= pcfg_phi_thr;
+  for (genvar n = 0; n < 2; n++) begin : g_slot
+    logic [9:0]  gates;
+    logic [3:0]  w;
+    logic [15:0] thr;
+
+    assign slot_fill[n] = pcfg_push && (slot_next == 1'(n));
+
+    meu_clock_gate u_cg (
+      .clk     (clk),
+      .en      (slot_fill[n]),
+      .test_en (scan_en),
+      .gclk    (slot_clk[n])
+    );
+
+    always_ff @(posedge slot_clk[n]) begin
+      gates <= pcfg_gates;
+      w <= pcfg_w;
+      thr <= pcfg_phi_thr;
     end
+
+    assign slot_gates[n] = gates;
+    assign slot_w[n] = w;
+    assign slot_thr[n] = thr;
+
+    meu_gate_check #(
+      .WIDTH (30)
+    ) u_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (slot_fill[n]),
+      .load    (pcfg_push && (slot_next == 1'(n))),
+      .d       ({pcfg_gates, pcfg_w, pcfg_phi_thr}),
+      .q       ({gates, w, thr})
+    );
   end
 
   // hold the last passing phase, from 0 at each radial
@@ -245,13 +286,9 @@ module meu_phase_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 16'd0;
       pk_we <= 1'b0;
     end else begin
       pk_we <= res_valid;
-      if (res_valid) begin
-        held <= phase_word;
-      end
     end
   end
 
@@ -263,6 +300,14 @@ module meu_phase_unit
     .gclk    (result_clk)
   );
 
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 16'd0;
+    end else begin
+      held <= phase_word;
+    end
+  end
+
   always_ff @(posedge result_clk) begin
     pk_wset <= res.tag;
     pk_waddr <= res.gate;
@@ -270,6 +315,19 @@ module meu_phase_unit
     write_word <= phase_word;
     write_last <= res.last;
   end
+
+  meu_gate_check #(
+    .WIDTH (139)
+  ) u_result_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (res_valid),
+    .load    (res_valid),
+    .d       ({phase_word, res.tag, res.gate, 9'd0, res.flags, res.sigma, res.v, res.rho, res.zdr, res.z,
+               phase_word, res.last}),
+    .q       ({held, pk_wset, pk_waddr, pk_wdata, write_word, write_last})
+  );
 
   // Mark complete radials. Pass 1 may start in the cycle of the last write,
   // because at one gate per cycle the buffer port has no spare cycle.
@@ -364,13 +422,30 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      read_gates <= slot_gates[next_parity];
-      read_w <= slot_w[next_parity];
-      read_thr <= slot_thr[next_parity];
-    end
+  meu_clock_gate u_start_cg (
+    .clk     (clk),
+    .en      (start),
+    .test_en (scan_en),
+    .gclk    (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    read_gates <= slot_gates[next_parity];
+    read_w <= slot_w[next_parity];
+    read_thr <= slot_thr[next_parity];
   end
+
+  meu_gate_check #(
+    .WIDTH (30)
+  ) u_start_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (start),
+    .load    (start),
+    .d       ({slot_gates[next_parity], slot_w[next_parity], slot_thr[next_parity]}),
+    .q       ({read_gates, read_w, read_thr})
+  );
 
   // track entries down the stages
   always_ff @(posedge clk or negedge rst_n) begin
@@ -464,13 +539,34 @@ module meu_phase_unit
   assign read_step = read_word - read_base[15:0];
   assign x_value = read_base + {{8{read_step[15]}}, read_step};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign unfold = entry_pipe[READ_STAGE] && entry_real[READ_STAGE];
+
+  meu_clock_gate u_unfold_cg (
+    .clk     (clk),
+    .en      (unfold),
+    .test_en (scan_en),
+    .gclk    (unfold_clk)
+  );
+
+  always_ff @(posedge unfold_clk or negedge rst_n) begin
     if (!rst_n) begin
       unfolded <= 24'd0;
-    end else if (entry_pipe[READ_STAGE] && entry_real[READ_STAGE]) begin
+    end else begin
       unfolded <= x_value;
     end
   end
+
+  meu_gate_check #(
+    .WIDTH (24)
+  ) u_unfold_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (unfold),
+    .load    (entry_pipe[READ_STAGE] && entry_real[READ_STAGE]),
+    .d       (x_value),
+    .q       (unfolded)
+  );
 
   // first iteration
   meu_phase_window #(
@@ -513,7 +609,14 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  meu_clock_gate u_replace_cg (
+    .clk     (clk),
+    .en      (mean_valid),
+    .test_en (scan_en),
+    .gclk    (replace_clk)
+  );
+
+  always_ff @(posedge replace_clk) begin
     mean_product <= mean_sum * $signed({1'b0, recip(mean_w)}) + 46'sd32768;
     replace_parity <= mean_parity;
     replace_gate <= mean_gate;
@@ -522,6 +625,19 @@ module meu_phase_unit
     replace_thr <= mean_thr;
     replace_x <= mean_center;
   end
+
+  meu_gate_check #(
+    .WIDTH (110)
+  ) u_replace_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (mean_valid),
+    .load    (mean_valid),
+    .d       ({46'(mean_sum * $signed({1'b0, recip(mean_w)}) + 46'sd32768), mean_parity, mean_gate, mean_w,
+               mean_gates, mean_thr, mean_center}),
+    .q       ({mean_product, replace_parity, replace_gate, replace_w, replace_gates, replace_thr, replace_x})
+  );
 
   // replace gates that failed the test or stray from the mean
   assign replace_mean = mean_product[40:16];
@@ -545,11 +661,65 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    park_out[0] <= park[14];
-    for (int i = 1; i < REC_STAGE - PARK_STAGE - 1; i++) begin
-      park_out[i] <= park_out[i-1];
+  always_comb begin
+    park_d[86:0] = {pk_rdata[86:84], ~keep, pk_rdata[82:0]};
+    for (int i = 0; i < 15; i++) begin
+      park_q[87*i +: 87] = park[i];
+      if (i > 0) begin
+        park_d[87*i +: 87] = park[i-1];
+      end
     end
+  end
+
+  meu_gate_check #(
+    .WIDTH (87 * 15)
+  ) u_park_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (entry_pipe[PARK_STAGE]),
+    .load    (entry_pipe[PARK_STAGE]),
+    .d       (park_d),
+    .q       (park_q)
+  );
+
+  // Move each parked word one stage on the cycle its entry leaves that stage,
+  // which keeps it beside its record.
+  for (genvar i = 0; i < REC_STAGE - PARK_STAGE - 1; i++) begin : g_park_out
+    logic        stage_clk;
+    logic [86:0] stage_d;
+    logic [86:0] stage;
+
+    if (i == 0) begin : g_first
+      assign stage_d = park[14];
+    end else begin : g_next
+      assign stage_d = park_out[i-1];
+    end
+
+    meu_clock_gate u_cg (
+      .clk     (clk),
+      .en      (entry_pipe[PARK_STAGE+1+i]),
+      .test_en (scan_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage <= stage_d;
+    end
+
+    assign park_out[i] = stage;
+
+    meu_gate_check #(
+      .WIDTH (87)
+    ) u_check (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (entry_pipe[PARK_STAGE+1+i]),
+      .load    (entry_pipe[PARK_STAGE+1+i]),
+      .d       (stage_d),
+      .q       (stage)
+    );
   end
 
   // second iteration
@@ -568,7 +738,7 @@ module meu_phase_unit
     .in_w        (replace_w),
     .in_gates    (replace_gates),
     .in_payload  (1'b0),
-    .out_valid   (),
+    .out_valid   (fit_valid),
     .out_parity  (),
     .out_gate    (),
     .out_last    (),
@@ -594,19 +764,58 @@ module meu_phase_unit
 
   // Round once for PHIDP, because (((p + 2^15) >>> 16) + 8) >>> 4 equals
   // (p + 2^15 + 2^19) >>> 20 for the product p.
-  always_ff @(posedge clk) begin
+  meu_clock_gate u_fit_cg (
+    .clk     (clk),
+    .en      (fit_valid),
+    .test_en (scan_en),
+    .gclk    (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
     phif_product <= fit_sum_clamped * $signed({1'b0, recip(fit_w)}) + 44'sd557056;
   end
+
+  meu_gate_check #(
+    .WIDTH (44)
+  ) u_fit_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (fit_valid),
+    .load    (fit_valid),
+    .d       (44'(fit_sum_clamped * $signed({1'b0, recip(fit_w)}) + 44'sd557056)),
+    .q       (phif_product)
+  );
 
   assign phif_scaled = phif_product[43:20];
 
   // scale the slope to KDP
-  always_ff @(posedge clk) begin
+  meu_clock_gate u_scale_cg (
+    .clk     (clk),
+    .en      (slope_valid),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     kdp_product <= fit_slope_clamped * $signed({1'b0, rsq(slope_w)}) + 45'sd32768;
     phidp <= sat16(phif_scaled);
     out_gate <= slope_gate;
     out_last <= slope_last;
   end
+
+  meu_gate_check #(
+    .WIDTH (71)
+  ) u_scale_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (slope_valid),
+    .load    (slope_valid),
+    .d       ({45'(fit_slope_clamped * $signed({1'b0, rsq(slope_w)}) + 45'sd32768), sat16(phif_scaled),
+               slope_gate, slope_last}),
+    .q       ({kdp_product, phidp, out_gate, out_last})
+  );
 
   assign kdp_scaled = kdp_product[44:16];
 
@@ -629,10 +838,30 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  meu_clock_gate u_record_cg (
+    .clk     (clk),
+    .en      (out_valid),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     rec_data <= {out_gate, park_out[REC_STAGE-PARK_STAGE-2][86:80], sat16(kdp_scaled), phidp,
                  park_out[REC_STAGE-PARK_STAGE-2][79:0]};
   end
+
+  meu_gate_check #(
+    .WIDTH (128)
+  ) u_record_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (out_valid),
+    .load    (out_valid),
+    .d       ({out_gate, park_out[REC_STAGE-PARK_STAGE-2][86:80], sat16(kdp_scaled), phidp,
+               park_out[REC_STAGE-PARK_STAGE-2][79:0]}),
+    .q       (rec_data)
+  );
 
   // follow pass 0 in each buffer
   logic [1:0]  check_write_round;
