@@ -3,7 +3,9 @@ module meu_engine
   import meu_pkg::*;
 (
   input  logic              clk,
+  input  logic              free_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              fin_valid,
   input  logic [8:0]        fin_gate,
@@ -41,6 +43,17 @@ module meu_engine
 
   logic [LATENCY:1]   token;
   logic [4:0]         idle_count [2];
+  logic [4:0]         idle_next [2];
+
+  logic               capture_clk;
+  logic [FRAMES-1:1]  frame_clk;
+  logic               phi0_clk;
+  logic               log_clk;
+  logic               phi1_clk;
+  logic               scale_clk;
+  logic               phi2_clk;
+  logic               zdr_clk;
+  logic               z_clk;
 
   logic [8:0]         frame_gate [FRAMES];
   logic               frame_tag [FRAMES];
@@ -98,15 +111,19 @@ module meu_engine
   logic signed [17:0] exp_value;
   logic [15:0]        exp_result;
 
-  logic [15:0]        phi_q [3];
+  logic [15:0]        phi0_q;
+  logic [15:0]        phi1_q;
+  logic [15:0]        phi2_q;
   logic signed [15:0] angle_q;
   logic signed [15:0] vel_angle;
   logic [3:0]         vel_digit;
   logic signed [19:0] vel_part;
   logic signed [31:0] vel_acc_q;
-  logic signed [15:0] v_q [2];
+  logic signed [15:0] v0_q;
+  logic signed [15:0] v1_q;
 
-  logic [15:0]        rho_base_q [2];
+  logic [15:0]        rho_base0_q;
+  logic [15:0]        rho_base1_q;
   logic [15:0]        first_log_q;
   logic [15:0]        prev_log0_q;
   logic [15:0]        lag1_log_q;
@@ -159,23 +176,46 @@ module meu_engine
   assign dc_late = dconst[frame_tag[6]];
   assign dc_out  = dconst[frame_tag[7]];
 
-  // capture the sums
-  always_ff @(posedge clk) begin
-    if (fin_valid) begin
-      power_h_q <= sum[0];
-      power_v_q <= sum[1];
-      vv1_x_q   <= sum[10];
-      vv1_y_q   <= sum[11];
-      hh2_x_q   <= sum[6];
-      hh2_y_q   <= sum[7];
-      vv2_x_q   <= sum[12];
-      vv2_y_q   <= sum[13];
-      lag1_x_q  <= 33'(sum[4]) + 33'(sum[10]);
-      lag1_y_q  <= 33'(sum[5]) + 33'(sum[11]);
-      lag3_x_q  <= 33'(sum[8]) + 33'(sum[14]);
-      lag3_y_q  <= 33'(sum[9]) + 33'(sum[15]);
-    end
+  // capture the sums and the gate
+  meu_clock_gate u_capture_cg (
+    .clk     (clk),
+    .en      (fin_valid),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    power_h_q     <= sum[0];
+    power_v_q     <= sum[1];
+    vv1_x_q       <= sum[10];
+    vv1_y_q       <= sum[11];
+    hh2_x_q       <= sum[6];
+    hh2_y_q       <= sum[7];
+    vv2_x_q       <= sum[12];
+    vv2_y_q       <= sum[13];
+    lag1_x_q      <= 33'(sum[4]) + 33'(sum[10]);
+    lag1_y_q      <= 33'(sum[5]) + 33'(sum[11]);
+    lag3_x_q      <= 33'(sum[8]) + 33'(sum[14]);
+    lag3_y_q      <= 33'(sum[9]) + 33'(sum[15]);
+    frame_gate[0] <= fin_gate;
+    frame_tag[0]  <= fin_tag;
+    frame_last[0] <= fin_last;
   end
+
+  meu_gate_check #(
+    .WIDTH (8 * 32 + 4 * 33 + 11)
+  ) u_capture_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (fin_valid),
+    .load    (fin_valid),
+    .d       ({sum[0], sum[1], sum[10], sum[11], sum[6], sum[7], sum[12], sum[13],
+               33'(sum[4]) + 33'(sum[10]), 33'(sum[5]) + 33'(sum[11]), 33'(sum[8]) + 33'(sum[14]),
+               33'(sum[9]) + 33'(sum[15]), fin_gate, fin_tag, fin_last}),
+    .q       ({power_h_q, power_v_q, vv1_x_q, vv1_y_q, hh2_x_q, hh2_y_q, vv2_x_q, vv2_y_q, lag1_x_q,
+               lag1_y_q, lag3_x_q, lag3_y_q, frame_gate[0], frame_tag[0], frame_last[0]})
+  );
 
   // subtract the noise in cycle 4 and test the SNR in cycle 8
   assign noise_free_h = 34'(power_h_q) - 34'(dc_head.mnh);
@@ -184,54 +224,155 @@ module meu_engine
   assign sv_positive = frame_sv > 0;
   assign snr_ok = !frame_sh[33] && {frame_sh[31:0], 8'b0} >= 40'(dc_snr.thr) && dc_snr.thr[48:40] == '0;
 
-  // carry the gate's values from frame to frame
-  always_ff @(posedge clk) begin
-    if (fin_valid) begin
-      frame_gate[0] <= fin_gate;
-      frame_tag[0]  <= fin_tag;
-      frame_last[0] <= fin_last;
+  // Carry the gate's values from frame to frame. Each frame loads under its
+  // own gate on the token that ends the frame before it.
+  for (genvar k = 1; k < FRAMES; k++) begin : g_frame
+    logic [8:0] gate;
+    logic       tag;
+    logic       last;
+
+    meu_clock_gate u_cg (
+      .clk     (clk),
+      .en      (token[4*k]),
+      .test_en (scan_en),
+      .gclk    (frame_clk[k])
+    );
+
+    always_ff @(posedge frame_clk[k]) begin
+      gate <= frame_gate[k-1];
+      tag  <= frame_tag[k-1];
+      last <= frame_last[k-1];
     end
 
-    if (token[4]) begin
-      frame_sh <= noise_free_h;
-      frame_sv <= noise_free_v;
-    end
+    assign frame_gate[k] = gate;
+    assign frame_tag[k]  = tag;
+    assign frame_last[k] = last;
 
-    if (token[8]) begin
-      frame_snr_ok[2]    <= snr_ok;
-      frame_ml[2]        <= dc_snr.m >= 9'd4 && !snr_ok;
-      frame_low_power[2] <= !sh_positive || !sv_positive;
-      frame_shc[2]       <= sh_positive ? frame_sh[30:0] : 31'd1;
-      frame_svc[2]       <= sv_positive ? frame_sv[30:0] : 31'd1;
-    end
+    meu_gate_check #(
+      .WIDTH (11)
+    ) u_check (
+      .clk     (free_clk),
+      .rst_n   (rst_n),
+      .test_en (scan_en),
+      .en      (token[4*k]),
+      .load    (token[4*k]),
+      .d       ({frame_gate[k-1], frame_tag[k-1], frame_last[k-1]}),
+      .q       ({gate, tag, last})
+    );
 
-    for (int k = 1; k < FRAMES; k++) begin
-      if (token[4*k]) begin
-        frame_gate[k] <= frame_gate[k-1];
-        frame_tag[k]  <= frame_tag[k-1];
-        frame_last[k] <= frame_last[k-1];
+    // take the SNR test in frame 2 and carry its flags after
+    if (k >= 2) begin : g_flags
+      logic snr_ok_flag;
+      logic ml;
+      logic low_power;
+      logic snr_ok_d;
+      logic ml_d;
+      logic low_power_d;
+
+      if (k == 2) begin : g_test
+        assign snr_ok_d    = snr_ok;
+        assign ml_d        = dc_snr.m >= 9'd4 && !snr_ok;
+        assign low_power_d = !sh_positive || !sv_positive;
+      end else begin : g_carry
+        assign snr_ok_d    = frame_snr_ok[k-1];
+        assign ml_d        = frame_ml[k-1];
+        assign low_power_d = frame_low_power[k-1];
       end
-    end
 
-    for (int k = 3; k < FRAMES; k++) begin
-      if (token[4*k]) begin
-        frame_snr_ok[k]    <= frame_snr_ok[k-1];
-        frame_ml[k]        <= frame_ml[k-1];
-        frame_low_power[k] <= frame_low_power[k-1];
+      always_ff @(posedge frame_clk[k]) begin
+        snr_ok_flag <= snr_ok_d;
+        ml          <= ml_d;
+        low_power   <= low_power_d;
       end
+
+      assign frame_snr_ok[k]    = snr_ok_flag;
+      assign frame_ml[k]        = ml;
+      assign frame_low_power[k] = low_power;
+
+      meu_gate_check #(
+        .WIDTH (3)
+      ) u_check (
+        .clk     (free_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (token[4*k]),
+        .load    (token[4*k]),
+        .d       ({snr_ok_d, ml_d, low_power_d}),
+        .q       ({snr_ok_flag, ml, low_power})
+      );
     end
 
-    for (int k = 3; k < 5; k++) begin
-      if (token[4*k]) begin
-        frame_shc[k] <= frame_shc[k-1];
-        frame_svc[k] <= frame_svc[k-1];
+    // clamp the noise-free powers in frame 2 and carry them to frame 4
+    if (k >= 2 && k <= 4) begin : g_power
+      logic [30:0] shc;
+      logic [30:0] svc;
+      logic [30:0] shc_d;
+      logic [30:0] svc_d;
+
+      if (k == 2) begin : g_clamp
+        assign shc_d = sh_positive ? frame_sh[30:0] : 31'd1;
+        assign svc_d = sv_positive ? frame_sv[30:0] : 31'd1;
+      end else begin : g_carry
+        assign shc_d = frame_shc[k-1];
+        assign svc_d = frame_svc[k-1];
       end
-    end
 
-    if (token[16]) begin
-      frame_sc <= 32'(frame_shc[3]) + 32'(frame_svc[3]);
+      always_ff @(posedge frame_clk[k]) begin
+        shc <= shc_d;
+        svc <= svc_d;
+      end
+
+      assign frame_shc[k] = shc;
+      assign frame_svc[k] = svc;
+
+      meu_gate_check #(
+        .WIDTH (62)
+      ) u_check (
+        .clk     (free_clk),
+        .rst_n   (rst_n),
+        .test_en (scan_en),
+        .en      (token[4*k]),
+        .load    (token[4*k]),
+        .d       ({shc_d, svc_d}),
+        .q       ({shc, svc})
+      );
     end
   end
+
+  // subtract the noise in frame 1
+  always_ff @(posedge frame_clk[1]) begin
+    frame_sh <= noise_free_h;
+    frame_sv <= noise_free_v;
+  end
+
+  meu_gate_check #(
+    .WIDTH (68)
+  ) u_noise_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[4]),
+    .load    (token[4]),
+    .d       ({noise_free_h, noise_free_v}),
+    .q       ({frame_sh, frame_sv})
+  );
+
+  // add the clamped powers in frame 4
+  always_ff @(posedge frame_clk[4]) begin
+    frame_sc <= 32'(frame_shc[3]) + 32'(frame_svc[3]);
+  end
+
+  meu_gate_check #(
+    .WIDTH (32)
+  ) u_sum_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[16]),
+    .load    (token[16]),
+    .d       (32'(frame_shc[3]) + 32'(frame_svc[3])),
+    .q       (frame_sc)
+  );
 
   // select the vectoring operands, cycles 0 to 3
   always_comb begin
@@ -285,18 +426,75 @@ module meu_engine
     .angle     (vec1_angle)
   );
 
-  // remove the system phase, cycle 17
-  always_ff @(posedge clk) begin
-    if (token[17]) begin
-      phi_q[0] <= vec0_angle - dc_log.phidp_offset;
-    end
-    if (token[21]) begin
-      phi_q[1] <= phi_q[0];
-    end
-    if (token[25]) begin
-      phi_q[2] <= phi_q[1];
-    end
+  // remove the system phase, cycle 17, and carry it
+  meu_clock_gate u_phi0_cg (
+    .clk     (clk),
+    .en      (token[17]),
+    .test_en (scan_en),
+    .gclk    (phi0_clk)
+  );
+
+  always_ff @(posedge phi0_clk) begin
+    phi0_q <= vec0_angle - dc_log.phidp_offset;
   end
+
+  meu_gate_check #(
+    .WIDTH (16)
+  ) u_phi0_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[17]),
+    .load    (token[17]),
+    .d       (16'(vec0_angle - dc_log.phidp_offset)),
+    .q       (phi0_q)
+  );
+
+  meu_clock_gate u_phi1_cg (
+    .clk     (clk),
+    .en      (token[21]),
+    .test_en (scan_en),
+    .gclk    (phi1_clk)
+  );
+
+  always_ff @(posedge phi1_clk) begin
+    phi1_q <= phi0_q;
+  end
+
+  meu_gate_check #(
+    .WIDTH (16)
+  ) u_phi1_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[21]),
+    .load    (token[21]),
+    .d       (phi0_q),
+    .q       (phi1_q)
+  );
+
+  meu_clock_gate u_phi2_cg (
+    .clk     (clk),
+    .en      (token[25]),
+    .test_en (scan_en),
+    .gclk    (phi2_clk)
+  );
+
+  always_ff @(posedge phi2_clk) begin
+    phi2_q <= phi1_q;
+  end
+
+  meu_gate_check #(
+    .WIDTH (16)
+  ) u_phi2_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[25]),
+    .load    (token[25]),
+    .d       (phi1_q),
+    .q       (phi2_q)
+  );
 
   // scale the velocity by one digit of VEL_SCALE a cycle, cycles 19 to 22
   assign vel_angle = token[19] ? signed'(vec1_angle) : angle_q;
@@ -317,23 +515,12 @@ module meu_engine
 
   always_ff @(posedge clk) begin
     if (token[19]) begin
-      angle_q <= signed'(vec1_angle);
-    end
-    if (token[19]) begin
       vel_acc_q <= 32'(vel_part);
     end else begin
       vel_acc_q <= (vel_acc_q <<< 4) + 32'(vel_part);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token[23]) begin
-      v_q[0] <= sat16(-20'((33'(vel_acc_q) + 33'sd16384) >>> 15));
-    end
-    if (token[27]) begin
-      v_q[1] <= v_q[0];
-    end
-  end
 
   // select the logarithm operands, cycles 17 to 20
   always_comb begin
@@ -370,15 +557,33 @@ module meu_engine
     .result (log1_result)
   );
 
-  // keep the logarithm results, cycles 19 to 22
+  // keep the logarithm results and the velocity angle, cycles 19 to 22
+  meu_clock_gate u_log_cg (
+    .clk     (clk),
+    .en      (token[19]),
+    .test_en (scan_en),
+    .gclk    (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    angle_q     <= signed'(vec1_angle);
+    rho_base0_q <= log0_result + RHO_BIAS - dc_log.lm0;
+    first_log_q <= log1_result;
+  end
+
+  meu_gate_check #(
+    .WIDTH (48)
+  ) u_log_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[19]),
+    .load    (token[19]),
+    .d       ({vec1_angle, 16'(log0_result + RHO_BIAS - dc_log.lm0), log1_result}),
+    .q       ({angle_q, rho_base0_q, first_log_q})
+  );
+
   always_ff @(posedge clk) begin
-    if (token[19]) begin
-      rho_base_q[0] <= log0_result + RHO_BIAS - dc_log.lm0;
-      first_log_q   <= log1_result;
-    end
-    if (token[23]) begin
-      rho_base_q[1] <= rho_base_q[0];
-    end
     prev_log0_q <= log0_result;
     lag1_log_q  <= log1_result;
   end
@@ -451,15 +656,38 @@ module meu_engine
   // form the reflectivity operands, cycles 23 and 24
   always_ff @(posedge clk) begin
     if (token[23]) begin
-      lsh_q <= third_out_q;
-    end
-    if (token[23]) begin
       kdb_in_q <= 18'(third_out_q);
     end else begin
       kdb_in_q <= 18'(lsh_q) - 18'(third_out_q);
     end
     rho_sum_q <= 17'((18'(lsh_q) + 18'(third_out_q)) >>> 1);
   end
+
+  // round the velocity and keep the stage's operands, cycle 23
+  meu_clock_gate u_scale_cg (
+    .clk     (clk),
+    .en      (token[23]),
+    .test_en (scan_en),
+    .gclk    (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    v0_q        <= sat16(-20'((33'(vel_acc_q) + 33'sd16384) >>> 15));
+    rho_base1_q <= rho_base0_q;
+    lsh_q       <= third_out_q;
+  end
+
+  meu_gate_check #(
+    .WIDTH (49)
+  ) u_scale_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[23]),
+    .load    (token[23]),
+    .d       ({sat16(-20'((33'(vel_acc_q) + 33'sd16384) >>> 15)), rho_base0_q, third_out_q}),
+    .q       ({v0_q, rho_base1_q, lsh_q})
+  );
 
   // scale to decibels, cycles 24 and 25
   assign kdb_product = 30'(kdb_in_q) * 30'(KDB) + 30'sd2048;
@@ -475,7 +703,7 @@ module meu_engine
   always_ff @(posedge clk) begin
     if (token[25]) begin
       qz_q         <= kdb_q;
-      rho_in_q     <= 18'(rho_base_q[1]) - 18'(rho_sum_q);
+      rho_in_q     <= 18'(rho_base1_q) - 18'(rho_sum_q);
       sig_in_q     <= dc_late.lws + sig_half;
       sigma_zero_q <= small_result == '0 || dc_late.m == 9'd1;
     end
@@ -484,13 +712,54 @@ module meu_engine
   // add the offsets and the range term, cycles 26 and 27
   always_ff @(posedge clk) begin
     rc_q <= 15'((27'(small_result) * 27'(KRC) + 27'd512) >> 10);
-    if (token[26]) begin
-      zdr_q <= sat16(20'(signed'(dc_late.zdr_offset)) + 20'(kdb_q));
-    end
-    if (token[27]) begin
-      z_q <= sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q));
-    end
   end
+
+  meu_clock_gate u_zdr_cg (
+    .clk     (clk),
+    .en      (token[26]),
+    .test_en (scan_en),
+    .gclk    (zdr_clk)
+  );
+
+  always_ff @(posedge zdr_clk) begin
+    zdr_q <= sat16(20'(signed'(dc_late.zdr_offset)) + 20'(kdb_q));
+  end
+
+  meu_gate_check #(
+    .WIDTH (16)
+  ) u_zdr_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[26]),
+    .load    (token[26]),
+    .d       (sat16(20'(signed'(dc_late.zdr_offset)) + 20'(kdb_q))),
+    .q       (zdr_q)
+  );
+
+  meu_clock_gate u_z_cg (
+    .clk     (clk),
+    .en      (token[27]),
+    .test_en (scan_en),
+    .gclk    (z_clk)
+  );
+
+  always_ff @(posedge z_clk) begin
+    z_q  <= sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q));
+    v1_q <= v0_q;
+  end
+
+  meu_gate_check #(
+    .WIDTH (32)
+  ) u_z_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[27]),
+    .load    (token[27]),
+    .d       ({sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q)), v0_q}),
+    .q       ({z_q, v1_q})
+  );
 
   // take the correlation and width exponents, cycles 26 and 27
   assign exp_value = token[26] ? rho_in_q : 18'(sig_in_q);
@@ -504,12 +773,22 @@ module meu_engine
   );
 
   // keep the correlation and test the phase, cycle 28
-  always_ff @(posedge clk) begin
-    if (token[28]) begin
-      rho_q      <= exp_result;
-      phase_ok_q <= frame_snr_ok[6] && exp_result >= dc_late.rho_thr;
-    end
+  always_ff @(posedge frame_clk[7]) begin
+    rho_q      <= exp_result;
+    phase_ok_q <= frame_snr_ok[6] && exp_result >= dc_late.rho_thr;
   end
+
+  meu_gate_check #(
+    .WIDTH (17)
+  ) u_rho_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (token[28]),
+    .load    (token[28]),
+    .d       ({exp_result, frame_snr_ok[6] && exp_result >= dc_late.rho_thr}),
+    .q       ({rho_q, phase_ok_q})
+  );
 
   // Results are offered straight from the held values, and the output is
   // meaningful only while res_valid is high.
@@ -521,9 +800,9 @@ module meu_engine
     res.z     = z_q;
     res.zdr   = zdr_q;
     res.rho   = rho_q;
-    res.v     = dc_out.m == 9'd1 ? '0 : v_q[1];
+    res.v     = dc_out.m == 9'd1 ? '0 : v1_q;
     res.sigma = sigma_zero_q ? '0 : exp_result;
-    res.phi   = phi_q[2];
+    res.phi   = phi2_q;
     res.flags[FLAG_ML]        = frame_ml[7];
     res.flags[FLAG_SNR_OK]    = frame_snr_ok[7];
     res.flags[FLAG_PHASE_OK]  = phase_ok_q;
@@ -536,13 +815,21 @@ module meu_engine
 
   // count the cycles since each tag's last gate
   for (genvar t = 0; t < 2; t++) begin : g_busy
+    always_comb begin
+      if (fin_valid && fin_tag == 1'(t)) begin
+        idle_next[t] = '0;
+      end else if (idle_count[t] != 5'(LATENCY)) begin
+        idle_next[t] = idle_count[t] + 5'd1;
+      end else begin
+        idle_next[t] = idle_count[t];
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         idle_count[t] <= 5'(LATENCY);
-      end else if (fin_valid && fin_tag == 1'(t)) begin
-        idle_count[t] <= '0;
-      end else if (idle_count[t] != 5'(LATENCY)) begin
-        idle_count[t] <= idle_count[t] + 5'd1;
+      end else begin
+        idle_count[t] <= idle_next[t];
       end
     end
 
@@ -552,6 +839,20 @@ module meu_engine
   // The clock gate opens on fin_valid itself, so that the capturing edge
   // is not lost.
   assign active = fin_valid || eng_busy != '0;
+
+  // The engine's own gate may close only once the token and both idle
+  // counts would hold on the free clock.
+  meu_gate_check #(
+    .WIDTH (LATENCY + 10)
+  ) u_active_check (
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (active),
+    .load    (1'b1),
+    .d       ({token[LATENCY-1:1], fin_valid, idle_next[1], idle_next[0]}),
+    .q       ({token, idle_count[1], idle_count[0]})
+  );
 
   // check the gate spacing
   assert property (@(posedge clk) disable iff (!rst_n) !fin_valid || token[3:1] == 3'b000);

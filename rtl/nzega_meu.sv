@@ -319,7 +319,9 @@ module nzega_meu
 
     meu_engine u_eng (
       .clk       (eng_clk[n]),
+      .free_clk  (clk),
       .rst_n     (rst_core_n),
+      .scan_en   (scan_en),
       .fin_valid (fin_valid[n]),
       .fin_gate  (fin_gate),
       .fin_tag   (fin_tag),

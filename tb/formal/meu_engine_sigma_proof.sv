@@ -15,7 +15,9 @@ module meu_engine_sigma_proof
 
   meu_engine u_engine (
     .clk       (clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .fin_valid (fin_valid),
     .fin_gate  (fin_gate),
     .fin_tag   (fin_tag),

@@ -62,7 +62,9 @@ module meu_engine_tb;
 
   meu_engine dut (
     .clk       (engine_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .fin_valid (fin_valid),
     .fin_gate  (fin_gate),
     .fin_tag   (fin_tag),
