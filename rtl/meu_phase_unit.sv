@@ -160,6 +160,11 @@ module meu_phase_unit
   logic [2:1]               park_request_set;
   logic [8:0]               park_request_gate [2:1];
   logic [2:1]               park_request_end;
+  logic                     park_run_load;
+  logic                     park_wait_load;
+  logic                     park_run_clk;
+  logic                     park_wait_clk;
+  logic                     park_read_clk;
 
   // rebuilt phase
   logic [23:0]              unfolded;
@@ -487,23 +492,70 @@ module meu_phase_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry && park_take) begin
+  // Each bank's gate opens on any of its loads, and the parity and length
+  // keep a hold path, since they load only on the first of them.
+  assign park_run_load = entry && (park_take || park_run);
+  assign park_wait_load = (entry && park_wait && (park_wait_count != 4'd0)) || (issue_read && (read_gate == 9'd0));
+
+  meu_clock_gate u_park_run_cg (
+    .clk     (clk),
+    .en      (park_run_load),
+    .test_en (scan_en),
+    .gclk    (park_run_clk)
+  );
+
+  always_ff @(posedge park_run_clk) begin
+    if (park_take) begin
       park_run_parity <= park_wait_parity;
       park_run_gate <= 9'd1;
       park_run_gates <= park_wait_gates;
-    end else if (entry && park_run) begin
+    end else begin
       park_run_gate <= park_run_gate + 9'd1;
     end
-    if (entry && park_wait && (park_wait_count != 4'd0)) begin
-      park_wait_count <= park_wait_count - 4'd1;
-    end
+  end
+
+  meu_clock_gate u_park_wait_cg (
+    .clk     (clk),
+    .en      (park_wait_load),
+    .test_en (scan_en),
+    .gclk    (park_wait_clk)
+  );
+
+  always_ff @(posedge park_wait_clk) begin
     if (issue_read && (read_gate == 9'd0)) begin
       park_wait_count <= 4'd14;
       park_wait_parity <= read_parity;
       park_wait_gates <= read_gates;
+    end else begin
+      park_wait_count <= park_wait_count - 4'd1;
     end
   end
+
+  meu_gate_check #(
+    .WIDTH (20)
+  ) u_park_run_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (park_run_load),
+    .load    (entry && (park_take || park_run)),
+    .d       (park_take ? {park_wait_parity, 9'd1, park_wait_gates} :
+                          {park_run_parity, park_run_gate + 9'd1, park_run_gates}),
+    .q       ({park_run_parity, park_run_gate, park_run_gates})
+  );
+
+  meu_gate_check #(
+    .WIDTH (15)
+  ) u_park_wait_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (park_wait_load),
+    .load    ((entry && park_wait && (park_wait_count != 4'd0)) || (issue_read && (read_gate == 9'd0))),
+    .d       ((issue_read && (read_gate == 9'd0)) ? {4'd14, read_parity, read_gates} :
+                                                   {park_wait_count - 4'd1, park_wait_parity, park_wait_gates}),
+    .q       ({park_wait_count, park_wait_parity, park_wait_gates})
+  );
 
   // present the read four cycles before the replacement
   always_ff @(posedge clk or negedge rst_n) begin
@@ -529,9 +581,32 @@ module meu_phase_unit
     park_request_gate[1] <= park_issue_gate;
     park_request_gate[2] <= park_request_gate[1];
     park_request_end <= {park_request_end[1], park_issue_end};
+  end
+
+  // hold the parking read address between reads
+  meu_clock_gate u_park_read_cg (
+    .clk     (clk),
+    .en      (park_request_valid[2]),
+    .test_en (scan_en),
+    .gclk    (park_read_clk)
+  );
+
+  always_ff @(posedge park_read_clk) begin
     pk_rset <= park_request_set[2];
     pk_raddr <= park_request_gate[2];
   end
+
+  meu_gate_check #(
+    .WIDTH (10)
+  ) u_park_read_check (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (scan_en),
+    .en      (park_request_valid[2]),
+    .load    (park_request_valid[2]),
+    .d       ({park_request_set[2], park_request_gate[2]}),
+    .q       ({pk_rset, pk_raddr})
+  );
 
   // rebuild the unfolded phase
   assign read_word = entry_parity[READ_STAGE] ? buffer_rdata[1] : buffer_rdata[0];
