@@ -304,6 +304,7 @@ module nzega_meu
   meu_dwell_const u_dconst (
     .clk     (clk),
     .rst_n   (rst_core_n),
+    .scan_en (scan_en),
     .dc_load (dc_load),
     .dc_tag  (dc_tag),
     .dc_m    (dc_m),
@@ -322,7 +323,9 @@ module nzega_meu
 
     meu_engine u_eng (
       .clk       (eng_clk[n]),
+      .free_clk  (clk),
       .rst_n     (rst_core_n),
+      .scan_en   (scan_en),
       .fin_valid (fin_valid[n]),
       .fin_gate  (fin_gate),
       .fin_tag   (fin_tag),
@@ -410,6 +413,7 @@ module nzega_meu
     .rst_n       (rst_n),
     .rst_core_n  (rst_core_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .cfg         (cfg),
     .cfg_valid   (cfg_valid),
     .err_event   (err_event),
