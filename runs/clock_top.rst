@@ -173,6 +173,46 @@ corner with the default data activity, not on the workload. The 58 copied
 gates and inverters have not been through the equivalence check, the scan
 shift simulation or sign-off's register checks. The legalization ahead of the
 tree, which makes room for the trunk and the moved gates, displaced a cell by
-up to 219 um. The
-netlist with a few hundred clock gates was not available, so the comparison
-on it was not run.
+up to 219 um.
+
+On the gated netlist
+--------------------
+
+Both trees were built again on the ``5_place.odb`` of the gated RTL (merge
+6daf7f0, 187 clock gates on clk, among them 17 stage gates behind the
+engine's own gate, and 13 on hclk), with the same scripts and measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder
+     - designed, copies per region
+   * - levels, pin to sink
+     - 16
+     - 104
+   * - clock buffers, inverters
+     - 5,087, 90
+     - 5,536, 58
+   * - clock gates on clk
+     - 187
+     - 320
+   * - insertion at slow, mean and worst (ns)
+     - 2.665, 2.735
+     - 2.745, 15.464
+   * - skew at slow (ns)
+     - 0.183
+     - 13.733
+   * - clock-tree power at slow (mW)
+     - 23.8
+     - 43.9
+
+The designed top fails outright here. It hangs every gate on a quadrant
+net, including the stage gates that sit behind the engine gate, and lists
+only the tap and gate output nets for the builder. The nets between the
+engine gate and its stage gates were then buffered as chains rather than
+trees, so the engine's stage registers arrived up to 15.5 ns late. Handling
+nested gates would need the script to walk the gate hierarchy and list each
+level's nets, and the leaf sizing below ``-clk_nets`` would still cost the
+power shown above. The builder's tree is kept, and ``CLOCK_TOP`` stays
+``builder``.
