@@ -58,6 +58,9 @@ module meu_engine
   logic [8:0]         frame_gate [FRAMES];
   logic               frame_tag [FRAMES];
   logic               frame_last [FRAMES];
+  logic [8:0]         capture_gate;
+  logic               capture_tag;
+  logic               capture_last;
   logic signed [33:0] frame_sh;
   logic signed [33:0] frame_sv;
   logic               frame_snr_ok [2:FRAMES-1];
@@ -197,10 +200,16 @@ module meu_engine
     lag1_y_q      <= 33'(sum[5]) + 33'(sum[11]);
     lag3_x_q      <= 33'(sum[8]) + 33'(sum[14]);
     lag3_y_q      <= 33'(sum[9]) + 33'(sum[15]);
-    frame_gate[0] <= fin_gate;
-    frame_tag[0]  <= fin_tag;
-    frame_last[0] <= fin_last;
+    capture_gate  <= fin_gate;
+    capture_tag   <= fin_tag;
+    capture_last  <= fin_last;
   end
+
+  // Keep the frame arrays free of registers, so that every reader indexes
+  // them alike.
+  assign frame_gate[0] = capture_gate;
+  assign frame_tag[0]  = capture_tag;
+  assign frame_last[0] = capture_last;
 
   meu_gate_check #(
     .WIDTH (8 * 32 + 4 * 33 + 11)
@@ -214,7 +223,7 @@ module meu_engine
                33'(sum[4]) + 33'(sum[10]), 33'(sum[5]) + 33'(sum[11]), 33'(sum[8]) + 33'(sum[14]),
                33'(sum[9]) + 33'(sum[15]), fin_gate, fin_tag, fin_last}),
     .q       ({power_h_q, power_v_q, vv1_x_q, vv1_y_q, hh2_x_q, hh2_y_q, vv2_x_q, vv2_y_q, lag1_x_q,
-               lag1_y_q, lag3_x_q, lag3_y_q, frame_gate[0], frame_tag[0], frame_last[0]})
+               lag1_y_q, lag3_x_q, lag3_y_q, capture_gate, capture_tag, capture_last})
   );
 
   // subtract the noise in cycle 4 and test the SNR in cycle 8
