@@ -13,10 +13,12 @@ set repair_rules [write_corner_rules slow $layout/rules_slow.rules]
 define_process_corner -ext_model_index 0 X
 
 # Keep margins on the limits and on slack
+# The gated subtrees leave sign-off's hold 26 ps under this estimate and its
+# setup 50 ps over it, so hold keeps 0.1 ns and setup 0.15 ns in hand.
 set repair_slew_margin 15
 set repair_cap_margin 15
-set repair_setup_margin 0.05
-set repair_hold_margin 0.05
+set repair_setup_margin 0.15
+set repair_hold_margin 0.13
 
 # Repair and route the changes
 source $::env(ROUTED_REPAIR_HOOK)
