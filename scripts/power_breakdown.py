@@ -557,8 +557,29 @@ def main():
         rows.append([bank, count, mw(total), mw(pin_power), state])
     lines += rst_table(["bank", "registers", "mW", "clock pins mW", "gated"], rows) + [""]
 
-    lines += ["Clock gates", "-----------", ""]
     behind = collections.Counter(gate for _, _, gate in registers.values() if gate)
+
+    # Sum the gates of each unit, with the open share weighted by their registers
+    lines += ["Clock gates by unit", "-------------------", ""]
+    by_unit = collections.defaultdict(lambda: [0, 0, 0.0])
+    for gate in gates:
+        enable = activity.get(f"{gate}.{cells[power[gate][0]].gate_enable}")
+        if enable is None:
+            raise InputError(f"no activity for the enable pin of clock gate {gate}")
+        entry = by_unit[name_unit(gate) or "top"]
+        entry[0] += 1
+        entry[1] += behind[gate]
+        entry[2] += behind[gate] * enable[1]
+    rows = []
+    for unit, (count, held, weighted) in sorted(by_unit.items(), key=lambda item: -item[1][1]):
+        rows.append([unit, count, held, f"{weighted / held:.3f}" if held else "-"])
+    rows.append(["total", sum(entry[0] for entry in by_unit.values()),
+                 sum(entry[1] for entry in by_unit.values()), ""])
+    lines += rst_table(["unit", "clock gates", "registers behind them", "open share"], rows) + [""]
+    lines += ["The open share is the enable's probability in the workload's activity, weighted by",
+              "the registers that each gate clocks directly.", ""]
+
+    lines += ["Clock gates", "-----------", ""]
     rows = []
     for gate in sorted(gates):
         enable = activity.get(f"{gate}.{cells[power[gate][0]].gate_enable}")
