@@ -23,10 +23,8 @@ module meu_sram_2p (
   logic [31:0] wr_data_fall;
   logic        read_en;
   logic        write_en;
-  logic        read_done;
   logic        read_clk;
   logic        write_clk;
-  logic        dout_clk;
   logic [31:0] mem_dout;
 
   // capture request flags
@@ -42,14 +40,11 @@ module meu_sram_2p (
 
   // Launch every macro input half a cycle late, because the macro needs up
   // to 1.03 ns of hold and the falling edge gives it without delay cells.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_en_fall <= 1'b0;
-      wr_en_fall <= 1'b0;
-    end else begin
-      rd_en_fall <= rd_en_rise;
-      wr_en_fall <= wr_en_rise;
-    end
+  // These flags take no reset, which would be a half-cycle recovery path,
+  // and are known from the first falling edge in reset.
+  always_ff @(negedge clk) begin
+    rd_en_fall <= rd_en_rise;
+    wr_en_fall <= wr_en_rise;
   end
 
   // Gate address and data on the request. The falling-edge half of each bank
@@ -129,23 +124,10 @@ module meu_sram_2p (
     .B_BIST_BM   (32'd0)
   );
 
-  // register read data after a read only
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= rd_en_fall;
-    end
-  end
-
-  meu_clock_gate u_dout_cg (
-    .clk     (clk),
-    .en      (read_done),
-    .test_en (scan_en),
-    .gclk    (dout_clk)
-  );
-
-  always_ff @(posedge dout_clk) begin
+  // Register read data at the pins on the free clock. A gated read-data bank
+  // would clock it apart from the macro, and the read leaves only about
+  // 0.4 ns for wire and skew.
+  always_ff @(posedge clk) begin
     rd_data <= mem_dout;
   end
 
@@ -196,18 +178,6 @@ module meu_sram_2p (
     .load    (wr_en_rise),
     .d       ({wr_addr_rise, wr_data_rise}),
     .q       ({wr_addr_fall, wr_data_fall})
-  );
-
-  meu_gate_check #(
-    .WIDTH (32)
-  ) u_dout_check (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .test_en (scan_en),
-    .en      (read_done),
-    .load    (read_done),
-    .d       (mem_dout),
-    .q       (rd_data)
   );
 
 endmodule
