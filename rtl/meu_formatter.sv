@@ -27,12 +27,23 @@ module meu_formatter (
   logic         out_clk;
   logic         sent_last;
   logic         count_clk;
+  logic [5:0]   free_up;
+  logic [5:0]   free_kept;
+  logic [5:0]   free_taken;
+  logic [5:0]   free_up_taken;
 
   // Load the output register on mom_ready straight from the pin, so that a
   // stall neither loses nor repeats a record.
   assign queued = fmt_free != 6'd16;
   assign load = !mom_valid || mom_ready;
   assign take = load && queued;
+
+  // Count the free entries from two registers, fmt_free and free_up one
+  // above it, so that mom_ready only selects between finished sums. The
+  // north-edge revision leaves this path no room for an adder after the pin.
+  assign free_kept = fmt_free - 6'(rec_valid);
+  assign free_taken = free_up - 6'(rec_valid);
+  assign free_up_taken = free_up + 6'd1 - 6'(rec_valid);
 
   // write each entry under its own clock gate
   for (genvar i = 0; i < 16; i++) begin : g_entry
@@ -69,6 +80,7 @@ module meu_formatter (
       head <= 4'd0;
       tail <= 4'd0;
       fmt_free <= 6'd16;
+      free_up <= 6'd17;
     end else begin
       if (rec_valid) begin
         tail <= tail + 4'd1;
@@ -76,7 +88,8 @@ module meu_formatter (
       if (take) begin
         head <= head + 4'd1;
       end
-      fmt_free <= fmt_free - 6'(rec_valid) + 6'(take);
+      fmt_free <= take ? free_taken : free_kept;
+      free_up <= take ? free_up_taken : free_taken;
     end
   end
 
@@ -150,6 +163,9 @@ module meu_formatter (
     .d       (stat_dwells + 32'd1),
     .q       (stat_dwells)
   );
+
+  free_above: assert property (@(posedge clk) disable iff (!rst_n)
+    free_up == fmt_free + 6'd1);
 
   queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     rec_valid |-> (fmt_free != 6'd0));
