@@ -14,7 +14,7 @@ eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 # Pin the ECO's own thread count, so that it repeats exactly. The setting is
 # private, because the base layout steps that it depends on must keep theirs.
 $(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS))
+$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
 	LAYOUT_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(ECO_DIR)/logs/8_extract.log flow/extract.tcl

@@ -148,19 +148,55 @@ proc drop_wires {nets} {
         }
     }
 }
-drop_wires [concat $moved_nets $touched_nets]
-global_route -end_incremental
-detailed_route -output_drc $eco/reports/9_eco_drc.rpt
+# Join the free spare diode nearest to the gate of each net
+proc join_spare_diodes {nets} {
+    global diodes dbu
+    foreach net $nets {
+        set gate {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set gate [$iterm getAvgXY]
+            }
+        }
+        lassign $gate found gate_x gate_y
+        set nearest {}
+        foreach diode $diodes {
+            lassign [$diode getLocation] diode_x diode_y
+            set distance [expr {hypot($diode_x - $gate_x, $diode_y - $gate_y)}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $diode]
+            }
+        }
+        if {$nearest eq {}} {
+            error "no free spare diode left for [$net getName]"
+        }
+        set diode [lindex $nearest 1]
+        set diodes [lsearch -all -inline -not -exact $diodes $diode]
+        $diode setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        puts "  [$net getName]: joined [$diode getName], [format %.1f [expr {[lindex $nearest 0] / $dbu}]] um from the gate"
+    }
+}
 
-# Repair antennas with the spare diodes of the islands
-# Each round joins the free diode nearest to the gate of a net that breaks the
-# rule, and routes the net again.
+# Collect the free spare diodes of the islands
 set diodes {}
 foreach inst [$block getInsts] {
     if {[string match spare_*_antennanp_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
         lappend diodes $inst
     }
 }
+
+# Route the changed nets
+# The router's own antenna cure would add diodes, so it is left out and the
+# rounds below join spare diodes instead.
+set route_args [env_or ECO_ROUTE_ARGS ""]
+drop_wires [concat $moved_nets $touched_nets]
+global_route -end_incremental
+detailed_route {*}$route_args -output_drc $eco/reports/9_eco_drc.rpt
+
+# Repair antennas with the spare diodes of the islands
+# Each round joins the free diode nearest to the gate of a net that breaks the
+# rule, and routes the net again.
 for {set round 1} {$round <= 3} {incr round} {
     set report $eco/reports/9_eco_antennas_$round.rpt
     check_antennas -report_file $report
@@ -180,32 +216,12 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     set repaired {}
     foreach name $broken {
-        set net [$block findNet $name]
-        set gate {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set gate [$iterm getAvgXY]
-            }
-        }
-        lassign $gate found gate_x gate_y
-        set nearest {}
-        foreach diode $diodes {
-            lassign [$diode getLocation] diode_x diode_y
-            set distance [expr {hypot($diode_x - $gate_x, $diode_y - $gate_y)}]
-            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $diode]
-            }
-        }
-        set diode [lindex $nearest 1]
-        set diodes [lsearch -all -inline -not -exact $diodes $diode]
-        $diode setDoNotTouch 0
-        [$diode findITerm A] connect $net
-        lappend repaired $net
-        puts "  [$net getName]: joined [$diode getName], [format %.1f [expr {[lindex $nearest 0] / $dbu}]] um from the gate"
+        lappend repaired [$block findNet $name]
     }
+    join_spare_diodes $repaired
     drop_wires $repaired
     global_route -end_incremental
-    detailed_route -output_drc $eco/reports/9_eco_drc_$round.rpt
+    detailed_route {*}$route_args -output_drc $eco/reports/9_eco_drc_$round.rpt
 }
 global_connect
 
