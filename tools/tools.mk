@@ -12,6 +12,9 @@ export ROUTED_REPAIR_HOOK = tools/repair_routed.tcl
 # Bound the tree builder's skew, which it otherwise spends on timing
 export CTS_ARGS = -max_skew 0.4
 
+# Cure the ECO's antennas with metal bridges alone, since the router's own cure adds diodes
+export ECO_ROUTE_ARGS = -bridge_antennas
+
 # Simulation in four states: $(call simulate,FILES,TOP,LOG)
 simulate = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps $(1) --top $(2) 2>&1 | tee $(3)
 
