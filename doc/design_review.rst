@@ -8,7 +8,11 @@ the fix or the reason for none, and the test or run that covers it. A second
 reading added rows C1 to C6, each worked through on the plan as it then
 stood. A reading of the signed-off repository before release 1.0 added rows
 D1 to D6, each shown on the committed files and runs. A reading of release
-1.0 on its way to tapeout added rows E1 to E5.
+1.0 on its way to tapeout added rows E1 to E5. A reading of the power and
+clock-gating plan of release 1.2, from the specification and the
+requirements alone, added rows F1 to F8. Each of its cases was then worked
+on the RTL, and where the RTL already behaved, the fix is to the
+specification's text.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +217,91 @@ D1 to D6, each shown on the committed files and runs. A reading of release
      - low
      - Records say how the build folder was made, not where it lay.
      - none; a reading of ``runs/``
+   * - F1
+     - Stage gates of the engine opened by a free-running 4-cycle frame
+       would miss a gate that arrives 5 cycles after the one before, which
+       the admission rule allows.
+     - high
+     - The case does not arise in the RTL. The engine's token is a shift
+       register of ``fin_valid``, so each stage gate opens at its fixed
+       offset after every gate's arrival, for any spacing of 4 or more, and
+       the engine's own gate stays open while any gate is in flight. The
+       specification now says so.
+     - engine unit testbench (``tb/unit/meu_engine_tb.sv``) with gaps of 4,
+       5, 6, 7 and up to 40 cycles, 516 results checked against the model;
+       every bench run
+   * - F2
+     - If the configuration transfer register loaded on every transfer
+       start, a re-send after a core reset would carry fields written
+       without APPLY.
+     - high
+     - The case does not arise in the RTL. The transfer register loads on a
+       transfer that APPLY starts (``cfg_fresh``), and a re-send after a
+       core reset sends its held contents. The specification now names the
+       enable.
+     - bench case ``resets``, which writes a second set without APPLY and
+       then resets the core
+   * - F3
+     - If ``dwell_cfg`` loaded while the previous dwell's last gates were
+       still in the sample input, that dwell's phase configuration would be
+       pushed with the next dwell's filter width.
+     - high
+     - The case does not arise. ``dwell_cfg`` loads at the first beat of
+       pulse 0 and the phase configuration is pushed with that beat, so each
+       dwell's set travels with it. The gate keeps a hold multiplexer on that
+       load, so the load condition is that of release 1.1. The
+       specification now says when both happen.
+     - bench cases ``config`` and ``filter_w`` (row C2)
+   * - F4
+     - For a bank whose gate enable is its load condition, the gate check
+       compares two copies of one expression, so a wrong load condition
+       passes it.
+     - medium
+     - None in the RTL. The check guards the enable and the load against
+       drifting apart, and the load conditions are judged by the records
+       that every bench run compares with the model, on the RTL and, in
+       sign-off's gate-level runs, on the synthesized and final netlists.
+       Listed as a weakness in the README.
+     - every bench run; sign-off ``gatesim``
+   * - F5
+     - The two-port wrappers' read-data registers and the sample input's
+       first bank are gated, so an early gated clock could eat the read
+       path's 0.4 ns and a port-driven enable the input budget.
+     - medium
+     - The wrappers' read-data registers were first gated on the read
+       request one cycle after it reached the macro. In one layout the
+       gated capture clock then arrived 0.47 ns before the macro's and the
+       read missed by 0.071 ns, so they are back on the free clock. The
+       sample input's entries are gated by the registered ``smp_ready``,
+       with a hold multiplexer on ``smp_valid``, so no gate enable comes
+       from a port. Sign-off times both paths in both revisions.
+     - sign-off ``slack`` of both revisions; interface table in
+       ``doc/eco.rst``
+   * - F6
+     - The plan's power figures could not be checked: no bit counts per
+       measure, a table that summed to 180.36 mW, and open shares of 6% and
+       8.5% for the final sums and the engine stages, which see the same
+       gates.
+     - medium
+     - The specification gives bits and gates per measure, with the open
+       shares read from sign-off's activity of the workload run, and names
+       the ``goals`` check of ``power_mw`` against 162 mW in both
+       revisions.
+     - sign-off ``goals`` of both revisions; ``runs/power_release_1.2.rst``
+   * - F7
+     - Clock gates change the clock tree and cannot be added by the ECO,
+       and the plan did not say that the base changes and the ECO is
+       rebuilt.
+     - medium
+     - The gates are in the base RTL of release 1.2, a new mask set, and
+       the metal-only ECO is run again on the new base and judged by its
+       own sign-off with ``frozen`` keeping placement and base layers.
+     - ECO sign-off; ``make check_spares_eco``
+   * - F8
+     - The plan claimed that capture tests the enables, left the status
+       transfer's enable out and gave 192 field bits against 12 values.
+     - low
+     - The claim now says that the enables can be tested in capture and
+       that no fault coverage was computed. The status transfer enable is
+       listed, and FILTER_W (4 bits) is named as the field left ungated.
+     - none; a reading of the specification

@@ -811,12 +811,171 @@ Clock tree
 
 The core clock enters at the southwest corner and reaches about 20,000
 registers, the 44 clock pins of the two-port macros, the two phase buffers
-and the clock gates. The tree is built from ``sg13g2_buf_16`` down to
-``sg13g2_buf_2`` with clusters of at most 8 sinks within 100 um, because the
-library limits fanout to 8, and it routes on Metal4 to TopMetal1. The
-macro clock pins are balanced with the registers. The insertion delay
-target is 2.6 ns and the skew target 0.5 ns at the slow corner, within the
-limits of 3.0 and 0.6 ns.
+and the clock gates, nearly all registers behind a gate. The tree is built
+from ``sg13g2_buf_16`` down to ``sg13g2_buf_2`` with clusters of at most 8
+sinks within 100 um, because the library limits fanout to 8, and it routes
+on Metal4 to TopMetal1. The tree builder grows it from the pin, with each
+clock gate as the root of its bank's subtree, and balances the macro clock
+pins with the registers. The insertion delay target is 2.6 ns and the skew
+target 0.5 ns at the slow corner, within the limits of 3.0 and 0.6 ns.
+
+A designed top, a trunk of ``sg13g2_buf_16`` from the pin to 16 taps with
+the gates hung on it and the builder below (``CLOCK_TOP=designed``,
+``flow/clock_top.tcl``), was compared with the builder's tree on the same
+placed netlists (``runs/clock_top.rst``). It cut the levels from 14 to 9 on
+the netlist of release 1.1 but took 54% more clock power, and on the gated
+netlist it failed on the gates behind the engine's own gate. The builder's
+tree is therefore kept.
+
+Power and clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block must draw at most 162 mW at the typical corner on the
+testbench's workload run (``+test=workload``, 18,102 cycles of ``clk``),
+which is 10% below the 180.34 mW of release 1.1. The figure is sign-off's
+power report, with the activity of a gate-level simulation of that run.
+``scripts/power_breakdown.py`` splits the report by unit and by kind.
+Release 1.1 split as follows (``runs/power_release_1.1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mW
+     - note
+   * - registers
+     - 74.8
+     - 19,761 scan flip-flops, 9,512 of them behind 28 clock gates
+   * - macros
+     - 54.2
+     - ports already enabled only when used
+   * - clock tree
+     - 27.0
+     - 4,202 buffers
+   * - logic
+     - 24.3
+     -
+   * - clock gates
+     - 0.06
+     -
+
+A flip-flop whose clock runs every cycle takes about 5.4 uW with its data
+still, and about 1.0 uW with its clock gated off, so power is recovered
+by gating every register bank whose load is idle for a good share of the
+workload. The buffers of the tree below a closed gate stop switching too.
+The measures are listed below. The share of cycles in which a gate is open
+was counted on the RTL in the workload run, over all of its 18,102 cycles,
+in which the front end takes a sample in 45% of the cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - banks
+     - gate enable
+     - open
+   * - configuration copies
+     - register file's core copy ``cfg`` (197 bits) and status transfer
+       registers (39), sample input's ``dwell_cfg`` (196), dwell constants
+       (760 in 12 banks), phase unit's configuration slots and read copy
+       (90)
+     - the copy's load: transfer taken by the core, status transfer
+       started, first beat of a dwell, load step of the dwell constants
+       and slot, configuration push
+     - under 0.2%
+   * - AHB registers (``hclk``)
+     - 11 of the 12 writable fields (192 bits, FILTER_W's 4 bits stay on
+       the free clock), the configuration transfer register (196) and the
+       status copy (33)
+     - write decode of the field; a transfer that APPLY starts
+       (``cfg_fresh``, never a re-send after a core reset, which sends the
+       held set); status take
+     - under 0.2% of ``hclk`` cycles
+   * - front end, by stage
+     - sample input's entries and beat registers, the lag unit's six
+       stages, the array pipeline's read, term and final-sum stages and
+       parked words, each slice's final sum, and the address and data
+       registers of the 22 two-port wrappers
+     - the valid of the stage before. The sample input's entries open on
+       the registered ``smp_ready`` and keep a hold multiplexer on
+       ``smp_valid``, so no enable comes from a port. A wrapper's address
+       and data banks open on the port's request
+     - 45% for the pipeline, 6% for final sums, 17 to 45% for the
+       wrappers
+   * - moment engine
+     - the existing gate over the whole engine, and 17 stage banks below
+       it (about 1,050 bits) that each load once per handled gate
+     - engine active (a gate arriving or in flight); the stage's bit of
+       the engine's token, a shift register of ``fin_valid``, so each
+       stage opens at its fixed offset after every gate's arrival, for any
+       spacing
+     - 34% for the engine, 8.5% for each stage
+   * - phase unit
+     - the windows' step, output and engine banks, the unfolded phase,
+       replacement, fit, KDP and record banks, and the parked words read
+       back
+     - the valid of the stage that feeds the bank
+     - 0.01 to 9%
+   * - formatter
+     - the 16 queue entries and the output register (existing), and the
+       dwell counter
+     - entry written, record taken, last record sent
+     - 0.02 to 8.5%
+
+``dwell_cfg`` loads at the first beat of a dwell's pulse 0, and the phase
+unit's configuration for the dwell is pushed with that beat, so a dwell
+whose last gates are still queued has already passed its own set on.
+Synchronizers, reset synchronizers and control flags that change in most
+cycles stay on the free clock, as do the engine's vector and logarithm
+pipelines, which take an operand in most cycles of an engine window. The
+wrappers' read-data registers stay on it too, because a macro read leaves
+only about 0.4 ns for wire and skew and a gated capture clock can arrive
+well before the macro's.
+
+Every gate is an instance of ``meu_clock_gate``, the latch-based integrated
+clock gate ``sg13g2_slgcp_1``. Its enable is latched while the clock is
+low, so the gated clock cannot glitch, and the enable must be settled at
+the gate before the clock rises there. The gate is placed at the root of
+its bank's subtree, where its clock arrives about 1 ns ahead of the
+registers, so enables come from registers through shallow logic. The
+clock-gating setup and hold of every enable are timed at both corners in
+both modes. A gated bank loads its input whenever its gate is open, so
+its gate enable equals its load condition, and a bank whose load and
+gate differ keeps a hold multiplexer.
+
+The gates behave as follows in each mode and reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - gates
+   * - scan shift (``scan_en`` = 1)
+     - The test enable of every gate is ``scan_en``, so every gate is open
+       and every register shifts. Gated registers stay in their scan
+       chains.
+   * - test mode capture (``test_mode`` = 1, ``scan_en`` = 0)
+     - Each gate follows its functional enable, which comes from
+       scan-loaded registers, so the enables can be tested by capture. No
+       fault coverage of them has been computed.
+   * - core reset (``rst_n`` low, and until the synchronizer releases)
+     - Registers with a reset clear through their reset pins, whatever
+       their gate. Every enable is then a function of reset values, so it
+       is known and low. Banks without a reset keep their old contents,
+       which no output reads before the bank's first load.
+   * - fabric reset (``hresetn`` low)
+     - The AHB registers reset directly. Their write decode is low, so
+       their gates stay closed until the first write after reset.
+   * - after either reset
+     - A gate opens in the cycle of its bank's first load.
+
+Each gated bank carries the simulation check ``meu_gate_check``. It asserts
+in every cycle outside scan shift that the bank's next state equals the one
+that the same bank would take on the free clock, so a closed gate never
+drops a load and an open one never loads a value that the free bank would
+not. The check runs in every run of the testbench. The scan shift
+simulation clocks every chain with every gated register in it, and the
+clock tree check counts every sink behind the gates.
 
 Power grid
 ~~~~~~~~~~
@@ -836,3 +995,7 @@ RTL freeze
 
 The RTL is frozen, with the outline above. A later change to the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
+Release 1.2 changes the base RTL for clock gating, with the power report of
+release 1.1 as its reason, and is a new mask set with the same outline, pins
+and spare grid. The moment bus ECO is run again on its routed database and
+judged by its own sign-off.

@@ -37,3 +37,10 @@ eco_spares_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,whol
 release_1.1,2026-12-26,e502763,signoff,+0.172,0.0,+0.086,0,0,108058,,clean checkout: make signoff 50 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks (frozen with placement and base_layers); own checks pass
 drc_extra_base,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the base GDS: PASS, 0 markers, 69 min
 drc_extra_eco,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the ECO GDS of the release run: PASS, 0 markers, 70 min
+gated_first,2026-12-26,6daf7f0,signoff,+0.108,0.0,+0.030,0,0,98005,,first gated layout (200 clock gates): whole base sign-off FAIL on rtl (frame arrays paired 0 with 7; eqcheck EQUIVALENT) and record; 142.37 mW; every other check passed
+repair_margins,2026-12-26,6daf7f0,signoff,+0.239,0.0,+0.061,0,0,98005,,routed repair margins 0.15 setup and 0.10 hold: slack check alone; 4698 hold buffers
+candidate_0p13,2026-12-26,fbe26e1,route,+0.168,0.0,+0.105,0,0,,,hold margin 0.13 with the engine's capture registers renamed: flow's final timing; rtl and equiv checks PASS; ECO revision -0.174 ns at u_fmt.fmt_free[5] from mom_ready
+synth_mom_ready,2026-12-26,fbe26e1,route,-0.071,-0.2,+0.126,0,0,102255,,synthesis given mom_ready at 4.2 ns: netlist unchanged on the free-entry path; base read of g_acc[7] -0.071 ns with the gated read-data bank clocked 0.47 ns before its macro; dropped
+read_data_free,2026-12-26,fbe26e1,route,+0.132,0.0,+0.086,0,0,,,read-data registers on the free clock: macro read +0.132 ns; ECO stopped by a diode of the router's own antenna cure
+eco_skip_antennas,2026-12-26,fbe26e1,eco,-0.417,-1.9,+0.086,0,0,,,ECO routes without the router's antenna cure: 19 spare diodes up to 468 um from their gates; fmt_free -0.417 ns and smp_ready -0.34 ns; bridges taken instead
+free_count_two_registers,2026-12-26,85bd8e1,eco,+0.131,0.0,+0.088,0,0,,,free-entry count from two registers: ECO mom_ready paths met; worst setup the recovery of the new reset on the wrappers' falling-edge flags (+0.131 ns); reset dropped
