@@ -93,3 +93,12 @@ check_eco_limits:
 
 eco_repeaters: $(ECO_DIR)/8_final.odb
 	python3 scripts/eco_repeaters.py $(ECO_DIR)/repeaters.txt $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco --output doc/eco_repeaters.rst
+
+# Trace the worst paths from the sample inputs in both revisions, at the slow corner
+.PHONY: trace_ports
+trace_ports: $(LAYOUT_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) TRACE_SPEF=$(LAYOUT_DIR)/8_final_slow.spef TRACE_SDC=$(SDC_FUNC) \
+		$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_base.log)
+	LAYOUT_DIR=$(ECO_DIR) TRACE_SPEF=$(ECO_DIR)/8_final_slow.spef TRACE_SDC=$(ECO_SDC_FUNC) \
+		$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_eco.log)
