@@ -9,8 +9,9 @@ layout_step = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 # Repair of the routed design, which the layout tool has as one command
 export ROUTED_REPAIR_HOOK = tools/repair_routed.tcl
 
-# Bound the tree builder's skew, which it otherwise spends on timing
-export CTS_ARGS = -max_skew 0.4
+# Bound the tree builder's skew, which it otherwise spends on timing, and aim
+# at sharp edges, which keeps the gated tree's routed insertion under its limit
+export CTS_ARGS = -max_skew 0.4 -max_slew 0.08
 
 # Cure the ECO's antennas with metal bridges alone, since the router's own cure adds diodes
 export ECO_ROUTE_ARGS = -bridge_antennas
