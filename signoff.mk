@@ -62,7 +62,7 @@ release_eco: handoff_eco
 	@echo "ECO revision complete in $(ECO_RELEASE)"
 
 # The drc check with the kit's extra rules, which a whole sign-off of this
-# size leaves out, on both revisions side by side
+# size leaves out, on both revisions one after the other
 DRC_EXTRA_DIR ?= $(BUILD_DIR)/drc_extra
 
 .PHONY: drc_extra drc_extra_base drc_extra_eco

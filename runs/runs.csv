@@ -44,3 +44,11 @@ synth_mom_ready,2026-12-26,fbe26e1,route,-0.071,-0.2,+0.126,0,0,102255,,synthesi
 read_data_free,2026-12-26,fbe26e1,route,+0.132,0.0,+0.086,0,0,,,read-data registers on the free clock: macro read +0.132 ns; ECO stopped by a diode of the router's own antenna cure
 eco_skip_antennas,2026-12-26,fbe26e1,eco,-0.417,-1.9,+0.086,0,0,,,ECO routes without the router's antenna cure: 19 spare diodes up to 468 um from their gates; fmt_free -0.417 ns and smp_ready -0.34 ns; bridges taken instead
 free_count_two_registers,2026-12-26,85bd8e1,eco,+0.131,0.0,+0.088,0,0,,,free-entry count from two registers: ECO mom_ready paths met; worst setup the recovery of the new reset on the wrappers' falling-edge flags (+0.131 ns); reset dropped
+read_clock_buffers,2026-12-26,dcbb72b,route,+0.236,0.0,+0.110,0,0,,,426 buffers ahead of the macros' read registers' clock pins: setup met but the read registers reached 3.239 ns (limit 3.0) and skew 0.570 ns; reverted
+macro_clock_up,2026-12-26,96916e8,route,+0.252,0.0,+0.078,0,0,,,macro clock pins moved to the net above their leaf (44 of 44): parent buf_2 left with fanout 10 and 0.30 ns slew; latest sink 3.122 ns; dropped
+macro_clock_up_room,2026-12-26,96916e8,route,+0.292,0.0,+0.110,0,0,,,macro clock pins moved up where the parent had room (26 of 44): latest sink 3.088 ns and skew 0.545 ns; ECO smp_ready -0.139 ns; dropped
+tree_gated_default,2026-12-26,ba31295,route,+0.106,0.0,+0.112,0,0,,,gated tree with the library's slew: 17 levels; latest sink 3.096 ns over the 3.0 ns limit; ECO +0.039 ns
+tree_clone_gates,2026-12-26,ba31295,route,+0.106,0.0,+0.112,0,0,,,tree builder allowed to copy clock gates: the same tree and timing as without (45 copies in both); dropped
+tree_ndr_full,2026-12-26,ba31295,route,+0.134,0.0,+0.090,0,0,,,non-default rule on every tree level: latest sink 3.130 ns; dropped
+tree_diameter_60,2026-12-26,ba31295,route,+0.143,0.0,+0.107,0,0,,,sink clusters of 60 um: 7572 buffers, latest sink 2.957 ns; dropped
+tree_slew_0p08,2026-12-26,ba31295,route,+0.117,0.0,+0.106,0,0,,,tree builder aimed at 0.08 ns slew: 14 levels, 5398 buffers, latest sink 2.786 ns, skew 0.396 ns; kept
