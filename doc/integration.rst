@@ -75,8 +75,8 @@ static drop was measured with 10 um TopMetal2 straps running east to west
 every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
 strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
 straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
-workload's 180 mW the block's own drop was 0.06% on VDD and 0.08% on VSS
-(run ``release_1.1``),
+workload's 145 mW the block's own drop was 0.07% on VDD and 0.09% on VSS
+(run ``release_1.2``),
 so nearly all of the 3% budget per rail is left to the chip's grid down to
 TopMetal2.
 
@@ -85,8 +85,8 @@ Clocks and resets
 
 ``clk`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
 Drive each with a cell no weaker than ``sg13g2_buf_8``. The insertion delay
-from ``clk`` to the registers and macro clock pins lies between 2.3 and
-2.7 ns at the slow corner and between 1.0 and 1.2 ns at the fast corner, so
+from ``clk`` to the registers and macro clock pins lies between 2.4 and
+2.8 ns at the slow corner and between 1.0 and 1.3 ns at the fast corner, so
 a chip clock tree that balances this block against others must allow for
 it. The Liberty views carry these latencies.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be

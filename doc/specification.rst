@@ -770,8 +770,8 @@ low through its own ``sg13g2_tielo`` cells (at most 8 inputs each, placed
 among them) and outputs open. The islands nearest the middles of the
 moment bus hauls to the north edge (see ``eco.rst``) carry one more
 ``sg13g2_buf_4`` for each haul, 131 in four islands of the east region. The
-spares come to 3,127 cells, 2.4% of the design's cells, and the ties to
-871. Every standard cell of the layout, fill included, lies within 150 um of
+spares come to 3,127 cells, 2.3% of the 137,801 placed cells of release
+1.2, and the ties to 870. Every standard cell of the layout, fill included, lies within 150 um of
 a spare of each kind.
 
 .. list-table::
@@ -819,6 +819,13 @@ clock gate as the root of its bank's subtree, and balances the macro clock
 pins with the registers. The insertion delay target is 2.6 ns and the skew
 target 0.5 ns at the slow corner, within the limits of 3.0 and 0.6 ns.
 
+With the gates the tree needs one to three more levels. The builder aims at
+0.08 ns of slew at the registers, sharper than the library asks, which took
+the gated tree from 17 levels and a latest sink at 3.096 ns to 14 levels
+and 2.786 ns after routing. Release 1.2 therefore misses the 2.6 ns target
+by 0.186 ns at its latest sink, with a mean of 2.557 ns, and meets the
+limit. Its skew is 0.395 ns.
+
 A designed top, a trunk of ``sg13g2_buf_16`` from the pin to 16 taps with
 the gates hung on it and the builder below (``CLOCK_TOP=designed``,
 ``flow/clock_top.tcl``), was compared with the builder's tree on the same
@@ -863,9 +870,8 @@ A flip-flop whose clock runs every cycle takes about 5.4 uW with its data
 still, and about 1.0 uW with its clock gated off, so power is recovered
 by gating every register bank whose load is idle for a good share of the
 workload. The buffers of the tree below a closed gate stop switching too.
-The measures are listed below. The share of cycles in which a gate is open
-was counted on the RTL in the workload run, over all of its 18,102 cycles,
-in which the front end takes a sample in 45% of the cycles.
+The measures are listed below. A gate's open share is the probability of
+its enable in sign-off's activity of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +906,8 @@ in which the front end takes a sample in 45% of the cycles.
        the registered ``smp_ready`` and keep a hold multiplexer on
        ``smp_valid``, so no enable comes from a port. A wrapper's address
        and data banks open on the port's request
-     - 45% for the pipeline, 6% for final sums, 17 to 45% for the
-       wrappers
+     - 68% for the lag unit, 53% for the array pipeline, 8.5% for the
+       final sums, 29 to 59% for the wrappers
    * - moment engine
      - the existing gate over the whole engine, and 17 stage banks below
        it (about 1,050 bits) that each load once per handled gate
@@ -921,6 +927,61 @@ in which the front end takes a sample in 45% of the cycles.
        dwell counter
      - entry written, record taken, last record sent
      - 0.02 to 8.5%
+
+Release 1.2 has 178 gates, which clock 18,427 of its 19,767 registers
+directly (``runs/power_release_1.2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - registers behind them
+     - open share, weighted by registers
+   * - phase unit
+     - 39
+     - 4,869
+     - 0.080
+   * - moment engine
+     - 16
+     - 3,772
+     - 0.276
+   * - formatter
+     - 18
+     - 2,224
+     - 0.010
+   * - accumulator slices and their wrappers
+     - 48
+     - 2,112
+     - 0.386
+   * - lag unit
+     - 6
+     - 1,628
+     - 0.679
+   * - array pipeline
+     - 8
+     - 1,402
+     - 0.528
+   * - dwell constants
+     - 10
+     - 673
+     - 0.000
+   * - register file
+     - 15
+     - 657
+     - 0.001
+   * - history wrappers
+     - 12
+     - 600
+     - 0.285
+   * - sample input
+     - 6
+     - 490
+     - 0.218
+
+On the workload this took the power from 180.34 to 145.47 mW: the
+registers from 74.81 to 47.17 mW, the clock tree from 26.97 to 21.20 mW and
+the logic from 24.30 to 23.38 mW, while the gates take 0.56 mW.
 
 ``dwell_cfg`` loads at the first beat of a dwell's pulse 0, and the phase
 unit's configuration for the dwell is pushed with that beat, so a dwell
