@@ -94,11 +94,14 @@ check_eco_limits:
 eco_repeaters: $(ECO_DIR)/8_final.odb
 	python3 scripts/eco_repeaters.py $(ECO_DIR)/repeaters.txt $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco --output doc/eco_repeaters.rst
 
-# Trace the worst paths from the sample inputs in both revisions, at the slow corner
+# Trace the worst paths from the stream inputs in both revisions, setup at the
+# slow corner and hold at the fast one
 .PHONY: trace_ports
 trace_ports: $(LAYOUT_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
 	mkdir -p $(CHECK_DIR)
-	LAYOUT_DIR=$(LAYOUT_DIR) TRACE_SPEF=$(LAYOUT_DIR)/8_final_slow.spef TRACE_SDC=$(SDC_FUNC) \
-		$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_base.log)
-	LAYOUT_DIR=$(ECO_DIR) TRACE_SPEF=$(ECO_DIR)/8_final_slow.spef TRACE_SDC=$(ECO_SDC_FUNC) \
-		$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_eco.log)
+	for corner in slow fast; do \
+		LAYOUT_DIR=$(LAYOUT_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(LAYOUT_DIR)/8_final_$$corner.spef TRACE_SDC=$(SDC_FUNC) \
+			$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_base_$$corner.log) || exit 1; \
+		LAYOUT_DIR=$(ECO_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(ECO_DIR)/8_final_$$corner.spef TRACE_SDC=$(ECO_SDC_FUNC) \
+			$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_eco_$$corner.log) || exit 1; \
+	done

@@ -60,8 +60,12 @@ def main():
     args = parser.parse_args()
 
     # Read each revision's timing facts once per mode and check
+    # The facts keep one path per endpoint, so an interface whose endpoints all
+    # have a worse path from elsewhere has none; its cell is marked and the run
+    # fails after the table, to be filled from a trace of its own.
     cache = {}
     table = []
+    missing = []
     for name, mode, side, patterns in INTERFACES:
         row = [name]
         for folder in (args.base, args.eco):
@@ -71,8 +75,10 @@ def main():
                     cache[key] = read_slacks(folder, mode, check)
                 value = worst(cache[key], side, patterns)
                 if value is None:
-                    fail(f"no {check} path at {name} in {folder} ({mode})")
-                row.append(f"{value:.3f}")
+                    missing.append(f"no {check} path at {name} in {folder} ({mode})")
+                    row.append("not in the timing facts")
+                else:
+                    row.append(f"{value:.3f}")
         table.append(row)
 
     # Print the table
@@ -84,6 +90,10 @@ def main():
         print(f"   * - {row[0]}")
         for cell in row[1:]:
             print(f"     - {cell}")
+    for message in missing:
+        print(f"FAIL interface_slack: {message}", file=sys.stderr)
+    if missing:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
