@@ -67,11 +67,15 @@ def main():
     rows = read_repeaters(args.repeaters)
     setup = port_slacks(args.signoff, "setup")
     hold = port_slacks(args.signoff, "hold")
+    # The timing facts keep one path per endpoint, so a port whose endpoints all
+    # have a worse path from elsewhere has no figure. Its cell is marked and the
+    # run fails after the table, to be filled from make trace_ports.
+    missing = []
     for row in rows:
         for check, slacks in (("setup", setup), ("hold", hold)):
             if row["port"] not in slacks:
-                fail(f"no {check} slack at {row['port']} in {args.signoff}")
-            row[check] = slacks[row["port"]]
+                missing.append(f"no {check} slack at {row['port']} in {args.signoff}")
+            row[check] = slacks.get(row["port"])
 
     def port_order(row):
         name, _, index = row["port"].partition("[")
@@ -85,7 +89,8 @@ def main():
         out.write(f"   * - {header[0]}\n" + "".join(f"     - {cell}\n" for cell in header[1:]))
         for row in sorted(rows, key=port_order):
             cells = [f"``{row['spare']}``", f"{row['x']:.2f}, {row['y']:.2f}", f"{row['from_middle']:.1f}",
-                     f"{row['haul']:.1f}", f"{row['setup']:.3f}", f"{row['hold']:.3f}"]
+                     f"{row['haul']:.1f}"] + [
+                "not in the timing facts" if row[check] is None else f"{row[check]:.3f}" for check in ("setup", "hold")]
             out.write(f"   * - ``{row['port']}``\n" + "".join(f"     - {cell}\n" for cell in cells))
     print(f"eco_repeaters: wrote {len(rows)} repeaters to {args.output}")
 
@@ -102,6 +107,10 @@ def main():
         offset, per_middle, per_haul = fit(outputs)
         print(f"  least squares over the outputs: setup slack {offset:.3f} ns {per_middle * 100:+.4f} ns per 100 um "
               f"from the middle {per_haul * 100:+.4f} ns per 100 um of haul")
+    for message in missing:
+        print(f"FAIL eco_repeaters: {message}", file=sys.stderr)
+    if missing:
+        sys.exit(1)
 
 
 def fit(rows):
