@@ -16,9 +16,11 @@ from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then holds
 ``nzega_meu.gds`` under the same names as the base. The script
 ``eco/eco.tcl`` changes the metal and via layers alone. It moves the pins,
 takes a spare buffer of the base as the repeater of each long haul, rewires
-it from its tie net, and routes the touched nets again. An antenna that the
-new wires break would be repaired by joining a spare diode to the net. The
-script stops if a cell was added, removed, resized or moved. The result is
+it from its tie net, and routes the touched nets again. The router cures an
+antenna that the new wires break with metal bridges alone, since its own
+cure would add a diode, and where bridges fall short the script joins a
+spare diode to the net. The script stops if a cell was added, removed,
+resized or moved. The result is
 timed on the extractor that sign-off runs, as in the base flow. Sign-off of
 the revision uses ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table
 holds the layout to the base revision's routed DEF, ``placement`` and
@@ -126,37 +128,28 @@ port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
 repeater drives the old input buffer. No other cell changes, and the fill is
 the base revision's.
 
-The repeaters stand 8.7 to 177.7 um from the middles of their hauls, 75 um
+The repeaters stand 4.4 to 312.8 um from the middles of their hauls, 76 um
 at the median. The table below gives each one with the worst setup and hold
 slack at its pin, from the revision's sign-off. A least-squares fit of the
 outputs' setup slack against the distance from the middle and the haul
-length gives -1.8 ps for every 100 um off the middle, which is lost in the
-slack of at least 1.552 ns that every output keeps (``runs/eco.rst``).
-The antenna check found no net to repair, so no spare diode was used.
+length gives +0.197 ns for every 100 um off the middle, so the distance
+does not set the slack: the haul length and the route do, and every output
+keeps at least 1.479 ns. The hold slack at ``mom_ready`` is not in the
+sign-off's timing facts (see below), so ``make eco_repeaters`` writes that
+cell as missing and fails. The router cured the new wires' antennas with
+bridges, so no spare diode was used.
 
 .. include:: eco_repeaters.rst
 
 Nets rerouted
 -------------
 
-The ``frozen`` check of the revision's sign-off counts 298 nets whose wiring
-differs from the base revision. A comparison of the two routed DEFs of the
-release run names them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - nets
-     - count
-   * - moment pins, moved to the north edge (``mom_*``)
-     - 131
-   * - hauls to the repeaters (``mom_haul_N``)
-     - 131
-   * - tie nets of the islands that gave a repeater
-     - 25
-   * - other nets whose wires the router laid again, one of them a clock
-       net (``clknet_3_4__f__001478_``)
-     - 11
+The ``frozen`` check of the revision's sign-off counts 299 nets whose wiring
+differs from the base revision: the 131 moment pins moved to the north edge
+(``mom_*``), the 131 hauls to the repeaters (``mom_haul_N``), and 37 tie
+nets of the islands that gave a repeater and other nets whose wires the
+router laid again. The split of the last 37 was not counted for release
+1.2.
 
 No cell was added, removed, resized or moved, and the fill is unchanged, so
 the revisions differ in the metal and via layers alone.
@@ -169,7 +162,7 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
-own budgets. The figures come from the release run ``release_1.1``, in
+own budgets. The figures come from the release run ``release_1.2``, in
 which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
 prints the table from the two sign-off folders
 (``python3 scripts/interface_slack.py build/signoff/nzega_meu
@@ -184,51 +177,64 @@ build/signoff/nzega_meu_eco``).
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.363
-     - 0.107
-     - 0.281
-     - 0.108
-   * - sample stream, ``smp_ready``
-     - 2.382
-     - 0.463
-     - 1.584
-     - 0.462
-   * - moment stream, ``mom_ready``
-     - 1.234
-     - 0.131
-     - 0.248
+     - 1.126
+     - 0.203
      - 0.325
+     - 0.204
+   * - sample stream, ``smp_ready``
+     - 1.825
+     - 0.698
+     - 1.026
+     - 0.697
+   * - moment stream, ``mom_ready``
+     - 1.508
+     - 0.190
+     - 0.382
+     - 0.394 (``make trace_ports``)
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.114
-     - 0.246
-     - 1.552
-     - 0.511
+     - 3.015
+     - 0.180
+     - 1.479
+     - 0.421
    * - AHB-Lite inputs
-     - 9.927
-     - 0.123
-     - 9.927
-     - 0.123
+     - 9.694
+     - 0.147
+     - 9.694
+     - 0.147
    * - AHB-Lite outputs
-     - 7.760
-     - 0.188
-     - 7.760
-     - 0.188
+     - 8.263
+     - 0.179
+     - 8.263
+     - 0.179
    * - scan inputs
-     - 7.492
-     - 0.319
-     - 7.490
-     - 0.319
+     - 6.595
+     - 0.558
+     - 6.595
+     - 0.559
    * - scan outputs
-     - 28.282
-     - 0.296
-     - 28.285
-     - 0.295
+     - 28.226
+     - 0.315
+     - 28.227
+     - 0.315
 
-The sample inputs lose 1.08 ns, of which 0.8 ns is the wider budget; the
-rest was not traced. ``smp_ready`` loses the 0.8 ns alone. The moment input
-loses 0.4 ns to its budget and about 0.6 ns to the longer wire from the
-north edge, repeater included. The moment outputs lose 0.4 ns to their
-budget and about 1.2 ns to the haul to the north edge, repeater included,
+Every cell comes from the timing facts but one. The facts keep the worst
+path of each endpoint, and in the ECO revision every endpoint that
+``mom_ready`` reaches has a worse hold path from elsewhere, so
+``interface_slack.py`` marks that cell and fails. ``make trace_ports``
+times the stream inputs in both revisions in a session of its own and gave
+0.394 ns there (0.189 ns in the base revision, against 0.190 ns from the
+facts).
+
+The sample inputs lose 0.80 ns, exactly the wider budget, on the same path
+from ``smp_valid`` to the registered ``smp_ready`` (+1.130 ns in the base
+revision, +0.329 ns in the ECO revision by ``make trace_ports``). In release
+1.1 the table showed 1.08 ns because the base's worst sample-input path
+ended elsewhere: the facts kept, at ``smp_ready``, a worse path from a
+register, which hid the path from ``smp_valid`` (1.081 ns in the base, 0.281
+ns in the ECO revision). ``smp_ready`` loses the 0.8 ns alone. The moment
+input loses 0.4 ns to its budget and about 0.7 ns to the longer wire from
+the north edge, repeater included. The moment outputs lose 0.4 ns to their
+budget and about 1.1 ns to the haul to the north edge, repeater included,
 and their hold slack grows by the haul. The AHB-Lite and scan figures do
 not move. The worst paths of the whole design lie inside it and are the
-same in both revisions: setup slack +0.172 ns and hold slack +0.086 ns.
+same in both revisions: setup slack +0.118 ns and hold slack +0.101 ns.

@@ -1047,7 +1047,7 @@ straps 2 um wide at a pitch of 20.16 um cross every macro's Metal4 supply
 pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
 cells, since such stripes left rails near them without a via stack to
 TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. At
-about 180 mW on the workload, the block draws some 150 mA from 1.2 V. The
+about 145 mW on the workload, the block draws some 120 mA from 1.2 V. The
 static drop is held within 3% per rail with feed points where the chip's
 TopMetal2 straps cross the TopMetal1 stripes.
 
