@@ -9,17 +9,17 @@ output to a register within 30 um of its pins, so the only lever is the
 clock: the macro's clock and the register's part near the root of the tree,
 and sign-off's 5% derates on the separate branches cost about 0.28 ns, as in
 release 1.1 (``macro_clock_arrival.rst``). With nearly every register behind
-a gate the tree has 16 to 17 levels instead of 13, its insertion delay is
-about 0.35 ns longer, and the macros came out up to 0.48 ns after their read
-registers::
+a gate the tree first had 16 to 17 levels instead of 13, and the macros came
+out up to 0.48 ns after their read registers, as in this layout of commit
+9f070be, before the tree's slew aim::
 
     3.071  clock network delay  g_acc[6].u_acc.u_sram.u_macro/A_CLK
     6.929  A_DOUT[27]
     2.591  clock network delay  g_acc[6].u_acc.u_sram.rd_data[27]/CLK
     0.106  slack (MET)
 
-Four attempts were made, each on the same placement or netlist as the run
-before it (``runs/runs.csv``):
+Four attempts were made on the macro reads, each on the placement or
+netlist of the run before it (``runs/runs.csv``):
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,10 @@ before it (``runs/runs.csv``):
        missed by 0.139 ns
 
 Both clock-side attempts met the setup aim and broke the insertion limit of
-the specification, which binds every sink, so neither is used. The tree's
+the specification, which binds every sink, so neither is used. The tree that
+was kept aims at 0.08 ns of slew, which brought its latest sink down to
+2.786 ns (``runs/runs.csv``, ``tree_slew_0p08``). With it the release gives
++0.118 ns of setup slack, again on a slice's macro read. The tree's
 latest sink moved between 2.956 and 3.261 ns from one netlist to the next,
 with the same settings, so the limit leaves no room for skew on purpose.
 The setup aim stays open in ``signoff/pending`` with the release's figure.
