@@ -68,7 +68,8 @@ DRC_EXTRA_DIR ?= $(BUILD_DIR)/drc_extra
 .PHONY: drc_extra drc_extra_base drc_extra_eco
 
 drc_extra:
-	$(MAKE) -j2 drc_extra_base drc_extra_eco
+	$(MAKE) drc_extra_base
+	$(MAKE) drc_extra_eco
 
 drc_extra_base: gds
 	$(call drc_extra_run,$(DESIGN_TOP))
