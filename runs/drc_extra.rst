@@ -53,3 +53,13 @@ A run of both revisions side by side beside a whole sign-off ran out of
 memory on this machine of 47 GB, and the process with the most memory was
 stopped: once a part of the extra rules, once the ECO revision's sign-off.
 Run ``make drc_extra`` alone.
+
+Release 1.2
+-----------
+
+Both runs read the GDS of the release run ``release_1.2`` in its own
+checkout, after the run had ended, one after the other and with nothing
+else running beside them (``make drc_extra_base``, then
+``make drc_extra_eco``). The base run started at 15:49 and takes about an
+hour and ten minutes, and the ECO run follows it. Their verdicts are added
+here when they end.
