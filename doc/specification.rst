@@ -883,7 +883,7 @@ its enable in sign-off's activity of the workload run.
    * - configuration copies
      - register file's core copy ``cfg`` (197 bits) and status transfer
        registers (39), sample input's ``dwell_cfg`` (196), dwell constants
-       (760 in 12 banks), phase unit's configuration slots and read copy
+       (673 behind 10 gates), phase unit's configuration slots and read copy
        (90)
      - the copy's load: transfer taken by the core, status transfer
        started, first beat of a dwell, load step of the dwell constants
@@ -909,8 +909,8 @@ its enable in sign-off's activity of the workload run.
      - 68% for the lag unit, 53% for the array pipeline, 8.5% for the
        final sums, 29 to 59% for the wrappers
    * - moment engine
-     - the existing gate over the whole engine, and 17 stage banks below
-       it (about 1,050 bits) that each load once per handled gate
+     - the existing gate over the whole engine, and 15 stage gates below
+       it (990 registers) that each load once per handled gate
      - engine active (a gate arriving or in flight); the stage's bit of
        the engine's token, a shift register of ``fin_valid``, so each
        stage opens at its fixed offset after every gate's arrival, for any
