@@ -851,19 +851,22 @@ Release 1.1 split as follows (``runs/power_release_1.1.rst``):
      - mW
      - note
    * - registers
-     - 74.8
+     - 74.81
      - 19,761 scan flip-flops, 9,512 of them behind 28 clock gates
    * - macros
-     - 54.2
+     - 54.20
      - ports already enabled only when used
    * - clock tree
-     - 27.0
+     - 26.97
      - 4,202 buffers
    * - logic
-     - 24.3
+     - 24.30
      -
    * - clock gates
      - 0.06
+     -
+   * - total
+     - 180.34
      -
 
 A flip-flop whose clock runs every cycle takes about 5.4 uW with its data
