@@ -37,7 +37,7 @@ eco_spares_signoff,2026-12-26,0ecb8da,signoff,+0.172,0.0,+0.086,0,0,108058,,whol
 release_1.1,2026-12-26,e502763,signoff,+0.172,0.0,+0.086,0,0,108058,,clean checkout: make signoff 50 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks (frozen with placement and base_layers); own checks pass
 drc_extra_base,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the base GDS: PASS, 0 markers, 69 min
 drc_extra_eco,2026-12-26,e502763,signoff,,,,,0,108058,,drc with the kit's extra rules on the ECO GDS of the release run: PASS, 0 markers, 70 min
-gated_first,2026-12-26,6daf7f0,signoff,+0.108,0.0,+0.030,0,0,98005,,first gated layout (200 clock gates): whole base sign-off FAIL on rtl (frame arrays paired 0 with 7; eqcheck EQUIVALENT) and record; 142.37 mW; every other check passed
+gated_first,2026-12-26,6daf7f0,signoff,+0.108,0.0,+0.030,0,0,98005,,first gated layout (200 clock gates): whole base sign-off FAIL on rtl (frame arrays paired 0 with 7; the equivalence check proved the netlist equal) and record; 142.37 mW; every other check passed
 repair_margins,2026-12-26,6daf7f0,signoff,+0.239,0.0,+0.061,0,0,98005,,routed repair margins 0.15 setup and 0.10 hold: slack check alone; 4698 hold buffers
 candidate_0p13,2026-12-26,fbe26e1,route,+0.168,0.0,+0.105,0,0,,,hold margin 0.13 with the engine's capture registers renamed: flow's final timing; rtl and equiv checks PASS; ECO revision -0.174 ns at u_fmt.fmt_free[5] from mom_ready
 synth_mom_ready,2026-12-26,fbe26e1,route,-0.071,-0.2,+0.126,0,0,102255,,synthesis given mom_ready at 4.2 ns: netlist unchanged on the free-entry path; base read of g_acc[7] -0.071 ns with the gated read-data bank clocked 0.47 ns before its macro; dropped
