@@ -60,6 +60,6 @@ Release 1.2
 Both runs read the GDS of the release run ``release_1.2`` in its own
 checkout, after the run had ended, one after the other and with nothing
 else running beside them (``make drc_extra_base``, then
-``make drc_extra_eco``). The base run started at 15:49 and takes about an
-hour and ten minutes, and the ECO run follows it. Their verdicts are added
-here when they end.
+``make drc_extra_eco``). Each takes about 70 minutes, as in release 1.1.
+Neither run had ended when this record was written, so the extra rules
+have not yet judged release 1.2, and no verdict is claimed for them.
