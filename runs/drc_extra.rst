@@ -62,4 +62,8 @@ checkout, after the run had ended, one after the other and with nothing
 else running beside them (``make drc_extra_base``, then
 ``make drc_extra_eco``). Each takes about 70 minutes, as in release 1.1.
 Neither run had ended when this record was written, so the extra rules
-have not yet judged release 1.2, and no verdict is claimed for them.
+have not yet judged release 1.2, and no verdict is claimed for them. At
+16:40 the base run's main deck (its front, back and wells parts) and five of
+its six extra-rule parts had written their marker databases, each with no
+item. The sixth extra-rule part, the longest in release 1.1 too, was still
+running, and the ECO run had not started.
