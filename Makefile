@@ -67,6 +67,38 @@ formal_sigma:
 	mkdir -p $(FORMAL_SIGMA_DIR)
 	sby -f --prefix $(FORMAL_SIGMA_DIR)/meu_engine_sigma tb/formal/meu_engine_sigma.sby
 
+.PHONY: sram_ports mutant_sram_write
+
+# Check the two-port wrapper's read data and that its macro ports are enabled only on a request
+SRAM_PORTS_DIR ?= $(VERIF_DIR)/sram_ports
+SRAM_PORTS_TB ?= tb/unit/meu_sram_2p_tb.sv
+SRAM_PORTS_FILES = rtl/meu_clock_gate.sv rtl/meu_gate_check.sv tb/clock_gate_cell.sv $(SRAM_MODELS) $(SRAM_PORTS_TB)
+
+sram_ports:
+	mkdir -p $(SRAM_PORTS_DIR)
+	rm -f $(SRAM_PORTS_DIR)/meu_sram_2p_tb.log
+	$(call simulate,$(SRAM_PORTS_FILES) rtl/meu_sram_2p.sv,meu_sram_2p_tb,$(SRAM_PORTS_DIR)/meu_sram_2p_tb.log)
+	grep -qx 'PASS meu_sram_2p_tb' $(SRAM_PORTS_DIR)/meu_sram_2p_tb.log
+
+# Run the same bench on a copy of the wrapper whose falling-edge write flag is stuck at 1, which it must fail
+MUTANT_SRAM_DIR ?= $(VERIF_DIR)/mutant_sram_write
+
+mutant_sram_write:
+	mkdir -p $(MUTANT_SRAM_DIR)
+	rm -f $(MUTANT_SRAM_DIR)/meu_sram_2p.sv $(MUTANT_SRAM_DIR)/meu_sram_2p_tb.log
+	python3 tb/mutate_line.py rtl/meu_sram_2p.sv $(MUTANT_SRAM_DIR)/meu_sram_2p.sv \
+		"wr_en_fall <= wr_en_rise;" "wr_en_fall <= 1'b1;"
+	$(call simulate,$(SRAM_PORTS_FILES) $(MUTANT_SRAM_DIR)/meu_sram_2p.sv,meu_sram_2p_tb,$(MUTANT_SRAM_DIR)/meu_sram_2p_tb.log) \
+		|| echo "simulation of the mutant ended with status $$?"
+	@log=$(MUTANT_SRAM_DIR)/meu_sram_2p_tb.log; \
+	if grep -q '^FAIL meu_sram_2p_tb: ' $$log; then \
+		echo "mutant killed: $$(grep '^FAIL meu_sram_2p_tb: ' $$log)"; \
+	elif grep -qx 'PASS meu_sram_2p_tb' $$log; then \
+		echo "mutant survived: the bench passes with the write flag stuck at 1"; exit 1; \
+	else \
+		echo "no verdict from the bench on the mutant, see $$log"; exit 1; \
+	fi
+
 include eco.mk
 include signoff.mk
 
