@@ -51,4 +51,6 @@ ci:
 	$(CI_MAKE) CHECK_DIR=$(CI_DIR)/checks check_spares
 	@echo "ci: equivalence of the synthesized and routed netlists with the RTL"
 	$(CI_MAKE) equiv_synth equiv
+	@echo "ci: two-port wrapper unit testbench and its write-flag mutant"
+	$(CI_MAKE) sram_ports mutant_sram_write
 	@echo "ci: all passed"

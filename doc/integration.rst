@@ -133,6 +133,14 @@ by ``hclk``, and each chain starts with its falling-edge registers. Hold
 ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
 directly on the registers.
 
+The memory wrappers force the macro enables low through logic while
+``scan_en`` is 1. Neither sign-off mode times that path, because each holds
+``scan_en`` constant, so change ``scan_en`` at least 1.1 ns after a rising
+edge of ``clk``, where the macros' hold time of 1.03 ns ends. The request
+flags and the address and data registers of the wrappers are in the scan
+chains, so the first capture edge after a shift can write scan data into a
+macro. The memories' contents are therefore not kept across a scan test.
+
 Spare cells
 -----------
 

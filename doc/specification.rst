@@ -609,6 +609,13 @@ with no logic before it. A request that the unit presents in cycle c reaches
 the macro at the rising edge that ends cycle c + 1, and its read data is in
 the wrapper's output register during cycle c + 3.
 
+The falling-edge request flags take no reset. They load the cleared
+rising-edge flags at the first falling edge of ``clk`` in reset, so the
+macro enables are known and low from then on. The enables are gated by
+``scan_en`` after the flags, so ``scan_en`` must not change within the
+macros' hold time after a rising edge, and a scan test does not keep the
+memories' contents.
+
 Units
 ~~~~~
 
