@@ -13,6 +13,8 @@ clock-gating plan of release 1.2, from the specification and the
 requirements alone, added rows F1 to F8. Each of its cases was then worked
 on the RTL, and where the RTL already behaved, the fix is to the
 specification's text.
+A unit testbench of the two-port wrapper, written from the specification
+after release 1.2, added rows G1 and G2.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +307,25 @@ specification's text.
        that no fault coverage was computed. The status transfer enable is
        listed, and FILTER_W (4 bits) is named as the field left ungated.
      - none; a reading of the specification
+   * - G1
+     - With the history wrapper's write flag stuck at 1 the macro writes
+       its held word in every cycle, against the specification's rule
+       that macro ports are enabled only when used, and sign-off's
+       testbench passes, since no output changes.
+     - low
+     - None in the design, which enables the port only on a request. The
+       wrapper's unit testbench checks every port enable against the
+       requests.
+     - ``make sram_ports``, ``make mutant_sram_write`` in ``make ci``
+       (``runs/sram_ports.rst``)
+   * - G2
+     - ``scan_en`` gates the macro enables after the falling-edge flags, so
+       a change of ``scan_en`` within 1.03 ns after a rising edge of
+       ``clk`` breaks the macros' hold, and neither sign-off mode times
+       that path. A scan test also writes scan data into the macros.
+     - low
+     - The specification and the integration notes ask for ``scan_en`` to
+       change at least 1.1 ns after a rising edge and say that the
+       memories' contents are lost across a scan test.
+     - none; the hold failure shows in the macro model when the bench runs
+       the stuck-flag mutant into a shift
