@@ -58,12 +58,38 @@ Release 1.2
 -----------
 
 Both runs read the GDS of the release run ``release_1.2`` in its own
-checkout, after the run had ended, one after the other and with nothing
-else running beside them (``make drc_extra_base``, then
-``make drc_extra_eco``). Each takes about 70 minutes, as in release 1.1.
-Neither run had ended when this record was written, so the extra rules
-have not yet judged release 1.2, and no verdict is claimed for them. At
-16:40 the base run's main deck (its front, back and wells parts) and five of
-its six extra-rule parts had written their marker databases, each with no
-item. The sixth extra-rule part, the longest in release 1.1 too, was still
-running, and the ECO run had not started.
+checkout, after that run had ended, one after the other and with nothing
+else heavy beside them (``make drc_extra_base``, then
+``make drc_extra_eco``). The GDS that each run read is byte for byte the
+one in the release folder of its revision (SHA-256 ``7ed5f634...`` for the
+base, ``24619c9a...`` for the ECO revision). A first base run, started in
+an earlier session, was stopped with that session before its longest part
+ended and gave no verdict. Both runs were then started again from the
+start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict of the drc check
+     - markers of the extra rules
+     - run time
+   * - base
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts, 0 in the main deck's three parts
+     - 70 minutes (4,175 s), 7.9 GB at most
+   * - ECO
+     - running when this was written
+     -
+     -
+
+The base run's log::
+
+    PASS  drc          3 of 3 items passed, 4175 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The check ran 862 KLayout rules. Each extra-rule part ended with
+``Number of DRC errors for maximum rule set: 0``, and the longest
+(``extra0``) took 3,805 s. As in release 1.1, the macros are checked as
+black boxes and density was not judged.
