@@ -62,10 +62,9 @@ checkout, after that run had ended, one after the other and with nothing
 else heavy beside them (``make drc_extra_base``, then
 ``make drc_extra_eco``). The GDS that each run read is byte for byte the
 one in the release folder of its revision (SHA-256 ``7ed5f634...`` for the
-base, ``24619c9a...`` for the ECO revision). A first base run, started in
-an earlier session, was stopped with that session before its longest part
-ended and gave no verdict. Both runs were then started again from the
-start.
+base, ``24619c9a...`` for the ECO revision). A first base run was stopped
+before its longest part ended and gave no verdict, so the base run was
+started again from the beginning.
 
 .. list-table::
    :header-rows: 1
