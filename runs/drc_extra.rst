@@ -58,9 +58,12 @@ Release 1.2
 -----------
 
 Both runs read the GDS of the release run ``release_1.2`` in its own
-checkout, after that run had ended, one after the other and with nothing
-else heavy beside them (``make drc_extra_base``, then
-``make drc_extra_eco``). The GDS that each run read is byte for byte the
+checkout, after that run had ended, one after the other
+(``make drc_extra_base``, then ``make drc_extra_eco``). The base run had
+nothing heavy beside it. For part of the ECO run a layout run and a
+sign-off of a working build ran beside it, and that sign-off was stopped by
+the kernel for lack of memory. The DRC run kept all its parts and ended
+normally. The GDS that each run read is byte for byte the
 one in the release folder of its revision (SHA-256 ``7ed5f634...`` for the
 base, ``24619c9a...`` for the ECO revision). A first base run was stopped
 before its longest part ended and gave no verdict, so the base run was
@@ -78,17 +81,21 @@ started again from the beginning.
      - 0 in each of the six parts, 0 in the main deck's three parts
      - 70 minutes (4,175 s), 7.9 GB at most
    * - ECO
-     - running when this was written
-     -
-     -
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts, 0 in the main deck's three parts
+     - 75 minutes (4,480 s), 8.0 GB at most
 
-The base run's log::
+The base run's log (the ECO run's reads the same, in 4,480 s)::
 
     PASS  drc          3 of 3 items passed, 4175 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
 The check ran 862 KLayout rules. Each extra-rule part ended with
-``Number of DRC errors for maximum rule set: 0``, and the longest
-(``extra0``) took 3,805 s. As in release 1.1, the macros are checked as
+``Number of DRC errors for maximum rule set: 0`` in both runs, and the
+longest (``extra0``) took 3,805 s on the base and 4,072 s on the ECO
+revision. As in release 1.1, the macros are checked as
 black boxes and density was not judged.
+
+The kit's extra rules therefore find no marker on either revision of
+release 1.2.

@@ -54,4 +54,5 @@ tree_diameter_60,2026-12-26,ba31295,route,+0.143,0.0,+0.107,0,0,,,sink clusters 
 tree_slew_0p08,2026-12-26,ba31295,route,+0.117,0.0,+0.106,0,0,,,tree builder aimed at 0.08 ns slew: 14 levels, 5398 buffers, latest sink 2.786 ns, skew 0.396 ns; kept
 release_1.2,2026-12-26,7b12710,signoff,+0.118,0.0,+0.101,0,0,102350,,clean checkout: make signoff 62 min; base SIGNOFF PASS 30 checks; ECO SIGNOFF PASS 31 checks (frozen with placement and base_layers); own checks pass; 145.47 mW; release folders collected by make release after the disk filled
 drc_extra_base_1.2,2026-12-26,7b12710,signoff,,,,,0,102350,,drc with the kit's extra rules on the base GDS of release_1.2: PASS, 0 markers, 70 min
+drc_extra_eco_1.2,2026-12-26,7b12710,signoff,,,,,0,102350,,drc with the kit's extra rules on the ECO GDS of release_1.2: PASS, 0 markers, 75 min
 sram_ports,2026-12-26,7b12710,unit,,,,,,,,meu_sram_2p unit bench on the RTL of 7b12710: write port enabled at 9445 edges for 9445 requested writes; wr_en_fall stuck at 1 killed (B_MEN high without a request); runs/sram_ports.rst
