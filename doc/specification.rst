@@ -823,7 +823,7 @@ from ``sg13g2_buf_16`` down to ``sg13g2_buf_2`` with clusters of at most 8
 sinks within 100 um, because the library limits fanout to 8, and it routes
 on Metal4 to TopMetal1. The tree builder grows it from the pin, with each
 clock gate as the root of its bank's subtree, and balances the macro clock
-pins with the registers. The insertion delay target is 2.6 ns and the skew
+pins with the registers, which a later step shifts (below). The insertion delay target is 2.6 ns and the skew
 target 0.5 ns at the slow corner, within the limits of 3.0 and 0.6 ns.
 
 With the gates the tree needs one to three more levels. The builder aims at
@@ -832,6 +832,15 @@ the gated tree from 17 levels and a latest sink at 3.096 ns to 14 levels
 and 2.786 ns after routing. Release 1.2 therefore misses the 2.6 ns target
 by 0.186 ns at its latest sink, with a mean of 2.557 ns, and meets the
 limit. Its skew is 0.395 ns.
+
+The builder hangs each two-port macro's clock pin on a leaf buffer of its
+own, so a macro read and its register part near the root and the derates of
+both branches fall on the read. After the tree is built, each macro clock
+pin therefore moves to the net that feeds its leaf buffer, within the fanout
+limit, and a leaf buffer left without a load is removed. The macros then
+come first in the tree. After release 1.2 this gave a latest sink at
+2.757 ns, skew of 0.431 ns and setup slack of +0.343 ns (run
+``macro_clock_up``); release 1.2 itself does not have it.
 
 A designed top, a trunk of ``sg13g2_buf_16`` from the pin to 16 taps with
 the gates hung on it and the builder below (``CLOCK_TOP=designed``,

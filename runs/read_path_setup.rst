@@ -65,3 +65,77 @@ A fix would need a tree that is shallower where the gates sit, for example
 clock gates copied per region for the engine's gate, whose 2,782 registers
 span the core, so that the read registers can be clocked later within the
 limit.
+
+Macro clocks one level up, after release 1.2
+--------------------------------------------
+
+On the tree of release 1.2 the macro reads parted from their registers'
+clocks at the third of 14 levels, 0.84 ns from the pin, and every two-port
+macro clock pin hung alone on a leaf buffer of ``sg13g2_buf_2``. The macros
+came at 2.52 to 2.70 ns, so the 5% derates fell on about 1.7 ns of separate
+branches on either side of each read (traced for ``g_acc[9]``, whose macro
+came at 2.544 ns and its read register at 2.786 ns). The fourth
+attempt above, on an earlier tree, had moved the pins one level up and left
+their leaf buffers without a load. ``flow/cts.tcl`` now moves each pin to
+the net that feeds its leaf buffer, where that net keeps within the fanout
+limit of 8, sizes a weaker driver up to ``sg13g2_buf_8`` and removes each
+leaf buffer that is left without a load. With the removed buffers giving
+room, 42 of the 44 pins moved and 34 buffers went.
+
+The run ``macro_clock_up`` restarted from the placement of release 1.2 in a
+working build (the steps up to placement are unchanged and repeat exactly)
+and was signed off whole in both revisions::
+
+    setup/func/slow_1p08V_125C 0.3429 ns (at least 0), g_acc[15].u_acc.fin_sum[1]$_DFF_P_/Q to g_eng[0].u_eng.lag3_y_q[32]$_DFF_P_/D
+    hold/func/fast_1p32V_m40C 0.11251 ns (at least 0), u_array.terms_west[23]$_DFF_P_/Q to u_array.terms_middle[165]$_DFF_P_/SCD
+    SIGNOFF PASS nzega_meu_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ``macro_clock_up``
+   * - setup slack, base (slow)
+     - +0.118 ns, a macro read
+     - +0.343 ns, slice to engine logic
+   * - setup slack, ECO (slow)
+     - +0.118 ns
+     - +0.263 ns, ``smp_valid`` to ``smp_ready``
+   * - hold slack (fast)
+     - +0.101 ns
+     - +0.112 ns
+   * - latest clock sink (slow)
+     - 2.786 ns
+     - 2.757 ns
+   * - earliest clock sink (slow)
+     - 2.390 ns
+     - 2.326 ns, a macro
+   * - skew over every sink (slow)
+     - 0.396 ns
+     - 0.431 ns
+   * - macro clock pins (slow)
+     - 2.524 to 2.700 ns
+     - 2.326 to 2.596 ns
+   * - power, base and ECO
+     - 145.47 and 145.55 mW
+     - 145.31 and 145.39 mW
+   * - placed cells
+     - 137,801
+     - 136,355
+   * - wire, base and ECO
+     - 8.257 and 8.442 m
+     - 8.294 and 8.479 m
+
+The base sign-off passed every check but ``record``, whose figure of setup
+slack had moved by more than its tolerance from release 1.2's. The ECO
+revision was rebuilt on the new base with no cell added, removed, resized
+or moved (``frozen`` with ``placement`` and ``base_layers``), proved
+equivalent to the RTL, and keeps its spares within 144.5 um. The macros now
+come first in the tree, and the skew of 0.431 ns stays within the target of
+0.5 ns. The setup aim of +0.152 ns is met in both revisions, and the latest
+sink still misses the 2.6 ns target, by 0.157 ns.
+
+The change is not in release 1.2 (commit 7b12710), whose clean-checkout run
+and extra-rule DRC it would have to repeat. The kit's extra DRC rules and a
+clean-checkout ``make signoff`` have not been run on it.
