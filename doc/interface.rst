@@ -274,7 +274,7 @@ Requests that meet
      - the dwell keeps the set it took at its first gate; the next dwell to
        start after the transfer ends takes the new set
    * - error event in the core and a write of 1 to the same ERRORS bit in
-     one cycle
+       one cycle
      - the bit stays set (the event wins)
    * - core reset (``rst_n``) alone
      - the register file sends the last applied set again; ``smp_ready``

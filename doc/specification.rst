@@ -247,9 +247,10 @@ Per gate, with S0 .. S15 the final sums:
    multi-lag path is taken where M >= 4 and SNR_OK is clear (flag ML).
    SHC and SVC are SH and SV clamped to at least 1; flag LOW_POWER is set
    where SH <= 0 or SV <= 0. SC = SHC + SVC.
-2. Vectoring: (AHV, PHV) = VEC(S2, S3), AH1 = |VEC(S4, S5)|, AV1 =
-   |VEC(S10, S11)|, AH2 = |VEC(S6, S7)|, AV2 = |VEC(S12, S13)|, (A1, P1) =
-   VEC(S4 + S10, S5 + S11) and A3 = |VEC(S8 + S14, S9 + S15)|.
+2. Vectoring: ``(AHV, PHV) = VEC(S2, S3)``, ``AH1 = |VEC(S4, S5)|``,
+   ``AV1 = |VEC(S10, S11)|``, ``AH2 = |VEC(S6, S7)|``,
+   ``AV2 = |VEC(S12, S13)|``, ``(A1, P1) = VEC(S4 + S10, S5 + S11)`` and
+   ``A3 = |VEC(S8 + S14, S9 + S15)|``.
 3. Logarithms: LHV = LOG2(AHV) - LK. On the lag-0 path LSH = LOG2(SHC) -
    LM_0, LSV = LOG2(SVC) - LM_0, and LR = LOG2(SC) - LM_0 - (LOG2(A1) - LK -
    LM_1). On the multi-lag path, with Lx = LOG2(Ax) - LK - LM_k for lag k:
@@ -416,7 +417,7 @@ RSQ = 0, 524288, 104858, 37449, 17476, 9533, 5761, 3745, 2570, 1840, 1362,
 1036, 807, 640, 517, 423.
 
 1. Running mean: m_g = ``((sum of x_{g+j}, j = -W..W) x RECIP[W] + 32768) >>> 16``.
-2. Replacement: y_g = x_g where q_g is set and |x_g - m_g| <= PHI_THR,
+2. Replacement: y_g = x_g where q_g is set and ``|x_g - m_g| <= PHI_THR``,
    otherwise y_g = m_g and the gate's flag REPLACED is set.
 3. Fit: PHIF_g = ``((sum of y_{g+j}) x RECIP[W] + 32768) >>> 16`` and
    KDP_g = ``sat16(((sum of j y_{g+j}) x RSQ[W] + 32768) >>> 16)``.
