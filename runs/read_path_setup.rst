@@ -140,6 +140,10 @@ come first in the tree, and the skew of 0.431 ns stays within the target of
 0.5 ns. The setup aim of +0.152 ns is met in both revisions, and the latest
 sink still misses the 2.6 ns target, by 0.157 ns.
 
+CI on a fresh clone of commit 941db9e, which builds every step from
+synthesis, reached the same timing after the final step (setup +0.342 ns,
+hold +0.113 ns, as the working build) and moved the same 42 pins.
+
 The change is not in release 1.2 (commit 7b12710), whose clean-checkout run
 and extra-rule DRC it would have to repeat. The kit's extra DRC rules and a
 clean-checkout ``make signoff`` have not been run on it.
