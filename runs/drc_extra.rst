@@ -79,11 +79,11 @@ started again from the beginning.
    * - base
      - PASS, 3 of 3 items
      - 0 in each of the six parts, 0 in the main deck's three parts
-     - 70 minutes (4,175 s), 7.9 GB at most
+     - 70 minutes (4,175 s), 7.9 GB in the largest process
    * - ECO
      - PASS, 3 of 3 items
      - 0 in each of the six parts, 0 in the main deck's three parts
-     - 75 minutes (4,480 s), 8.0 GB at most
+     - 75 minutes (4,480 s), 8.0 GB in the largest process
 
 The base run's log (the ECO run's reads the same, in 4,480 s)::
 
@@ -94,8 +94,9 @@ The base run's log (the ECO run's reads the same, in 4,480 s)::
 The check ran 862 KLayout rules. Each extra-rule part ended with
 ``Number of DRC errors for maximum rule set: 0`` in both runs, and the
 longest (``extra0``) took 3,805 s on the base and 4,072 s on the ECO
-revision. As in release 1.1, the macros are checked as
-black boxes and density was not judged.
+revision. With its parts side by side a run held about 23 GB of the
+machine's 47 GB. As in release 1.1, the macros are checked as black boxes
+and density was not judged.
 
 The kit's extra rules therefore find no marker on either revision of
 release 1.2.
