@@ -144,6 +144,12 @@ CI on a fresh clone of commit 941db9e, which builds every step from
 synthesis, reached the same timing after the final step (setup +0.342 ns,
 hold +0.113 ns, as the working build) and moved the same 42 pins.
 
-The change is not in release 1.2 (commit 7b12710), whose clean-checkout run
-and extra-rule DRC it would have to repeat. The kit's extra DRC rules and a
-clean-checkout ``make signoff`` have not been run on it.
+``make signoff`` on a fresh clone of commit cb3f350, with ``build/`` a link
+to an empty cache folder (run ``clean_macro_clock_up``, 56 min), gave base
+SIGNOFF PASS (30 checks, ``record`` included), every own check passing
+(latest sink 2.757 ns, skew 0.431 ns, scan shift, four-state checks,
+equivalence of both netlists) and ECO SIGNOFF PASS (31 checks). Its routed
+base DEF is byte for byte the working build's.
+
+The change is not in release 1.2 (commit 7b12710), and the kit's extra DRC
+rules have not been run on it, so it is not released.

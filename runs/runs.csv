@@ -57,3 +57,4 @@ drc_extra_base_1.2,2026-12-26,7b12710,signoff,,,,,0,102350,,drc with the kit's e
 drc_extra_eco_1.2,2026-12-26,7b12710,signoff,,,,,0,102350,,drc with the kit's extra rules on the ECO GDS of release_1.2: PASS, 0 markers, 75 min
 sram_ports,2026-12-26,7b12710,unit,,,,,,,,meu_sram_2p unit bench on the RTL of 7b12710: write port enabled at 9445 edges for 9445 requested writes; wr_en_fall stuck at 1 killed (B_MEN high without a request); runs/sram_ports.rst
 macro_clock_up,2026-12-26,4c1786f,signoff,+0.343,0.0,+0.112,0,0,102350,,macro clock pins one level up the tree (42 of 44; 34 leaf buffers removed) from release 1.2's placement in a working build: base passed every check but record (setup moved beyond its tolerance) then SIGNOFF PASS with --record; ECO SIGNOFF PASS 31 checks at +0.263 ns; latest sink 2.757 ns; skew 0.431 ns; 145.31 mW; runs/read_path_setup.rst
+clean_macro_clock_up,2026-12-26,cb3f350,signoff,+0.343,0.0,+0.112,0,0,102350,,clean checkout: make signoff 56 min; base SIGNOFF PASS 30 checks (record included); own checks pass; ECO SIGNOFF PASS 31 checks; routed DEF equal to macro_clock_up's; extra-rule DRC not run
