@@ -157,8 +157,9 @@ and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4D455531
-     - block identifier
+     - 0x4D455532
+     - block identifier, with the mask revision as an ASCII digit in bits
+       7:0 (0x31 on release 1.2's masks)
    * - 0x004
      - CTRL
      - RW

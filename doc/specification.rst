@@ -260,17 +260,23 @@ Per gate, with S0 .. S15 the final sums:
    ``(LOG2(RANGE_OFFSET + g) x 1541 + 512) >>> 10`` for gate g.
 5. ZDR = sat16(ZDR_OFFSET + (((LSH - LSV) x 3083 + 2048) >>> 12)).
 6. RHO = EXP2(LHV - LM_0 - ((LSH + LSV) >>> 1), 15).
-7. Velocity: with P1 read as a signed 16-bit angle a, V = sat16(-((a x
-   VEL_SCALE + 16384) >>> 15)).
+7. Velocity: with P1 read as a signed 16-bit angle a, V = clamp((a x
+   VEL_SCALE + 16384) >>> 15, -32767, 32767). V is positive where h_p leads
+   h_p-1 in phase (P1 > 0). With the usual receiver, in which an echo's phase
+   falls as its range grows, that is a target moving toward the radar. The
+   range is symmetric, so that every V has its negation.
 8. Width: where LR <= 0, SIGMA = 0. Otherwise SIGMA = EXP2(LWS + ((LOG2(LR)
    - 10240 + LN2 - D) >>> 1), 0), with D = 3072 on the multi-lag path and 0
    on the lag-0 path.
 9. Where M = 1, V and SIGMA are 0 (flag M_SHORT). Flag NO_ML is set where
    M < 4.
 10. PHI = (PHV - PHIDP_OFFSET) mod 65536. The gate passes the phase test
-    (flag PHASE_OK) where SNR_OK is set and RHO >= RHO_THR.
+    (flag PHASE_OK) where SNR_OK is set, LOW_POWER is clear and RHO >=
+    RHO_THR. A gate whose H power clears the SNR threshold while its V power
+    is at or below its noise has no usable phase, even though SVC clamps to 1
+    and RHO can then exceed RHO_THR, so the phase unit holds there.
 
-sat16 clamps to -32768 .. 32767. All shifts of negative values are
+sat16 and clamp(x, lo, hi) clamp to -32768 .. 32767 and to lo .. hi. All shifts of negative values are
 arithmetic, and every intermediate is wide enough not to wrap.
 
 The engine's resources are two vectoring units, two LOG2 units for the
@@ -488,7 +494,8 @@ Records
      - unsigned, 2^-15
    * - 63:48
      - V
-     - signed, 0.01 m/s with VEL_SCALE the Nyquist velocity in 0.01 m/s
+     - signed, 0.01 m/s with VEL_SCALE the Nyquist velocity in 0.01 m/s,
+       -32767 .. 32767, positive toward the radar
    * - 79:64
      - SIGMA
      - unsigned, 0.01 m/s with WIDTH_SCALE = lambda / (2 pi sqrt(2) T)
@@ -1080,3 +1087,52 @@ Release 1.2 changes the base RTL for clock gating, with the power report of
 release 1.1 as its reason, and is a new mask set with the same outline, pins
 and spare grid. The moment bus ECO is run again on its routed database and
 judged by its own sign-off.
+
+Mask revisions
+~~~~~~~~~~~~~~
+
+Release 1.3 changes the function in three places after release 1.2's masks
+were made. The change is made from the spare cells in the metal and via
+layers alone, so the base layers of release 1.2 stay as they are. The low
+byte of ID gives the revision as an ASCII digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 1 (release 1.2's masks)
+     - revision 2 (release 1.3)
+   * - ID
+     - 0x4D455531
+     - 0x4D455532
+   * - V
+     - sat16(-((a x VEL_SCALE + 16384) >>> 15)), positive for P1 < 0
+     - clamp((a x VEL_SCALE + 16384) >>> 15, -32767, 32767), positive for
+       P1 > 0
+   * - PHASE_OK
+     - SNR_OK and RHO >= RHO_THR
+     - SNR_OK and not LOW_POWER and RHO >= RHO_THR
+
+Revision 2's V equals sat16(-V) of revision 1. The RTL holds both functions.
+Its top-level parameter REVISION (default 2) selects one, and synthesis of
+the base layout sets it to 1. Each change stands in the next-state or output
+logic of the register or port where the ECO makes it, so that every register
+keeps its name and place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ECO point
+     - patch logic
+   * - V
+     - D pins of ``v1_q``, from ``v0_q``
+     - negation and clamp of ``v0_q``: a chain of ORs over the low bits and
+       an XOR a bit
+   * - PHASE_OK
+     - D pin of ``phase_ok_q``
+     - AND with the inverse of ``g_frame[6].g_flags.low_power``
+   * - ID
+     - ports ``hrdata[1:0]``, ahead of their output buffers
+     - a decode of ``data_addr`` = 0 with ``data_read``, clearing bit 0 and
+       setting bit 1
