@@ -1,7 +1,9 @@
 // Moment engine
 module meu_engine
   import meu_pkg::*;
-(
+#(
+  parameter int REVISION = 2
+) (
   input  logic              clk,
   input  logic              free_clk,
   input  logic              rst_n,
@@ -753,9 +755,10 @@ module meu_engine
     .gclk    (z_clk)
   );
 
+  // Revision 1, on release 1.2's masks, passes V on with the opposite sign.
   always_ff @(posedge z_clk) begin
     z_q  <= sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q));
-    v1_q <= v0_q;
+    v1_q <= REVISION == 1 ? v0_q : sat16(-20'(v0_q));
   end
 
   meu_gate_check #(
@@ -766,7 +769,7 @@ module meu_engine
     .test_en (scan_en),
     .en      (token[27]),
     .load    (token[27]),
-    .d       ({sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q)), v0_q}),
+    .d       ({sat16(20'(signed'(dc_late.z_offset)) + 20'(qz_q) + 20'(rc_q)), REVISION == 1 ? v0_q : sat16(-20'(v0_q))}),
     .q       ({z_q, v1_q})
   );
 
@@ -782,9 +785,10 @@ module meu_engine
   );
 
   // keep the correlation and test the phase, cycle 28
+  // Revision 1 passes the phase test whatever the V power.
   always_ff @(posedge frame_clk[7]) begin
     rho_q      <= exp_result;
-    phase_ok_q <= frame_snr_ok[6] && exp_result >= dc_late.rho_thr;
+    phase_ok_q <= frame_snr_ok[6] && !(REVISION > 1 && frame_low_power[6]) && exp_result >= dc_late.rho_thr;
   end
 
   meu_gate_check #(
@@ -795,7 +799,7 @@ module meu_engine
     .test_en (scan_en),
     .en      (token[28]),
     .load    (token[28]),
-    .d       ({exp_result, frame_snr_ok[6] && exp_result >= dc_late.rho_thr}),
+    .d       ({exp_result, frame_snr_ok[6] && !(REVISION > 1 && frame_low_power[6]) && exp_result >= dc_late.rho_thr}),
     .q       ({rho_q, phase_ok_q})
   );
 

@@ -1,7 +1,9 @@
 // AHB-Lite register file
 module meu_regfile
   import meu_pkg::*;
-(
+#(
+  parameter int REVISION = 2
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        hsel,
@@ -45,7 +47,8 @@ module meu_regfile
   localparam logic [11:0] ADDR_PHI_THR      = 12'h048;
   localparam logic [11:0] ADDR_RANGE_OFFSET = 12'h04C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D45_5531;
+  // The low byte is the mask revision as an ASCII digit.
+  localparam logic [31:0] BLOCK_ID = {24'h4D_4555, 8'h30 + 8'(REVISION)};
 
   // writable fields of meu_cfg_t with their place in the packed set
   localparam int FIELDS = 12;

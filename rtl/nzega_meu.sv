@@ -2,7 +2,8 @@
 module nzega_meu
   import meu_pkg::*;
 #(
-  parameter int ENGINES = 1
+  parameter int ENGINES = 1,
+  parameter int REVISION = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -321,7 +322,9 @@ module nzega_meu
       .gclk    (eng_clk[n])
     );
 
-    meu_engine u_eng (
+    meu_engine #(
+      .REVISION (REVISION)
+    ) u_eng (
       .clk       (eng_clk[n]),
       .free_clk  (clk),
       .rst_n     (rst_core_n),
@@ -396,7 +399,9 @@ module nzega_meu
   );
 
   // serve the fabric bus and cross the configuration
-  meu_regfile u_regs (
+  meu_regfile #(
+    .REVISION (REVISION)
+  ) u_regs (
     .hclk        (hclk),
     .hresetn     (hresetn),
     .hsel        (hsel),
