@@ -54,6 +54,9 @@ set options [list -top $top]
 foreach dir $includes {
     lappend options -include $dir
 }
+foreach parameter [expr {[info exists ::env(RTL_PARAMETERS)] ? $::env(RTL_PARAMETERS) : ""}] {
+    lappend options -parameter $parameter
+}
 read_rtl {*}$options {*}$sources
 link_design $top
 
