@@ -42,13 +42,16 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # Write the reference without the scan outputs
-puts "equiv: writing the reference of $top from [llength $sources] sources"
+puts "equiv: writing the reference of $top from [llength $sources] sources [expr {[info exists ::env(EQUIV_PARAMETERS)] ? $::env(EQUIV_PARAMETERS) : {}}]"
 set command [list gatesyn ref --top $top -o $inputs/reference.v --findings $inputs/findings.txt]
 foreach library $libraries {
     lappend command --lib $library
 }
 foreach port $cut_ports {
     lappend command --remove-port $port
+}
+foreach parameter [expr {[info exists ::env(EQUIV_PARAMETERS)] ? $::env(EQUIV_PARAMETERS) : ""}] {
+    lappend command -G $parameter
 }
 exec {*}$command {*}$sources >@ stdout 2>@ stderr
 
