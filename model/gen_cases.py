@@ -39,10 +39,14 @@ ZERO = (0, 0, 0, 0)
 # Stimulus and expected records of one case
 
 class Case:
+    # revision_diff() builds a case once more for release 1.2's masks, without writing it
+    revision = mm.REVISION
+    write_files = True
+
     def __init__(self, name, summary):
         self.name = name
         self.summary = summary
-        self.block = mm.Block()
+        self.block = mm.Block(self.revision)
         self.stim = []
         self.samples = 0
         self.fill = 0
@@ -167,6 +171,9 @@ class Case:
         self.push(CMD_END)
         self.stats = model_checks(self.block.results)
         records = sum(1 for word in self.block.expected if not word >> mm.MARKER_BIT & 1)
+        self.records = records
+        if not self.write_files:
+            return self
         stim_path = os.path.join(CASE_DIR, self.name + ".stim")
         exp_path = os.path.join(CASE_DIR, self.name + ".exp")
         with open(stim_path, "w") as stim:
@@ -179,7 +186,6 @@ class Case:
             exp.write("// %s\n" % self.summary)
             for word in self.block.expected:
                 exp.write("%033x\n" % word)
-        self.records = records
         return self
 
 
@@ -935,6 +941,253 @@ def case_width_sweep():
     return case.finish()
 
 
+def tone(echoes, pulses):
+    """Pulses of steady echoes; each gate's echo is (H amplitude, V amplitude, Doppler step, differential phase) in turns."""
+    rows = []
+    for p in range(pulses):
+        row = []
+        for amplitude_h, amplitude_v, step, phase in echoes:
+            h = amplitude_h * cmath.exp(2j * math.pi * step * p)
+            v = amplitude_v * cmath.exp(2j * math.pi * (step * p - phase))
+            row.append((quantize(h.real), quantize(h.imag), quantize(v.real), quantize(v.imag)))
+        rows.append(row)
+    return rows
+
+
+def lag1_angle(pulses, gate):
+    sums = mm.gate_sums([pulse[gate] for pulse in pulses])
+    return mm.sign16(mm.vec(sums[4] + sums[10], sums[5] + sums[11])[1])
+
+
+def case_velocity():
+    case = Case("velocity", "V of both signs, at both clamps, zero, and with M = 1, over five VEL_SCALE values, G = 16")
+    case.configure(weather_cfg(150.0, noise_h=0, noise_v=0, filter_w=2))
+    spread = [0.0, 11 / 65536, -11 / 65536, 0.01, -0.01, 0.1, -0.1, 0.2, -0.2, 0.3, -0.3, 0.4, -0.4, 0.47, -0.47, 0.25]
+    steep = [0.25, 0.26, 0.3, 0.4, 0.49, -0.25, -0.26, -0.3, -0.4, -0.49, 0.1, -0.1, 0.0, 0.24, -0.24, 0.005]
+
+    def echoes(steps):
+        return tone([(8000, 6000, step, 0.05) for step in steps], 8)
+
+    # both signs and the smallest V at the Nyquist velocity of the reset value
+    case.write(mm.CFG_ADDR["vel_scale"], 1600)
+    case.apply()
+    case.dwell(echoes(spread))
+
+    # quarter turn and beyond at the largest scale
+    case.write(mm.CFG_ADDR["vel_scale"], 0xFFFF)
+    case.apply()
+    case.dwell(echoes(steep))
+
+    # scales at which one gate gives exactly +32768, then exactly -32768, before the clamp
+    pulses = echoes(spread[:9] + [0.3] + spread[10:])
+    angle = lag1_angle(pulses, 9)
+    case.write(mm.CFG_ADDR["vel_scale"], -(-((1 << 30) - 16384) // angle))
+    case.apply()
+    case.dwell(pulses)
+    pulses = echoes(spread[:10] + [-0.35] + spread[11:])
+    angle = lag1_angle(pulses, 10)
+    case.write(mm.CFG_ADDR["vel_scale"], ((1 << 30) - 16384) // -angle + 1)
+    case.apply()
+    case.dwell(pulses)
+
+    # a zero scale
+    case.write(mm.CFG_ADDR["vel_scale"], 0)
+    case.apply()
+    case.dwell(echoes(steep))
+
+    # M = 1 at the largest scale, then M = 2
+    case.write(mm.CFG_ADDR["vel_scale"], 0xFFFF)
+    case.apply()
+    case.dwell(echoes(steep)[:1])
+    case.dwell(echoes(steep)[:2])
+
+    # check that every value named above occurs before the clamp
+    velocities = []
+    short = []
+    for dwell in case.block.results:
+        for result in dwell["results"]:
+            if dwell["m"] == 1:
+                short.append((result["velocity"], result["v"]))
+            else:
+                velocities.append((result["velocity"], dwell["cfg"]["vel_scale"]))
+    wanted = {
+        "+32768": any(raw == 32768 for raw, scale in velocities),
+        "-32768": any(raw == -32768 for raw, scale in velocities),
+        "above +32768": any(raw > 32768 for raw, scale in velocities),
+        "below -32768": any(raw < -32768 for raw, scale in velocities),
+        "1": any(raw == 1 for raw, scale in velocities),
+        "-1": any(raw == -1 for raw, scale in velocities),
+        "positive": any(1 < raw < 32767 for raw, scale in velocities),
+        "negative": any(-32767 < raw < -1 for raw, scale in velocities),
+        "zero at a non-zero scale": any(raw == 0 and scale for raw, scale in velocities),
+        "zero at a zero scale": any(raw == 0 and not scale for raw, scale in velocities),
+        "M = 1 with V = 0": bool(short) and all(v == 0 for raw, v in short) and any(raw for raw, v in short),
+    }
+    missing = [name for name, seen in wanted.items() if not seen]
+    if missing:
+        raise mm.ModelError("velocity case lacks: " + ", ".join(missing))
+    return case.finish()
+
+
+def case_phase_low_power():
+    case = Case("phase_low_power", "gates with SNR_OK and LOW_POWER and RHO above RHO_THR, alone, in a run and at both ends of a radial")
+    gates = 32
+    pulses = 8
+    strong = 6000
+    weak = 700
+
+    def echoes(low, level, step=0.05, slope=0.004):
+        result = []
+        for g in range(gates):
+            if g in low:
+                result.append((8000, low[g], step, 0.4))
+            else:
+                result.append((8000, strong, step, 0.02 + slope * g))
+        return tone(result, pulses)
+
+    # a V amplitude whose power sum is a whole multiple of M, so that it can equal the noise exactly
+    level = None
+    for amplitude in range(1300, 1600):
+        column = [pulse[14] for pulse in echoes({14: amplitude}, None)]
+        power = mm.gate_sums(column)[1]
+        if power % pulses == 0:
+            level = amplitude
+            noise_v = power // pulses
+            break
+    if level is None:
+        raise mm.ModelError("no V amplitude with a power sum divisible by M")
+
+    case.configure(weather_cfg(150.0, noise_h=10, noise_v=noise_v, vel_scale=0, phidp_offset=0, filter_w=3))
+    layouts = [
+        {9: weak},
+        {13: weak, 14: level, 15: weak, 16: weak},
+        {0: weak, gates - 1: weak},
+        {0: weak, 1: level, 10: weak, 20: weak, 21: weak, 22: level, 30: weak, gates - 1: weak},
+    ]
+    for index, low in enumerate(layouts):
+        if index == 3:
+            case.configure({"filter_w": 7, "phidp_offset": 0x0400, "rho_thr": 0x7000})
+        case.dwell(echoes(low, level))
+
+    # check the flags of every gate
+    for dwell, low in zip(case.block.results, layouts):
+        for g, result in enumerate(dwell["results"]):
+            flags = result["flags"]
+            snr_ok = flags >> mm.FLAG_SNR_OK & 1
+            low_power = flags >> mm.FLAG_LOW_POWER & 1
+            high_rho = result["rho"] >= dwell["cfg"]["rho_thr"]
+            if g in low and not (snr_ok and low_power and high_rho):
+                raise mm.ModelError("gate %d should pass SNR and RHO with LOW_POWER set" % g)
+            if g in low and low[g] == level and result["sv"] != 0:
+                raise mm.ModelError("gate %d should have SV = 0, not %d" % (g, result["sv"]))
+            if g not in low and not (snr_ok and high_rho and not low_power):
+                raise mm.ModelError("gate %d should pass the phase test" % g)
+    return case.finish()
+
+
+def case_id_decode():
+    case = Case("id_decode", "ID between reads of the registers and addresses one address bit away from it")
+    case.configure({"vel_scale": 0})
+    case.settle()
+
+    # registers one address bit away
+    for addr in (mm.ADDR_CTRL, mm.ADDR_STATUS, mm.ADDR_ERRORS):
+        case.read(addr)
+        case.read(mm.ADDR_ID)
+    for pattern in (0x00000001, 0x00000000, 0x00A5A5A5, 0x00000003, 0x0000FFFD):
+        for addr in (mm.CFG_ADDR["noise_h"], mm.CFG_ADDR["rho_thr"]):
+            case.write(addr, pattern)
+            case.read(mm.ADDR_ID)
+            case.read(addr)
+            case.read(mm.ADDR_ID)
+
+    # addresses one bit away that are unaligned or outside the map
+    for bit in (0, 1, 7, 8, 9, 10, 11):
+        case.read(1 << bit)
+        case.read(mm.ADDR_ID)
+        case.write(1 << bit, 0xFFFFFFFF)
+        case.read(mm.ADDR_ID)
+
+    # ID is read-only
+    case.write(mm.ADDR_ID, 0xFFFFFFFE)
+    case.read(mm.ADDR_ID)
+    case.write(mm.ADDR_CTRL, 0)
+    case.read(mm.ADDR_CTRL)
+    case.read(mm.ADDR_ID)
+
+    # DWELLS reads 1 after one dwell
+    case.dwell(weather_dwell(random.Random(117), 2, 16, noise_sigma=150.0, cells=1))
+    case.check_status()
+    case.read(mm.ADDR_ID)
+    case.read(mm.ADDR_DWELLS)
+    case.read(mm.ADDR_ID)
+
+    # after each reset
+    case.fabric_reset()
+    case.read(mm.ADDR_ID)
+    case.read(mm.CFG_ADDR["noise_h"])
+    case.read(mm.CFG_ADDR["rho_thr"])
+    case.read(mm.ADDR_ID)
+    case.core_reset()
+    case.read(mm.ADDR_ID)
+    case.read(mm.ADDR_CTRL)
+    case.settle()
+    case.read(mm.ADDR_STATUS)
+    case.read(mm.ADDR_ID)
+    return case.finish()
+
+
+# Differences from release 1.2's masks
+
+def revision_diff(build, case):
+    """Stimulus words and record fields in which the same case differs under revision 1."""
+    Case.revision = 1
+    Case.write_files = False
+    try:
+        older = build()
+    finally:
+        Case.revision = mm.REVISION
+        Case.write_files = True
+    if len(older.stim) != len(case.stim) or len(older.block.expected) != len(case.block.expected):
+        raise mm.ModelError("%s: revision 1 gives another number of commands or records" % case.name)
+    id_reads = 0
+    for new, old in zip(case.stim, older.stim):
+        if new == old:
+            continue
+        if new >> 124 != CMD_READ or (new >> 32) & 0xFFF != mm.ADDR_ID:
+            raise mm.ModelError("%s: revision 1 changes a command other than an ID read" % case.name)
+        id_reads += 1
+    fields = {}
+    flag_names = {mm.FLAG_PHASE_OK: "PHASE_OK", mm.FLAG_REPLACED: "REPLACED"}
+    for new, old in zip(case.block.expected, older.block.expected):
+        if new == old:
+            continue
+        if (new | old) >> mm.MARKER_BIT & 1:
+            raise mm.ModelError("%s: revision 1 changes a marker word" % case.name)
+        new_fields = mm.unpack_record(new)
+        old_fields = mm.unpack_record(old)
+        for name in new_fields:
+            if new_fields[name] == old_fields[name]:
+                continue
+            if name == "flags":
+                changed = new_fields[name] ^ old_fields[name]
+                for bit in range(7):
+                    if changed >> bit & 1:
+                        label = flag_names.get(bit, "flag %d" % bit)
+                        fields[label] = fields.get(label, 0) + 1
+            else:
+                fields[name.upper()] = fields.get(name.upper(), 0) + 1
+    return id_reads, fields
+
+
+# Each new case must fail on release 1.2's masks in its own field alone
+REVISION_FIELDS = {
+    "velocity": ({"V"}, False),
+    "phase_low_power": ({"PHASE_OK", "REPLACED", "PHIDP", "KDP"}, False),
+    "id_decode": (set(), True),
+}
+
+
 CASES = (
     case_workload,
     case_weather_m16,
@@ -952,6 +1205,9 @@ CASES = (
     case_extremes,
     case_test_reset,
     case_width_sweep,
+    case_velocity,
+    case_phase_low_power,
+    case_id_decode,
 )
 
 
@@ -978,6 +1234,15 @@ def main():
                 stats["max_unfolded"],
             )
         )
+        id_reads, fields = revision_diff(build, case)
+        changes = ["%s %d" % (name, count) for name, count in sorted(fields.items())]
+        if id_reads:
+            changes.append("ID reads %d" % id_reads)
+        print("             against revision 1: %s" % (", ".join(changes) if changes else "no change"))
+        if case.name in REVISION_FIELDS:
+            allowed, by_id = REVISION_FIELDS[case.name]
+            if not (fields or id_reads) or set(fields) - allowed or bool(id_reads) != by_id:
+                raise mm.ModelError("%s does not tell revision 1 by its own field alone" % case.name)
     print("all cases written to %s, about %d cycles in all" % (os.path.relpath(CASE_DIR, os.getcwd()), total))
 
 

@@ -25,6 +25,9 @@ RSQ = (
     2570, 1840, 1362, 1036, 807, 640, 517, 423,
 )
 
+# Mask revision: 1 is release 1.2's masks
+REVISION = 2
+
 LK = 737
 LN2 = -541
 KDB = 3083
@@ -67,6 +70,10 @@ def saturate(value, bits):
 
 def sat16(value):
     return saturate(value, 16)
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
 
 
 def sign16(value):
@@ -211,7 +218,7 @@ def dwell_const(m, cfg):
 
 # Moment engine
 
-def engine_gate(sums, dconst, gate):
+def engine_gate(sums, dconst, gate, revision=REVISION):
     """Results of one gate; the dict also carries the intermediate values."""
     s = sums
     m = dconst["m"]
@@ -267,7 +274,11 @@ def engine_gate(sums, dconst, gate):
 
     # velocity
     angle = sign16(p1)
-    v = sat16(-((angle * dconst["vel_scale"] + 16384) >> 15))
+    velocity = (angle * dconst["vel_scale"] + 16384) >> 15
+    if revision == 1:
+        v = sat16(-velocity)
+    else:
+        v = clamp(velocity, -32767, 32767)
 
     # spectrum width
     if lr <= 0:
@@ -285,7 +296,10 @@ def engine_gate(sums, dconst, gate):
 
     # phase and phase test
     phi = (phv - dconst["phidp_offset"]) & 0xFFFF
-    phase_ok = snr_ok and rho >= dconst["rho_thr"]
+    if revision == 1:
+        phase_ok = snr_ok and rho >= dconst["rho_thr"]
+    else:
+        phase_ok = snr_ok and not low_power and rho >= dconst["rho_thr"]
 
     flags = (
         (ml << FLAG_ML)
@@ -315,6 +329,7 @@ def engine_gate(sums, dconst, gate):
         "av2": av2,
         "a1": a1,
         "p1": p1,
+        "velocity": velocity,
         "a3": a3,
         "lhv": lhv,
         "lsh": lsh,
@@ -467,17 +482,17 @@ def unpack_record(word):
     }
 
 
-def dwell_records(pulses, cfg):
+def dwell_records(pulses, cfg, revision=REVISION):
     """Records of one complete dwell, as (record, last) pairs in gate order."""
-    return dwell_detail(pulses, cfg)["records"]
+    return dwell_detail(pulses, cfg, revision)["records"]
 
 
-def dwell_detail(pulses, cfg):
+def dwell_detail(pulses, cfg, revision=REVISION):
     """Records of one complete dwell with the sums, engine results and phase steps."""
     m = len(pulses)
     dconst = dwell_const(m, cfg)
     sums = dwell_sums(pulses)
-    results = [engine_gate(gate_sum, dconst, g) for g, gate_sum in enumerate(sums)]
+    results = [engine_gate(gate_sum, dconst, g, revision) for g, gate_sum in enumerate(sums)]
     phase_oks = [r["phase_ok"] for r in results]
     words = phase_pass0([r["phi"] for r in results], phase_oks)
     phase = phase_pass1(words, phase_oks, cfg["filter_w"], cfg["phi_thr"])
@@ -501,7 +516,10 @@ def dwell_detail(pulses, cfg):
 
 # Register map
 
-ID_VALUE = 0x4D455531
+def id_value(revision=REVISION):
+    """ID with the mask revision as an ASCII digit in the low byte."""
+    return 0x4D455500 | (0x30 + revision)
+
 
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
@@ -645,7 +663,8 @@ class Block:
     Other reads raise ModelError.
     """
 
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        self.revision = revision
         self.regs = dict(RESET_CFG)
         self.applied = dict(RESET_CFG)
         self.pending = dict(RESET_CFG)
@@ -669,7 +688,7 @@ class Block:
         if addr & 3:
             return 0, True
         if addr == ADDR_ID:
-            return ID_VALUE, False
+            return id_value(self.revision), False
         if addr == ADDR_CTRL:
             return 0, False
         if addr == ADDR_STATUS:
@@ -737,7 +756,7 @@ class Block:
         return fill
 
     def finish_dwell(self, pulses, cfg):
-        results = dwell_detail(pulses, cfg)
+        results = dwell_detail(pulses, cfg, self.revision)
         for word, last in results["records"]:
             self.expected.append(word | (last << LAST_BIT))
         self.results.append(results)

@@ -12,7 +12,7 @@ module fourstate_tb;
   localparam int GATES = 16;
   localparam int PULSES = 2;
   localparam int REPORTS = 10;
-  localparam logic [31:0] ID_VALUE = 32'h4D455531;
+  localparam logic [31:0] ID_VALUE = 32'h4D455532;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -205,7 +205,7 @@ module fourstate_tb;
     repeat (20) @(posedge hclk);
     $display("%0d samples of the control outputs, %0d unknown", sample_count, unknown_count);
     if (unknown_count == 0) $display("FOURSTATE PASS");
-    else $display("FOURSTATE FAIL");
+    else $error("FOURSTATE FAIL");
     $finish;
   end
 

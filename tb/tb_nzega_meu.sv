@@ -50,7 +50,6 @@ module tb_nzega_meu;
   localparam logic [11:0] ADDR_DWELLS = 12'h010;
   localparam logic [11:0] ADDR_CONFIG = 12'h020;
   localparam int CONFIG_COUNT = 12;
-  localparam logic [31:0] ID_VALUE = 32'h4D455531;
 
   // AHB request kinds and data phase owners
   localparam int KIND_READ = 0;
@@ -150,6 +149,11 @@ module tb_nzega_meu;
   int bubble_rate = 0;
   int stall_rate = 0;
   int other_rate = 0;
+
+  // The bench's own ID reads expect the mask revision of +revision=N, 2 unless given, so that the cases can also
+  // be run on release 1.2's netlist and fail there on their own checks alone.
+  int revision = 2;
+  logic [31:0] id_value;
 
   // random streams, one for each process
   logic [31:0] source_random;
@@ -1095,7 +1099,7 @@ module tb_nzega_meu;
 
   // Queue an ID read that the master puts on the bus in the cycle in which hresetn rises.
   function automatic void release_fabric();
-    bus_push(KIND_READ, ADDR_ID, ID_VALUE, 3'd2, 1'b0, 1'b1, 0);
+    bus_push(KIND_READ, ADDR_ID, id_value, 3'd2, 1'b0, 1'b1, 0);
     hresetn = 1'b1;
   endfunction
 
@@ -1225,7 +1229,7 @@ module tb_nzega_meu;
     bus_request(KIND_READ, unmapped, 32'd0, 3'd2, 1'b1, 1'b0, ticket);
     bus_request(KIND_WRITE, unmapped, value, 3'd2, 1'b1, 1'b0, ticket);
     bus_request(KIND_WRITE, ADDR_ID, value, 3'd2, 1'b1, 1'b0, ticket);
-    bus_request(KIND_READ, ADDR_ID, ID_VALUE, 3'd2, 1'b0, 1'b1, ticket);
+    bus_request(KIND_READ, ADDR_ID, id_value, 3'd2, 1'b0, 1'b1, ticket);
     bus_request(KIND_WRITE, address, ~shadow[index], 3'(draw(2)), 1'b1, 1'b0, ticket);
     bus_request(KIND_READ, address | 12'(1 + draw(3)), 32'd0, 3'd2, 1'b1, 1'b0, ticket);
     bus_request(KIND_IDLE, address, 32'd0, 3'd2, 1'b0, 1'b0, ticket);
@@ -1353,7 +1357,7 @@ module tb_nzega_meu;
                    && stim_words[stim_index + 1][127:124] != command;
           if (randomized && command == CMD_FABRIC_RESET && !merged) begin
             // let the reset fall on transfers in flight
-            for (int index = draw(3); index > 0; index--) bus_push(KIND_READ, ADDR_ID, ID_VALUE, 3'd2, 1'b0, 1'b1, 0);
+            for (int index = draw(3); index > 0; index--) bus_push(KIND_READ, ADDR_ID, id_value, 3'd2, 1'b0, 1'b1, 0);
             repeat (draw(3)) @(posedge hclk);
             #1.5;
           end else begin
@@ -1489,6 +1493,8 @@ module tb_nzega_meu;
     if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
+    if (!$value$plusargs("revision=%d", revision)) revision = 2;
+    id_value = {24'h4D_4555, 8'h30 + 8'(revision)};
     sweep_requested = $test$plusargs("sweep");
     randomized = seed != 0;
     measure_only = test_list == "workload";
@@ -1514,8 +1520,8 @@ module tb_nzega_meu;
       end
     end
     extra = sweep_requested ? ", reset sweep" : "";
-    $display("test %s, seed %0d, core clock %0.3f ns, input bubbles %0d/256, sink stalls %0d/256, other-slave transfers %0d/256%s",
-             test_list, seed, period_ns, bubble_rate, stall_rate, other_rate, extra);
+    $display("test %s, seed %0d, core clock %0.3f ns, input bubbles %0d/256, sink stalls %0d/256, other-slave transfers %0d/256%s, ID 0x%08x",
+             test_list, seed, period_ns, bubble_rate, stall_rate, other_rate, extra, id_value);
 
     // Reset both domains before the first clock edge. The first hclk edge comes after 12.5 ns, so the release 80 ns later
     // falls within the AHB input delay.
