@@ -19,15 +19,27 @@ EQUIV_WALL_S ?= 1200
 
 export EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_PORTS EQUIV_WALL_S
 
-.PHONY: equiv equiv_synth check_route ci
+.PHONY: equiv equiv_synth equiv_release_differs check_route ci
 
-# Prove the routed netlist equal to the RTL
+# Prove release 1.2's routed base netlist equal to the RTL of its revision
 equiv: $(LAYOUT_DIR)/8_final.odb
-	$(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/final)
+	EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/final)
 
-# Prove the synthesized netlist equal to the RTL
+# Prove the synthesized base netlist equal to the RTL of its revision
 equiv_synth: $(NETLIST)
-	$(call equivalence,$(NETLIST),$(EQUIV_DIR)/synth)
+	EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(NETLIST),$(EQUIV_DIR)/synth)
+
+# The base netlist must differ from the RTL of revision 2, which the fixed
+# netlists equal: the proof has to end with a difference, not with no answer
+equiv_release_differs: $(LAYOUT_DIR)/8_final.odb $(FIX_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/release_differs) \
+		> $(EQUIV_DIR)/release_differs.log 2>&1 || true
+	@if grep -q 'eqcheck exit 1 ' $(EQUIV_DIR)/release_differs.log; then \
+		echo "release 1.2's base netlist differs from the RTL of revision 2, as it must"; \
+	else \
+		tail -5 $(EQUIV_DIR)/release_differs.log; echo "FAIL: no difference proved, see $(EQUIV_DIR)/release_differs.log"; exit 1; \
+	fi
 
 # Hold the routed layout to the router's checks, its supplies and its slack
 check_route: $(LAYOUT_DIR)/8_final.odb
@@ -53,4 +65,6 @@ ci:
 	$(CI_MAKE) equiv_synth equiv
 	@echo "ci: two-port wrapper unit testbench and its write-flag mutant"
 	$(CI_MAKE) sram_ports mutant_sram_write
+	@echo "ci: mutants of the revision 2 changes"
+	$(CI_MAKE) mutants_revision2
 	@echo "ci: all passed"

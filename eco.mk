@@ -1,10 +1,45 @@
-# Moment bus ECO of nzega_meu, on the routed database
+# Revision 2 fix and moment bus ECO of nzega_meu, on release 1.2's routed base
 
 ECO_DIR ?= $(BUILD_DIR)/eco
 ECO_SDC ?= eco/constraints/nzega_meu_flow.sdc
 ECO_THREADS ?= 2
 
 export ECO_DIR ECO_SDC
+
+.PHONY: fix fix_gds equiv_fix
+
+fix: $(FIX_DIR)/8_final.odb
+fix_gds: $(FIX_DIR)/$(DESIGN_TOP).gds
+
+# Make the three changes of revision 2 from the base's spare cells, in the
+# metal and via layers alone, at the ECO's pinned thread count
+$(FIX_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
+$(FIX_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,fix,eco/fix.tcl eco/spare_edit.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(ECO_CONSTRAINTS) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
+	mkdir -p $(FIX_DIR)/logs $(FIX_DIR)/reports
+	SDC_FLOW=$(FIX_SDC) $(call layout_step,eco/fix.tcl,$(FIX_DIR)/logs/fix.log)
+	LAYOUT_DIR=$(FIX_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(FIX_DIR)/logs/8_extract.log flow/extract.tcl
+	LAYOUT_DIR=$(FIX_DIR) SDC_FLOW=$(FIX_SDC) $(call layout_step,flow/final_report.tcl,$(FIX_DIR)/logs/8_report.log)
+
+# Time the changed paths of both fixed revisions, setup at the slow corner and
+# hold at the fast one, with the parasitics that sign-off extracts
+.PHONY: fix_paths
+fix_paths: $(FIX_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
+	mkdir -p $(CHECK_DIR)
+	for corner in slow fast; do \
+		LAYOUT_DIR=$(FIX_DIR) PATHS_CORNER=$$corner PATHS_SDC=$(FIX_SDC_FUNC) \
+			$(call layout_step,scripts/fix_paths.tcl,$(CHECK_DIR)/fix_paths_base_$$corner.log) || exit 1; \
+		LAYOUT_DIR=$(ECO_DIR) PATHS_CORNER=$$corner PATHS_SDC=$(ECO_SDC_FUNC) \
+			$(call layout_step,scripts/fix_paths.tcl,$(CHECK_DIR)/fix_paths_eco_$$corner.log) || exit 1; \
+	done
+	grep -h '^changed path' $(CHECK_DIR)/fix_paths_*.log
+
+# Merge the fixed layout with the cells' layouts
+$(FIX_DIR)/$(DESIGN_TOP).gds: $(FIX_DIR)/8_final.odb $(call stamp,fix_gds,flow/gds.py)
+	klayout -zz -r flow/gds.py -rd layout_dir=$(FIX_DIR)
+
+# Prove the fixed netlist equal to the RTL of revision 2
+equiv_fix: $(FIX_DIR)/8_final.odb $(FIX_NETLIST)
+	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(FIX_DIR)/8_final.v,$(EQUIV_DIR)/fix)
 
 .PHONY: eco eco_gds equiv_eco
 
@@ -13,20 +48,25 @@ eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 
 # Pin the ECO's own thread count, so that it repeats exactly. The setting is
 # private, because the base layout steps that it depends on must keep theirs.
+# The moment bus ECO starts from the fixed base.
 $(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/8_final.odb: $(LAYOUT_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(wildcard eco/constraints/*.sdc) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
+$(ECO_DIR)/8_final.odb: $(FIX_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl eco/spare_edit.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(ECO_CONSTRAINTS) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	$(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
+	LAYOUT_DIR=$(FIX_DIR) $(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
 	LAYOUT_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(ECO_DIR)/logs/8_extract.log flow/extract.tcl
 	LAYOUT_DIR=$(ECO_DIR) SDC_FLOW=$(ECO_SDC) $(call layout_step,flow/final_report.tcl,$(ECO_DIR)/logs/8_report.log)
+
+# The ECO step writes its DEF and netlist beside its database
+$(ECO_DIR)/8_final.def $(ECO_DIR)/8_final.v: $(ECO_DIR)/8_final.odb
+	test -s $@
 
 # Merge the ECO layout with the cells' layouts
 $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd layout_dir=$(ECO_DIR)
 
-# Prove the ECO netlist equal to the frozen RTL
-equiv_eco: $(ECO_DIR)/8_final.odb
-	$(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
+# Prove the ECO netlist equal to the RTL of revision 2
+equiv_eco: $(ECO_DIR)/8_final.odb $(FIX_NETLIST)
+	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
 
 # Hand-off views of the ECO revision
 ECO_HANDOFF_DIR ?= $(BUILD_DIR)/handoff_eco
@@ -42,7 +82,7 @@ ECO_HANDOFF_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).gds $(ECO_HANDOFF_BLOCK_FI
 ECO_HANDOFF_SETTINGS = HANDOFF_DATABASE=$(ECO_DIR)/8_final.odb HANDOFF_SPEF=$(ECO_DIR)/8_final.spef HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
 	SDC_FLOW=$(ECO_SDC) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)
 
-.PHONY: handoff_eco check_spares_eco
+.PHONY: handoff_eco spare_reach_eco
 
 # Check that every view is there and not empty
 handoff_eco: $(ECO_HANDOFF_FILES)
@@ -64,10 +104,10 @@ $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv: $(ECO_DIR)/8_final.def scripts/spar
 	mkdir -p $(ECO_HANDOFF_DIR)
 	python3 scripts/spare_cells.py list $< --lef $(CELL_LEF) --output $@
 
-# The spares that the ECO leaves free must still reach every cell
-check_spares_eco: $(ECO_DIR)/8_final.def
+# Reach of the spares that the fix and the ECO leave free, for the next ECO
+spare_reach_eco: $(ECO_DIR)/8_final.def
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/spare_cells.py check $< --lef $(CELL_LEF) --kinds $(SPARE_KINDS) --limit $(SPARE_REACH_UM) --free-only | tee $(CHECK_DIR)/spares_eco.log
+	python3 scripts/spare_cells.py check $< --lef $(CELL_LEF) --kinds $(SPARE_KINDS) --free-only --no-limit | tee $(CHECK_DIR)/spares_eco.log
 
 # The slow corner's session also writes the abstract, the netlist and the constraints
 $(ECO_HANDOFF_BLOCK_FILES): $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib

@@ -23,11 +23,22 @@ NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 OPENROAD ?= openroad
 # Core clock tree top: builder, or designed (flow/clock_top.tcl)
 CLOCK_TOP ?= builder
+# Two-port macro clocks one level up the tree (flow/cts.tcl), for the next full mask set
+MACRO_CLOCK_UP ?= 0
+# Mask revision of the base layout's RTL: 1, release 1.2's masks
+BASE_REVISION ?= 1
 
-export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# Revision 2 on release 1.2's base: the fixed layout and its constraints
+FIX_DIR ?= $(BUILD_DIR)/fix
+FIX_SDC ?= eco/constraints/nzega_meu_fix_flow.sdc
+FIX_SDC_FUNC ?= eco/constraints/nzega_meu_fix_func.sdc
+ECO_CONSTRAINTS := $(wildcard eco/constraints/*.sdc)
+export FIX_DIR
 FLOW_COMMON := flow/settings.tcl
 
 # Stamp the content of a step's inputs and settings, so that a step runs again
@@ -53,9 +64,22 @@ route: $(LAYOUT_DIR)/7_route.odb
 repair_routed: $(LAYOUT_DIR)/7_repair.odb
 final: $(LAYOUT_DIR)/8_final.odb
 
-$(NETLIST): $(call stamp,synth,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl)
+$(NETLIST): $(call stamp,synth,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl,REVISION=$(BASE_REVISION))
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	RTL_PARAMETERS=REVISION=$(BASE_REVISION) $(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Synthesis of revision 2, the function of the fixed layouts, which sign-off
+# compares them with and which guides their equivalence proofs
+FIX_SYNTH_DIR ?= $(BUILD_DIR)/synth_fix
+FIX_NETLIST ?= $(FIX_SYNTH_DIR)/$(DESIGN_TOP).v
+
+.PHONY: synth_fix
+synth_fix: $(FIX_NETLIST)
+
+$(FIX_NETLIST): SYNTH_DIR = $(FIX_SYNTH_DIR)
+$(FIX_NETLIST): $(call stamp,synth_fix,$(RTL_LIST) $(RTL_SOURCES) $(SDC_FUNC) constraints/nzega_meu_common.sdc tools/synth.tcl,REVISION=2)
+	mkdir -p $(FIX_SYNTH_DIR)
+	RTL_PARAMETERS=REVISION=2 $(SYNTHESIS) 2>&1 | tee $(FIX_SYNTH_DIR)/synth.log
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
@@ -77,7 +101,7 @@ $(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,spares
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP))
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_CLOCK_UP=$(MACRO_CLOCK_UP))
 	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))
@@ -91,6 +115,12 @@ $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_repair.odb $(call stamp,final,flow/fi
 	$(call layout_step,flow/final.tcl,$(LAYOUT_DIR)/logs/8_final.log)
 	$(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(LAYOUT_DIR)/logs/8_extract.log flow/extract.tcl
 	$(call layout_step,flow/final_report.tcl,$(LAYOUT_DIR)/logs/8_report.log)
+
+# Each final step writes its DEF beside its database
+$(LAYOUT_DIR)/8_final.def $(FIX_DIR)/8_final.def: %/8_final.def: %/8_final.odb
+	test -s $@
+$(LAYOUT_DIR)/8_final.v $(FIX_DIR)/8_final.v: %/8_final.v: %/8_final.odb
+	test -s $@
 
 # Hold the placed design to the floorplan and scan targets
 check_place: $(LAYOUT_DIR)/5_place.odb

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/moment_bus.tcl
+source eco/spare_edit.tcl
 
 set eco $::env(ECO_DIR)
 set ::clock_tree_built 1
@@ -23,11 +24,7 @@ report_step 9_eco_start
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Note every cell of the start, fill included
-set start {}
-foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
+set start [note_cells $block]
 puts "start: [dict size $start] cells"
 
 global_route -start_incremental
@@ -138,107 +135,11 @@ if {$haul_index != [llength $hauls]} {
 }
 puts "repeated $haul_index hauls with spare buffers"
 
-# Drop the wires of the moved nets, the new ones and the ties that lost a load,
-# so that the router lays them anew
-proc drop_wires {nets} {
-    foreach net [lsort -unique $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
-# Join the free spare diode nearest to the gate of each net
-proc join_spare_diodes {nets} {
-    global diodes dbu
-    foreach net $nets {
-        set gate {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set gate [$iterm getAvgXY]
-            }
-        }
-        lassign $gate found gate_x gate_y
-        set nearest {}
-        foreach diode $diodes {
-            lassign [$diode getLocation] diode_x diode_y
-            set distance [expr {hypot($diode_x - $gate_x, $diode_y - $gate_y)}]
-            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-                set nearest [list $distance $diode]
-            }
-        }
-        if {$nearest eq {}} {
-            error "no free spare diode left for [$net getName]"
-        }
-        set diode [lindex $nearest 1]
-        set diodes [lsearch -all -inline -not -exact $diodes $diode]
-        $diode setDoNotTouch 0
-        [$diode findITerm A] connect $net
-        puts "  [$net getName]: joined [$diode getName], [format %.1f [expr {[lindex $nearest 0] / $dbu}]] um from the gate"
-    }
-}
-
-# Collect the free spare diodes of the islands
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[string match spare_*_antennanp_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
-        lappend diodes $inst
-    }
-}
-
-# Route the changed nets
-# The router's own antenna cure would add diodes, so it is left out and the
-# rounds below join spare diodes instead.
-set route_args [env_or ECO_ROUTE_ARGS ""]
-drop_wires [concat $moved_nets $touched_nets]
-global_route -end_incremental
-detailed_route {*}$route_args -output_drc $eco/reports/9_eco_drc.rpt
-
-# Repair antennas with the spare diodes of the islands
-# Each round joins the free diode nearest to the gate of a net that breaks the
-# rule, and routes the net again.
-for {set round 1} {$round <= 3} {incr round} {
-    set report $eco/reports/9_eco_antennas_$round.rpt
-    check_antennas -report_file $report
-    set broken {}
-    set source [open $report]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} {
-            set current $name
-        } elseif {[regexp {VIOLATED} $line] && [info exists current]} {
-            lappend broken $current
-        }
-    }
-    close $source
-    set broken [lsort -unique $broken]
-    puts "antenna round $round: [llength $broken] nets break the rule"
-    if {![llength $broken]} break
-    global_route -start_incremental
-    set repaired {}
-    foreach name $broken {
-        lappend repaired [$block findNet $name]
-    }
-    join_spare_diodes $repaired
-    drop_wires $repaired
-    global_route -end_incremental
-    detailed_route {*}$route_args -output_drc $eco/reports/9_eco_drc_$round.rpt
-}
+# Route the moved nets, the new ones and the ties that lost a load
+route_changes [concat $moved_nets $touched_nets] $eco 9_eco [env_or ECO_ROUTE_ARGS ""]
 global_connect
 
-# Check that no cell was added, removed, resized or moved, and no fill changed
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start $name]} {
-        lappend changed "added $name"
-    } elseif {[lrange [dict get $start $name] 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        lappend changed "changed $name"
-    }
-}
-if {[llength $changed] || [llength [$block getInsts]] != [dict size $start]} {
-    error "the ECO changed cells: [lrange $changed 0 9]"
-}
-puts "cells: [dict size $start], none added, removed, resized or moved"
+check_cells_kept $block $start
 
 save_step 8_final
 write_verilog $eco/8_final.v

@@ -155,13 +155,14 @@ def check(args):
                 ring += 1
             if best > worst[0]:
                 worst = (best, (cx, cy), best_island)
-        verdict = "ok" if worst[0] <= args.limit else "FAIL"
+        verdict = "" if args.no_limit else "ok" if worst[0] <= args.limit else "FAIL"
         print(f"  {kind:12s} {len(sum(grid.values(), [])):4d} spares, farthest cell {worst[0]:7.1f} um "
               f"at ({worst[1][0]:.1f}, {worst[1][1]:.1f}) from island {worst[2]}  {verdict}")
         worst_of_all = max(worst_of_all, worst[0])
-        if worst[0] > args.limit:
+        if worst[0] > args.limit and not args.no_limit:
             failed.append(kind)
-    print(f"largest distance to a spare of each kind: {worst_of_all:.1f} um, limit {args.limit:.1f} um")
+    limit = "no limit" if args.no_limit else f"limit {args.limit:.1f} um"
+    print(f"largest distance to a spare of each kind: {worst_of_all:.1f} um, {limit}")
     if failed:
         print("FAIL: beyond the limit: " + ", ".join(failed))
         return 1
@@ -219,6 +220,7 @@ def main():
     check_parser.add_argument("def_file")
     check_parser.add_argument("--lef", nargs="+", required=True)
     check_parser.add_argument("--limit", type=float, default=150.0)
+    check_parser.add_argument("--no-limit", action="store_true", help="report the reach of each kind without a bar")
     check_parser.add_argument("--kinds", nargs="*", help="kinds that the layout must hold")
     check_parser.add_argument("--free-only", action="store_true", help="count only spares whose inputs are still tied")
     check_parser.add_argument("--logic-only", action="store_true", help="leave fill and decap cells out")

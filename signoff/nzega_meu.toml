@@ -1,3 +1,5 @@
+# Sign-off of the base revision, with revision 2's fix on release 1.2's base
+
 include = ["signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
 design = "design.json"
 patience = 3
@@ -6,9 +8,9 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/synth/nzega_meu.v"
-def = "$build/layout/8_final.def"
-gds = "$build/layout/nzega_meu.gds"
+synth = "$build/synth_fix/nzega_meu.v"
+def = "$build/fix/8_final.def"
+gds = "$build/fix/nzega_meu.gds"
 
 # Workload power at most 10% below release 1.1's 180.34 mW
 [[goal]]
@@ -17,7 +19,7 @@ max = 162.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nzega_meu_func.sdc"]
+sdc = ["eco/constraints/nzega_meu_fix_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -37,6 +39,15 @@ reason = "scan chains are stitched after placement"
 
 [decks]
 extra_rules = false
+
+# Release 1.2's base, of which only the metal and via layers may change
+[frozen]
+start = "$build/layout/8_final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "revision 2 changes the function after release 1.2's masks, from the base's spare cells in the metal and via layers alone"
+
+# Modes, macros, crossings and allowed cases below are those of signoff/nzega_meu_eco.toml.
+# Change both files together.
 
 # Handshake bits between the clocks
 [[crossing]]

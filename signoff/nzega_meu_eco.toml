@@ -1,4 +1,4 @@
-# Sign-off of the moment bus ECO
+# Sign-off of the moment bus ECO, with revision 2's fix on release 1.2's base
 
 # This revision's stream budgets come first, written by scripts/eco_limits.py
 # from the locked limits, because the first port entry that matches binds. The
@@ -12,7 +12,7 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/synth/nzega_meu.v"
+synth = "$build/synth_fix/nzega_meu.v"
 def = "$build/eco/8_final.def"
 gds = "$build/eco/nzega_meu.gds"
 
@@ -44,12 +44,12 @@ reason = "scan chains are stitched after placement"
 [decks]
 extra_rules = false
 
-# The base layout, of which only the moment pins and the metal and via layers may change
+# Release 1.2's base, of which only the moment pins and the metal and via layers may change
 [frozen]
 start = "$build/layout/8_final.def"
-keep = ["ports", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 except = ["mom_*"]
-reason = "the ECO moves the moment bus from the east edge to the north edge above the east region, with spare buffers of the base as its repeaters"
+reason = "revision 2 changes the function from the base's spare cells, and the ECO moves the moment bus from the east edge to the north edge above the east region with spare buffers as its repeaters, all in the metal and via layers"
 
 # Modes, macros, crossings and allowed cases below are those of signoff/nzega_meu.toml.
 # Change both files together.

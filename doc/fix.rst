@@ -1,0 +1,163 @@
+Revision 2 fix
+==============
+
+Revision 2 changes the function of Nzega-MEU in three places after release
+1.2's masks were made (``specification.rst``, section "Mask revisions"). The
+change is made on release 1.2's routed base database from the spare cells
+that the base holds, in the metal and via layers alone. No cell is added,
+removed, resized or moved, and the fill is unchanged, so the front-end masks
+and every layer below Metal1 stay those of release 1.2.
+
+Both revisions of release 1.2 take the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - made from
+     - moment bus
+     - sign-off
+   * - base
+     - release 1.2's base and the fix (``make fix``)
+     - east edge
+     - ``signoff/nzega_meu.toml``
+   * - ECO
+     - the fixed base and the moment bus ECO (``make eco``)
+     - north edge
+     - ``signoff/nzega_meu_eco.toml``
+
+``make`` first rebuilds release 1.2's base from the committed files, with
+the RTL's parameter REVISION set to 1, and ``make check_base_def`` fails
+unless its routed DEF is byte for byte that of release 1.2 (sha256
+f88ea4f0...). The script ``eco/fix.tcl`` then writes the fixed base to
+``$(BUILD_DIR)/fix/``, and ``eco/eco.tcl`` moves the moment bus of that
+layout to the north edge in ``$(BUILD_DIR)/eco/``. Sign-off judges both
+against the RTL of revision 2 and its testbench, and its ``[frozen]`` table
+holds each to release 1.2's routed base with ``placement`` and
+``base_layers``. ``make check_base_layers`` compares the base layers of each
+GDS with those of release 1.2's GDS, shape by shape
+(``runs/base_layers.rst``).
+
+ECO points
+----------
+
+Each change stands in the next-state or output logic of one register bank or
+port, so that every register of the fixed netlist keeps its name and
+equivalence checking matches it to the RTL register by register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cut load pins
+     - inputs of the patch
+     - function of the patch
+   * - V
+     - D of ``g_eng[0].u_eng.v1_q[15:0]``
+     - Q of ``g_eng[0].u_eng.v0_q[15:0]``
+     - sat16(-v0_q)
+   * - PHASE_OK
+     - D of ``g_eng[0].u_eng.phase_ok_q``
+     - the old D net, Q of ``g_eng[0].u_eng.g_frame[6].g_flags.low_power``
+     - old D AND NOT low_power
+   * - ID
+     - A of the output buffers of ``hrdata[0]`` and ``hrdata[1]``
+     - the old nets, Q of ``u_regs.data_addr[11:0]`` and ``u_regs.data_read``
+     - bit 0 cleared and bit 1 set on a read of address 0
+
+Patch logic
+-----------
+
+The negation of V is built as -v = NOT v + 1. Bit i of the result is v_i
+XOR p_i, where p_i is the OR of bits 0 to i-1. The ORs form a prefix tree of
+four levels (Sklansky). Its levels alternate between NOR and NAND, so that
+the tree can use every kind of two-input gate that an island holds, and a
+bit that enters a level alone passes an inverter. The one value that
+overflows, -32768, must give 32767. Its flag (bit 15 set, p_15 clear) is
+ORed into every low bit, and bit 15 of the result is p_15 AND NOT v_15. The
+velocity patch takes 69 cells, the phase test 2 and the ID 15.
+
+Each logic function can be taken by more than one spare kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare kinds
+   * - OR
+     - or2, mux2 with the select and the 1 input on the same net
+   * - NOR
+     - nor2, a21oi with both AND inputs on the same net
+   * - NAND
+     - nand2, o21ai with both OR inputs on the same net
+   * - AND
+     - and2
+   * - a AND NOT b
+     - mux2 with its select on b and its 1 input left on the tie
+   * - XOR, XNOR
+     - xor2, xnor2
+   * - inverter
+     - inv_1, inv_4 (inv_4 only for the overflow flag, which has 15 loads)
+
+A low bit of V can take either XOR and OR with the flag, or XNOR and NAND
+with the inverted flag, whichever lies nearer. No buffer spare (buf_1,
+buf_4) is used, so that the moment bus ECO finds every buffer that it took
+in release 1.2.
+
+The script places each gate on the nearest free spare of a fitting kind,
+then improves the placement by moving gates to other free spares and
+swapping gates of like function. Its cost estimates each gate's delay from
+its kind and from the half perimeter of the net that it drives, and weighs
+the latest arrival at the cut pins. A free spare is one whose inputs all sit
+on its island's tie net and whose output drives nothing. Each spare input
+that the patch uses leaves its tie net, and the touched nets are routed
+again with the router's antenna cure limited to metal bridges. Where a net
+still breaks the antenna rule, the nearest free spare diode is joined to it.
+
+Islands
+-------
+
+The v0_q and v1_q registers lie in a 300 x 35 um strip (x 2085 to 2373 um,
+y 903 to 937 um). The macros leave islands only in the channel row r05
+around it, and in columns c11 and c16 above and below, so the velocity patch
+spreads over islands c10 to c16 of row r05 and c11 of rows r04 and r06. The
+AHB-Lite registers sit at the south edge, and the ID patch takes islands
+c16 to c18 of rows r00 and r01. The phase patch uses one island, c16_r04.
+
+Timing of the changed paths
+---------------------------
+
+The velocity patch has seven levels of one-drive spare gates on wires of
+150 to 600 um between islands. On the best placement found, the path from
+v0_q to v1_q missed one clock cycle by 0.59 ns at the slow corner. The
+engine loads v0_q at cycle 23 of a gate and v1_q at cycle 27, and gates
+reach the engine at least 4 cycles apart, so v0_q holds for 4 cycles before
+every load of v1_q. ``eco/constraints/nzega_meu_velocity.sdc`` therefore
+gives the path 4 cycles for setup and keeps its hold check at the launching
+edge. ``make formal_velocity`` proves the spacing from the engine's input
+rule, and fails without the rule. Revision 1's layout flow never reads this
+constraint, because release 1.2's base must not change.
+
+The phase test adds an AND gate and an inverter to a path of the engine, and
+the ID patch adds one gate ahead of each of the two output buffers, whose
+budget leaves more than 7 ns.
+
+Slack of each changed path in the working build, from ``make fix_paths``
+(setup at the slow corner, hold at the fast one, on the parasitics that
+sign-off extracts). Both revisions gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup (ns)
+     - hold (ns)
+   * - v0_q to v1_q, 4 cycles
+     - +23.085
+     - +0.325
+   * - into phase_ok_q
+     - +2.467
+     - +0.237
+   * - to hrdata[1:0]
+     - +7.755
+     - +0.277
