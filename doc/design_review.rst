@@ -319,13 +319,22 @@ after release 1.2, added rows G1 and G2.
      - ``make sram_ports``, ``make mutant_sram_write`` in ``make ci``
        (``runs/sram_ports.rst``)
    * - G2
-     - ``scan_en`` gates the macro enables after the falling-edge flags, so
-       a change of ``scan_en`` within 1.03 ns after a rising edge of
-       ``clk`` breaks the macros' hold, and neither sign-off mode times
-       that path. A scan test also writes scan data into the macros.
-     - low
-     - The specification and the integration notes ask for ``scan_en`` to
-       change at least 1.1 ns after a rising edge and say that the
-       memories' contents are lost across a scan test.
-     - none; the hold failure shows in the macro model when the bench runs
-       the stuck-flag mutant into a shift
+     - Both sign-off modes hold ``scan_en`` constant, so its paths to the
+       scan flip-flops, the clock gates and the macro enables are timed in
+       neither, and the rule to change it 1.1 ns after a rising edge rested
+       on the macros' hold time alone. Timed in shift with the 8.0 ns
+       budget of the shift ports, 143 falling-edge registers of seven
+       accumulator wrappers miss setup by up to 2.254 ns at the slow
+       corner, because the tree of ``scan_en`` is 4,028 buffers and
+       inverters, all but 14 of size 1, up to 34 levels deep. A scan test also
+       writes scan data into the macros.
+     - medium
+     - The integration notes and the specification give a window of 0.1 to
+       5.7 ns after the mean clock arrival for a change of ``scan_en``,
+       which every timed pin meets at both corners, and say that the
+       memories' contents are lost across a scan test. For the next full
+       mask set, the flow is to time ``scan_en`` in shift so that it gets
+       a shallow tree, and the shift mode of sign-off is to time it.
+     - ``make scan_en_timing`` on release 1.2's base layout (run
+       ``scan_en_timing``, ``runs/scan_en_timing.rst``), outside sign-off
+       and CI

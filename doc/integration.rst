@@ -119,7 +119,7 @@ direction, and a ready signal takes the budget of its own stream.
      - 20
      - 8.0
      - 8.0
-   * - every port in scan shift
+   * - every port in scan shift but ``scan_en``
      - 40
      - 8.0
      - 8.0
@@ -133,13 +133,28 @@ by ``hclk``, and each chain starts with its falling-edge registers. Hold
 ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
 directly on the registers.
 
+In scan shift, change ``scan_en`` between 0.1 and 5.7 ns after a rising
+edge of ``clk`` and ``hclk``, counted from the mean clock arrival at the
+registers like the port budgets. For ``clk`` that arrival lies 2.55 ns
+after the edge at the pin at the slow corner and 1.12 ns at the fast
+corner. ``scan_en`` reaches the scan flip-flops, the clock gates' test
+enables and the memory wrappers' macro enables through a buffer tree that
+takes up to 13.4 ns at the slow corner, so a later change reaches some
+falling-edge registers of the accumulator wrappers after the falling edge
+on which they shift. The lower bound comes from ``scan_out``, which
+``scan_en`` gates on its way out, and not from the macros' hold time, which
+every macro enable meets by 1.7 ns or more when ``scan_en`` changes at the
+edge itself. The sign-off modes hold ``scan_en`` constant, so the window
+comes from its own timing on the base revision of release 1.2 (run
+``scan_en_timing``, ``runs/scan_en_timing.rst``). Both fixed revisions of
+release 1.3 give the same window, since the fix touches no net of the
+``scan_en`` tree.
+
 The memory wrappers force the macro enables low through logic while
-``scan_en`` is 1. Neither sign-off mode times that path, because each holds
-``scan_en`` constant, so change ``scan_en`` at least 1.1 ns after a rising
-edge of ``clk``, where the macros' hold time of 1.03 ns ends. The request
-flags and the address and data registers of the wrappers are in the scan
-chains, so the first capture edge after a shift can write scan data into a
-macro. The memories' contents are therefore not kept across a scan test.
+``scan_en`` is 1. The request flags and the address and data registers of
+the wrappers are in the scan chains, so the first capture edge after a
+shift can write scan data into a macro. The memories' contents are
+therefore not kept across a scan test.
 
 Spare cells
 -----------

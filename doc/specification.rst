@@ -620,9 +620,9 @@ the wrapper's output register during cycle c + 3.
 The falling-edge request flags take no reset. They load the cleared
 rising-edge flags at the first falling edge of ``clk`` in reset, so the
 macro enables are known and low from then on. The enables are gated by
-``scan_en`` after the flags, so ``scan_en`` must not change within the
-macros' hold time after a rising edge, and a scan test does not keep the
-memories' contents.
+``scan_en`` after the flags, and ``scan_en`` may change in scan shift only
+in the window after a rising edge that ``integration.rst`` gives. A scan
+test does not keep the memories' contents.
 
 Units
 ~~~~~

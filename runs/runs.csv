@@ -58,3 +58,6 @@ drc_extra_eco_1.2,2026-12-26,7b12710,signoff,,,,,0,102350,,drc with the kit's ex
 sram_ports,2026-12-26,7b12710,unit,,,,,,,,meu_sram_2p unit bench on the RTL of 7b12710: write port enabled at 9445 edges for 9445 requested writes; wr_en_fall stuck at 1 killed (B_MEN high without a request); runs/sram_ports.rst
 macro_clock_up,2026-12-26,4c1786f,signoff,+0.343,0.0,+0.112,0,0,102350,,macro clock pins one level up the tree (42 of 44; 34 leaf buffers removed) from release 1.2's placement in a working build: base passed every check but record (setup moved beyond its tolerance) then SIGNOFF PASS with --record; ECO SIGNOFF PASS 31 checks at +0.263 ns; latest sink 2.757 ns; skew 0.431 ns; 145.31 mW; runs/read_path_setup.rst
 clean_macro_clock_up,2026-12-26,cb3f350,signoff,+0.343,0.0,+0.112,0,0,102350,,clean checkout: make signoff 56 min; base SIGNOFF PASS 30 checks (record included); own checks pass; ECO SIGNOFF PASS 31 checks; routed DEF equal to macro_clock_up's; extra-rule DRC not run
+scan_en_timing,2026-12-27,7b12710,final,-2.254,-154.0,-0.019,,,102350,,scan_en timed in shift (constraints/nzega_meu_shift_timed.sdc: budget 8.0 and 0.0 ns on clk and hclk) on release 1.2's base layout by make scan_en_timing: setup -2.254 ns at slow on 143 falling-edge SCE pins of seven accumulator wrappers (tree of 4028 size-1 buffers and inverters and 34 levels; 13.4 ns); hold +0.863 ns at fast on every register and +1.757 ns on the macro enables; -0.019 ns on 6 scan_out pins (OpenROAD +0.092); window 0.1 to 5.7 ns leaves no failing pin; runs/scan_en_timing.rst
+revision2_cases,2026-12-27,f72afd0,verification,,,,,,,,model and cases and bench at revision 2 in the working tree: 12 bench entries pass on the RTL in Verilator and the simulator; velocity and phase_low_power and id_decode and all 16 regenerated cases fail on release 1.2's netlist; 5 mutants of the changed lines killed in 4.6 s; runs/revision2_cases.rst
+base_layers,2026-12-27,f72afd0,signoff,,,,,,,,scripts/base_layers.py digest of release 1.2's base GDS written to signoff/release_1.2_base_layers.txt (10 base layers; 8 s; 0.86 GB); make check_base_layers: base and ECO GDS of release_1.2 PASS; copies with a moved or removed or swapped cell or an added Activ or GatPoly box FAIL; copies with a Metal2 box or via instances or renamed cells PASS; runs/base_layers.rst
