@@ -129,6 +129,11 @@ check_eco_limits:
 
 # Table of the spare repeaters of the ECO with the slack at each moment pin,
 # from the ECO run and its sign-off
+# Tables of the fix's spare cells and of the nets that it cuts and makes
+.PHONY: fix_cells
+fix_cells: $(FIX_DIR)/8_final.odb
+	python3 scripts/fix_cells.py $(FIX_DIR)/fix_cells.txt $(FIX_DIR)/fix_nets.txt --output doc/fix_cells.rst
+
 .PHONY: eco_repeaters
 
 eco_repeaters: $(ECO_DIR)/8_final.odb

@@ -14,7 +14,10 @@ requirements alone, added rows F1 to F8. Each of its cases was then worked
 on the RTL, and where the RTL already behaved, the fix is to the
 specification's text.
 A unit testbench of the two-port wrapper, written from the specification
-after release 1.2, added rows G1 and G2.
+after release 1.2, added rows G1 and G2. A reading of revision 2 and its
+ECO plan (``fix.rst``), from the specification and the requirements alone,
+added rows H1 to H12. Each was then checked on release 1.2's netlist and on
+the fixed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +341,118 @@ after release 1.2, added rows G1 and G2.
      - ``make scan_en_timing`` on release 1.2's base layout (run
        ``scan_en_timing``, ``runs/scan_en_timing.rst``), outside sign-off
        and CI
+   * - H1
+     - The ECO revision is built by running the moment bus ECO again on the
+       fixed base, not by fixing release 1.2's ECO database, and is compared
+       with release 1.2's base. If that ECO moved or resized a cell, its base
+       layers would differ from release 1.2's ECO masks and go unseen.
+     - high
+     - None needed in the design. The moment bus ECO adds, removes, resizes and
+       moves no cell since release 1.1 (``eco/eco.tcl`` stops otherwise), so
+       release 1.2's ECO revision has the base's front-end masks. Both fixed
+       revisions are held to release 1.2's base by ``[frozen]`` and by
+       ``check_base_layers``, which also passes on release 1.2's own ECO GDS
+       (``runs/base_layers.rst``). The fixed ECO revision takes the same 131
+       spare buffers as release 1.2's.
+     - ``[frozen]`` in both sign-off configurations, ``make check_base_layers``
+       in ``make signoff``, the repeater list compared with release 1.2's
+       (``runs/release_1.3.rst``)
+   * - H2
+     - If ``v1_q`` or ``phase_ok_q`` had a hold multiplexer or the M = 1
+       zeroing on its D pin, a patch that replaces the whole D function would
+       lose it, and V would read 888 instead of 0 on a dwell of one pulse.
+     - high
+     - None needed. In release 1.2's netlist the D pin of each ``v1_q`` bit is
+       the Q net of ``v0_q`` alone, both banks load on gated clocks with no
+       hold multiplexer, and V is zeroed after ``v1_q``. The fixed netlists are
+       proved equal to the RTL.
+     - ``make equiv_fix``, ``make equiv_eco``; case ``velocity`` (M = 1) on the
+       RTL and both fixed netlists
+   * - H3
+     - The LOW_POWER flag that the phase patch reads must belong to the gate
+       that ``phase_ok_q`` loads, and the record's PHASE_OK and the phase
+       unit's must come from the same register.
+     - medium
+     - None needed. The patch reads ``g_frame[6].g_flags.low_power``, the stage
+       that the RTL's SNR_OK term also reads, and PHASE_OK has one register,
+       which both the record and the phase unit take.
+     - ``make equiv_fix``; case ``phase_low_power`` (alone, consecutive, gates
+       0 and G - 1)
+   * - H4
+     - The overflow flag drove 19 pins from one ``inv_4`` in the first
+       placement, over the fanout limit of 8.
+     - medium
+     - The flag is built twice, each copy for half of the low bits, every wide
+       net enters its gates on a pin of its own, and ``eco/fix.tcl`` stops on a
+       net of the patch with more than 8 loads.
+     - ``electrical`` of both sign-offs; the script's own stop
+   * - H5
+     - The multicycle argument rests on the engine's input spacing rule, which
+       the proof assumes and which only an assertion in simulation checks
+       across the whole design. In an at-speed scan capture the token bits come
+       from the chains, so ``v1_q`` can load one cycle after ``v0_q``.
+     - medium
+     - The rule is the one that the width operand's proof (row D and
+       ``runs/mutant_sigma.rst``) also rests on. The constraint gives setup 2
+       of the 4 cycles, so that the path keeps a bound, and its hold check
+       stays at the launching edge. The block has no at-speed scan test, and
+       the integration notes say to mask ``v1_q`` in one.
+     - ``make formal_velocity`` (fails without the rule); the engine's spacing
+       assertion in every bench run
+   * - H6
+     - The requirements ask that an ECO leave the frozen RTL as it is and carry
+       its RTL change as a patch in ``eco/`` that make applies to a copy.
+       Revision 2 instead adds a parameter REVISION to the RTL.
+     - medium
+     - Not changed. The specification of this change asks for the parameter,
+       set to 1 for the base, and the base's synthesis gives release 1.2's
+       netlist byte for byte and its layout release 1.2's routed DEF byte for
+       byte, which ``make signoff`` checks. Listed as an open item in the
+       README.
+     - ``make check_base_def`` in ``make signoff``, ``make equiv`` (base
+       netlist against REVISION=1)
+   * - H7
+     - Revision 2 gives a positive V for a target that approaches with the
+       usual receiver, the reverse of the common meteorological convention.
+     - medium
+     - None in the design: the sign is what the specification now asks for. The
+       specification states in words which motion gives a positive V.
+     - case ``velocity`` (both signs)
+   * - H8
+     - The patch uses most of the logic spares in the islands around the
+       engine's velocity registers, so a later ECO there finds fewer.
+     - medium
+     - The reach of the spares left free is measured per kind on both fixed
+       revisions and given in the README and ``fix.rst`` for the next ECO. The
+       router's DRC and antenna results of the fix are recorded.
+     - ``make spare_reach``, ``make spare_reach_eco``
+   * - H9
+     - The ID patch relies on all twelve ``data_addr`` bits being registers of
+       release 1.2, and on ``data_read`` marking a read's data phase. A byte or
+       half-word read of ID must still get its ERROR response.
+     - low
+     - None needed. All twelve bits are registers of release 1.2's netlist, and
+       the patch takes ``hrdata`` after the read gating, so an ERROR read is
+       unchanged. The fixed netlists are proved equal to the RTL.
+     - case ``id_decode`` (reads at 0x001, 0x002 and 0x080 to 0x800 answer
+       ERROR), ``make equiv_fix``
+   * - H10
+     - The table of mask revisions lists only V and PHASE_OK, while REPLACED,
+       PHIDP and KDP of later gates change too, and revision 1 can send V =
+       -32768.
+     - low
+     - The specification's table says so.
+     - ``specification.rst``, section Mask revisions
+   * - H11
+     - The plan's slack figures disagreed (0.59 ns missed in one cycle against
+       +23.085 ns at 4 cycles).
+     - low
+     - ``fix.rst`` gives the figures of the released layout, and the constraint
+       gives 2 cycles.
+     - ``make fix_paths``
+   * - H12
+     - The unchanged fill could be read as metal fill.
+     - low
+     - ``fix.rst`` says that the filler cells are unchanged. The flow writes no
+       metal fill.
+     - ``[frozen]`` ``base_layers`` (filler cells included)

@@ -5,7 +5,7 @@ Revision 2 changes the function of Nzega-MEU in three places after release
 1.2's masks were made (``specification.rst``, section "Mask revisions"). The
 change is made on release 1.2's routed base database from the spare cells
 that the base holds, in the metal and via layers alone. No cell is added,
-removed, resized or moved, and the fill is unchanged, so the front-end masks
+removed, resized or moved, and the filler cells are unchanged (the flow writes no metal fill), so the front-end masks
 and every layer below Metal1 stay those of release 1.2.
 
 Both revisions of release 1.2 take the fix:
@@ -72,10 +72,13 @@ The negation of V is built as -v = NOT v + 1. Bit i of the result is v_i
 XOR p_i, where p_i is the OR of bits 0 to i-1. The ORs form a prefix tree of
 four levels (Sklansky). Its levels alternate between NOR and NAND, so that
 the tree can use every kind of two-input gate that an island holds, and a
-bit that enters a level alone passes an inverter. The one value that
-overflows, -32768, must give 32767. Its flag (bit 15 set, p_15 clear) is
-ORed into every low bit, and bit 15 of the result is p_15 AND NOT v_15. The
-velocity patch takes 69 cells, the phase test 2 and the ID 15.
+bit that enters a level alone passes an inverter. The two nets of the tree
+with the most loads, p_4 and p_8, are driven by inv_4 spares. The one value
+that overflows, -32768, must give 32767. Its flag (bit 15 set, p_15 clear)
+is ORed into every low bit, and bit 15 of the result is p_15 AND NOT v_15.
+The flag is built twice, each copy driven by an inv_4 for half of the low
+bits, because the library allows a fanout of 8. The velocity patch takes 73
+cells, the phase test 2 and the ID 15.
 
 Each logic function can be taken by more than one spare kind:
 
@@ -97,7 +100,7 @@ Each logic function can be taken by more than one spare kind:
    * - XOR, XNOR
      - xor2, xnor2
    * - inverter
-     - inv_1, inv_4 (inv_4 only for the overflow flag, which has 15 loads)
+     - inv_1, inv_4 (inv_4 alone for the hubs and the overflow flag)
 
 A low bit of V can take either XOR and OR with the flag, or XNOR and NAND
 with the inverted flag, whichever lies nearer. No buffer spare (buf_1,
@@ -107,8 +110,12 @@ in release 1.2.
 The script places each gate on the nearest free spare of a fitting kind,
 then improves the placement by moving gates to other free spares and
 swapping gates of like function. Its cost estimates each gate's delay from
-its kind and from the half perimeter of the net that it drives, and weighs
-the latest arrival at the cut pins. A free spare is one whose inputs all sit
+its kind and from the half perimeter of the net that it drives, weighs the
+latest arrival at the cut pins, and penalizes a net that is longer than its
+driver can carry within the slew limit of 2.5 ns (about 300 um for a
+one-drive spare or a register, 200 um for an a21oi or o21ai and 900 um for
+an inv_4). The script stops if a net of the patch has more than 8 loads. A
+free spare is one whose inputs all sit
 on its island's tie net and whose output drives nothing. Each spare input
 that the patch uses leaves its tie net, and the touched nets are routed
 again with the router's antenna cure limited to metal bridges. Where a net
@@ -127,37 +134,38 @@ c16 to c18 of rows r00 and r01. The phase patch uses one island, c16_r04.
 Timing of the changed paths
 ---------------------------
 
-The velocity patch has seven levels of one-drive spare gates on wires of
-150 to 600 um between islands. On the best placement found, the path from
-v0_q to v1_q missed one clock cycle by 0.59 ns at the slow corner. The
-engine loads v0_q at cycle 23 of a gate and v1_q at cycle 27, and gates
-reach the engine at least 4 cycles apart, so v0_q holds for 4 cycles before
-every load of v1_q. ``eco/constraints/nzega_meu_velocity.sdc`` therefore
-gives the path 4 cycles for setup and keeps its hold check at the launching
-edge. ``make formal_velocity`` proves the spacing from the engine's input
-rule, and fails without the rule. Revision 1's layout flow never reads this
-constraint, because release 1.2's base must not change.
+The velocity patch has up to ten levels of spare gates on wires between islands
+that are 160 um apart, and the path from v0_q to v1_q misses one clock cycle
+by 0.752 ns at the slow corner. The engine loads v0_q at cycle 23 of a gate
+and v1_q at cycle 27, and gates reach the engine at least 4 cycles apart,
+so v0_q holds for 4 cycles before every load of v1_q.
+``eco/constraints/nzega_meu_velocity.sdc`` gives the path 2 of these cycles
+for setup, so that the path keeps a bound, and keeps its hold check at the
+launching edge. ``make formal_velocity`` proves the spacing from the
+engine's input rule, and fails without the rule. Both sign-off
+configurations read the constraint. The layout flow of revision 1 never
+reads it, because release 1.2's base must not change. An at-speed scan
+capture, which this block does not have, would have to mask ``v1_q``.
 
 The phase test adds an AND gate and an inverter to a path of the engine, and
-the ID patch adds one gate ahead of each of the two output buffers, whose
-budget leaves more than 7 ns.
-
-Slack of each changed path in the working build, from ``make fix_paths``
-(setup at the slow corner, hold at the fast one, on the parasitics that
-sign-off extracts). Both revisions gave the same figures.
+the ID patch adds one gate ahead of each of the two output buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - setup (ns)
-     - hold (ns)
-   * - v0_q to v1_q, 4 cycles
-     - +23.085
-     - +0.325
+     - setup, slow corner (ns)
+     - hold, fast corner (ns)
+   * - v0_q to v1_q, 2 cycles
+     - +7.248
+     - +0.344
    * - into phase_ok_q
-     - +2.467
-     - +0.237
+     - +2.466
+     - +0.239
    * - to hrdata[1:0]
-     - +7.755
-     - +0.277
+     - +7.990
+     - +0.351
+
+These are the figures of ``make fix_paths`` on the parasitics that sign-off
+extracts, and both revisions give the same. Every other path keeps its
+slack of release 1.2.

@@ -1113,8 +1113,14 @@ byte of ID gives the revision as an ASCII digit.
      - SNR_OK and RHO >= RHO_THR
      - SNR_OK and not LOW_POWER and RHO >= RHO_THR
 
-Revision 2's V equals sat16(-V) of revision 1. The RTL holds both functions.
-Its top-level parameter REVISION (default 2) selects one, and synthesis of
+Revision 2's V equals sat16(-V) of revision 1, so revision 1 can send
+-32768 and revision 2 cannot. Because the phase unit reads PHASE_OK, a gate
+that revision 2 fails for LOW_POWER also changes REPLACED, PHIDP and KDP of
+that gate and of the gates after it on the radial. The test cases
+``velocity``, ``phase_low_power`` and ``id_decode`` fail on release 1.2's
+netlist and pass on revision 2 (``runs/revision2_cases.rst``).
+
+The RTL holds both functions. Its top-level parameter REVISION (default 2) selects one, and synthesis of
 the base layout sets it to 1. Each change stands in the next-state or output
 logic of the register or port where the ECO makes it, so that every register
 keeps its name and place.
@@ -1127,8 +1133,8 @@ keeps its name and place.
      - patch logic
    * - V
      - D pins of ``v1_q``, from ``v0_q``
-     - negation and clamp of ``v0_q``: a chain of ORs over the low bits and
-       an XOR a bit
+     - negation and clamp of ``v0_q``: a prefix tree of ORs over the low
+       bits and an XOR a bit (``fix.rst``)
    * - PHASE_OK
      - D pin of ``phase_ok_q``
      - AND with the inverse of ``g_frame[6].g_flags.low_power``

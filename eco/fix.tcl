@@ -109,40 +109,49 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # Prefix tree: names starting with n are inverted
+# A net with many loads enters each gate as b, which an a21oi, o21ai or mux
+# takes on one pin, so that no net exceeds the fanout limit of 8. The two
+# hubs, p_4 and p_8, are driven by inv_4 spares to keep their slew within
+# the limit over several islands.
 foreach {function y a b} {
     NOR  v_n0_1 v0 v1  NOR v_n2_3 v2 v3  NOR v_n4_5 v4 v5  NOR v_n6_7 v6 v7
     NOR  v_n8_9 v8 v9  NOR v_n10_11 v10 v11  NOR v_n12_13 v12 v13
     INV  v_n2 v2 {}  INV v_n6 v6 {}  INV v_n8 v8 {}  INV v_n10 v10 {}  INV v_n14 v14 {}
-    NAND v_p3 v_n0_1 v_n2  NAND v_p4 v_n0_1 v_n2_3  NAND v_g4_6 v_n4_5 v_n6  NAND v_g4_7 v_n4_5 v_n6_7
+    NAND v_p3 v_n0_1 v_n2  AND v_np4 v_n0_1 v_n2_3  INV4 v_p4 v_np4 {}
+    NAND v_g4_6 v_n4_5 v_n6  NAND v_g4_7 v_n4_5 v_n6_7
     NAND v_g8_10 v_n8_9 v_n10  NAND v_g8_11 v_n8_9 v_n10_11  NAND v_g12_14 v_n12_13 v_n14
     AND  v_n8_10 v_n8_9 v_n10  AND v_n8_11 v_n8_9 v_n10_11
-    NOR  v_np5 v_p4 v4  MUXN v_np6 v_p4 v_n4_5  NOR v_np7 v_p4 v_g4_6
-    NOR  v_np8 v_p4 v_g4_7  NOR v_np8_high v_p4 v_g4_7
-    NOR  v_n8_12 v_g8_11 v12  MUXN v_n8_13 v_g8_11 v_n12_13  NOR v_n8_14 v_g8_11 v_g12_14
-    NAND v_p9 v_np8 v_n8  NAND v_p10 v_np8 v_n8_9  NAND v_p11 v_np8 v_n8_10  NAND v_p12 v_np8 v_n8_11
-    NAND v_p13 v_np8_high v_n8_12  NAND v_p14 v_np8_high v_n8_13  NAND v_p15 v_np8_high v_n8_14
+    NOR  v_np5 v4 v_p4  MUXN v_np6 v_p4 v_n4_5  NOR v_np7 v_g4_6 v_p4
+    OR   v_p8 v_g4_7 v_p4  INV4 v_np8 v_p8 {}  INV4 v_np8_high v_p8 {}
+    NOR  v_n8_12 v12 v_g8_11  MUXN v_n8_13 v_g8_11 v_n12_13  NOR v_n8_14 v_g12_14 v_g8_11
+    NAND v_p9 v_n8 v_np8  NAND v_p10 v_n8_9 v_np8  NAND v_p11 v_n8_10 v_np8  NAND v_p12 v_n8_11 v_np8
+    NAND v_p13 v_n8_12 v_np8_high  NAND v_p14 v_n8_13 v_np8_high  NAND v_p15 v_n8_14 v_np8_high
 } {
     request velocity [list [gate $function $a $b $y]]
 }
 
-# Overflow flag, driven strong, and the sign bit
+# Overflow flag in two copies, each driven strong for half of the low bits,
+# and the sign bit
 request velocity [list [gate INV v15 {} v_n15]]
-request velocity [list [gate OR v_n15 v_p15 v_min_n]]
-request velocity [list [gate INV4 v_min_n {} v_min]]
-request velocity [list [gate AND v_p15 v_n15 v_out15]]
+foreach half {low high} {
+    request velocity [list [gate OR v_n15 v_p15 v_min_n_$half]]
+    request velocity [list [gate INV4 v_min_n_$half {} v_min_$half]]
+}
+request velocity [list [gate AND v_n15 v_p15 v_out15]]
 
 # Low bits, each with the flag ORed in
 # A bit whose prefix is inverted takes XNOR for XOR. Each bit may instead
 # take the inverted result and a NAND with the inverted flag.
-request velocity [list [gate OR v0 v_min v_out0]]
+request velocity [list [gate OR v_min_low v0 v_out0]]
 for {set bit 1} {$bit < 15} {incr bit} {
+    set half [expr {$bit < 8 ? "low" : "high"}]
     set prefixes {1 v0 2 v_n0_1 3 v_p3 4 v_p4 5 v_np5 6 v_np6 7 v_np7 8 v_np8_high}
     set prefix [expr {[dict exists $prefixes $bit] ? [dict get $prefixes $bit] : "v_p$bit"}]
     set inverted [string match v_n* $prefix]
     set true [expr {$inverted ? "XNOR" : "XOR"}]
     set false [expr {$inverted ? "XOR" : "XNOR"}]
-    request velocity [list [gate $true v$bit $prefix v_t$bit] [gate OR v_t$bit v_min v_out$bit]] \
-        [list [gate $false v$bit $prefix v_u$bit] [gate NAND v_u$bit v_min_n v_out$bit]]
+    request velocity [list [gate $true v$bit $prefix v_t$bit] [gate OR v_min_$half v_t$bit v_out$bit]] \
+        [list [gate $false v$bit $prefix v_u$bit] [gate NAND v_u$bit v_min_n_$half v_out$bit]]
 }
 
 # Phase test: phase_ok_q also needs LOW_POWER clear
@@ -318,6 +327,11 @@ foreach entry $cuts {
     dict lappend fixed_points [lindex $entry 1] [centre [[lindex $entry 0] getInst]]
     lappend endpoints [lindex $entry 1]
 }
+set existing_signals [lsort -unique [lmap gate $assigned {
+    lassign $gate change function a b
+    lmap name [list $a $b] { expr {$name ne {} && [dict exists $signals $name] ? $name : [continue]} }
+}]]
+set existing_signals [lsort -unique [concat {*}$existing_signals]]
 set users [dict create]
 set index 0
 foreach gate $assigned {
@@ -340,9 +354,19 @@ proc net_span {name} {
 }
 set intrinsic {inv_1 0.20 inv_4 0.15 nand2_1 0.30 nor2_1 0.35 and2_1 0.40 or2_1 0.40 mux2_1 0.50 xor2_1 0.45 xnor2_1 0.45 a21oi_1 0.55 o21ai_1 0.50}
 set per_um {inv_4 0.0010 a21oi_1 0.0045 o21ai_1 0.0045}
+
+# Longest net that a driver may take before its slew nears the limit of
+# 2.5 ns at the slow corner: about 300 um for a one-drive spare or a
+# register, 900 um for inv_4
+set reach_of {inv_4 900.0 a21oi_1 200.0 o21ai_1 200.0}
+set register_reach 300.0
 proc placement_cost {} {
     set arrival [dict create]
     set wire 0.0
+    set over 0.0
+    foreach name $::existing_signals {
+        set over [expr {$over + max(0.0, [net_span $name] - $::register_reach)}]
+    }
     foreach gate $::assigned {
         lassign $gate change function a b y inst kind
         set start 0.0
@@ -353,6 +377,8 @@ proc placement_cost {} {
         }
         set span [expr {[net_span $y] + 10.0 * [llength [dict get $::users $y]]}]
         set wire [expr {$wire + $span}]
+        set limit [expr {[dict exists $::reach_of $kind] ? [dict get $::reach_of $kind] : 300.0}]
+        set over [expr {$over + max(0.0, $span - $limit)}]
         set base [expr {[dict exists $::intrinsic $kind] ? [dict get $::intrinsic $kind] : 0.30}]
         set slope [expr {[dict exists $::per_um $kind] ? [dict get $::per_um $kind] : 0.0030}]
         dict set arrival $y [expr {$start + $base + $slope * $span}]
@@ -361,7 +387,7 @@ proc placement_cost {} {
     foreach name $::endpoints {
         set cost [expr {$cost + [dict get $arrival $name] ** 4}]
     }
-    return [expr {$cost + 0.001 * $wire}]
+    return [expr {$cost + 0.001 * $wire + 10.0 * $over ** 2}]
 }
 set reach [expr {600 * $dbu}]
 
@@ -477,6 +503,18 @@ foreach entry $cuts {
 }
 puts "cut [llength $cuts] load pins over to the patch"
 
+# Stop where a net of the patch exceeds the fanout limit
+set crowded {}
+foreach net [lsort -unique $touched] {
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$loads > 8 && ![string match spare_*_tie_* [$net getName]]} {
+        lappend crowded "[$net getName] ($loads)"
+    }
+}
+if {[llength $crowded]} {
+    error "nets over the fanout limit of 8: $crowded"
+}
+
 # List the nets that the patch makes, with their drivers
 foreach gate $assigned {
     lassign $gate change function a b y inst
@@ -519,3 +557,4 @@ extract_parasitics -ext_model_file $repair_rules
 write_spef $fix/9_fix_final.spef
 read_spef $fix/9_fix_final.spef
 report_step 9_fix_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $fix/reports/9_fix_electrical.txt
