@@ -26,7 +26,7 @@ signoff_base: fix_gds handoff synth_fix
 	signoff run signoff/nzega_meu.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 
 # Run the project's own checks of the base and the fixed base
-own_checks: fix_gds handoff synth_fix
+own_checks: gds fix_gds handoff synth_fix
 	$(MAKE) check_base_def check_base_layers BASE_LAYERS_GDS="$(LAYOUT_DIR)/$(DESIGN_TOP).gds $(FIX_DIR)/$(DESIGN_TOP).gds"
 	$(MAKE) check_layout fourstate fourstate_final scan_shift equiv equiv_fix equiv_release_differs formal_velocity
 
