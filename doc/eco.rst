@@ -9,9 +9,10 @@ widens the budgets outside the block, to 4.4 ns for the sample stream and
 grid and every other pin are those of the base revision, so both revisions
 hold the same logic and either can ship.
 
-You build the revision from the base revision's routed database with
-``make eco`` and its GDS with ``make eco_gds``. They take the base layout
-from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then holds
+From release 1.3 on, the ECO runs on the fixed base, which carries revision
+2 of the function on release 1.2's masks (``fix.rst``). You build the
+revision with ``make eco`` and its GDS with ``make eco_gds``. They take the
+fixed base from ``$(BUILD_DIR)/fix/`` and write ``$(BUILD_DIR)/eco/``, which then holds
 ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
 ``nzega_meu.gds`` under the same names as the base. The script
 ``eco/eco.tcl`` changes the metal and via layers alone. It moves the pins,
@@ -23,9 +24,9 @@ spare diode to the net. The script stops if a cell was added, removed,
 resized or moved. The result is
 timed on the extractor that sign-off runs, as in the base flow. Sign-off of
 the revision uses ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table
-holds the layout to the base revision's routed DEF, ``placement`` and
-``base_layers`` included, so the sign-off shows that the revisions differ in
-metal and via layers alone. Masks of the front end and of the cells are
+holds the layout to release 1.2's routed base DEF, ``placement`` and
+``base_layers`` included, so the sign-off shows that the revision differs
+from release 1.2's masks in metal and via layers alone. Masks of the front end and of the cells are
 shared.
 
 ``make handoff_eco`` writes the revision's hand-off views to
@@ -134,7 +135,7 @@ slack at its pin, from the revision's sign-off. A least-squares fit of the
 outputs' setup slack against the distance from the middle and the haul
 length gives +0.197 ns for every 100 um off the middle, so the distance
 does not set the slack: the haul length and the route do, and every output
-keeps at least 1.479 ns. The hold slack at ``mom_ready`` is not in the
+keeps at least 1.481 ns. The hold slack at ``mom_ready`` is not in the
 sign-off's timing facts (see below), so ``make eco_repeaters`` writes that
 cell as missing and fails. The router cured the new wires' antennas with
 bridges, so no spare diode was used.
@@ -144,15 +145,16 @@ bridges, so no spare diode was used.
 Nets rerouted
 -------------
 
-The ``frozen`` check of the revision's sign-off counts 299 nets whose wiring
-differs from the base revision: the 131 moment pins moved to the north edge
-(``mom_*``), the 131 hauls to the repeaters (``mom_haul_N``), and 37 tie
-nets of the islands that gave a repeater and other nets whose wires the
-router laid again. The split of the last 37 was not counted for release
-1.2.
+The ``frozen`` check of each sign-off compares the layout with release 1.2's
+base. It counts 261 nets whose wiring differs in the fixed base, those of
+revision 2's fix with the tie nets of its spares and the nets that the
+router laid again beside them, and 560 in the ECO revision, which adds the
+131 moved moment pins, the 131 hauls to the repeaters and their tie nets
+(run ``release_1.3``).
 
-No cell was added, removed, resized or moved, and the fill is unchanged, so
-the revisions differ in the metal and via layers alone.
+No cell was added, removed, resized or moved, and the filler cells are
+unchanged, so both revisions differ from release 1.2's masks in the metal
+and via layers alone.
 
 Interface slack
 ---------------
@@ -162,8 +164,8 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
-own budgets. The figures come from the release run ``release_1.2``, in
-which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
+own budgets. The figures come from the release run ``release_1.3``, in
+which both fixed revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
 prints the table from the two sign-off folders
 (``python3 scripts/interface_slack.py build/signoff/nzega_meu
 build/signoff/nzega_meu_eco``).
@@ -177,44 +179,44 @@ build/signoff/nzega_meu_eco``).
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.126
-     - 0.203
-     - 0.325
+     - 1.131
+     - 0.204
+     - 0.330
      - 0.204
    * - sample stream, ``smp_ready``
-     - 1.825
-     - 0.698
-     - 1.026
-     - 0.697
+     - 1.818
+     - 0.700
+     - 1.019
+     - 0.700
    * - moment stream, ``mom_ready``
-     - 1.508
-     - 0.190
-     - 0.382
+     - 1.506
+     - 0.191
+     - 0.381
      - 0.394 (``make trace_ports``)
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.015
-     - 0.180
-     - 1.479
-     - 0.421
+     - 3.016
+     - 0.179
+     - 1.481
+     - 0.420
    * - AHB-Lite inputs
-     - 9.694
-     - 0.147
-     - 9.694
-     - 0.147
+     - 9.692
+     - 0.146
+     - 9.692
+     - 0.146
    * - AHB-Lite outputs
-     - 8.263
-     - 0.179
-     - 8.263
-     - 0.179
+     - 8.057
+     - 0.180
+     - 8.057
+     - 0.180
    * - scan inputs
-     - 6.595
-     - 0.558
-     - 6.595
+     - 6.600
+     - 0.559
+     - 6.599
      - 0.559
    * - scan outputs
-     - 28.226
+     - 28.228
      - 0.315
-     - 28.227
+     - 28.229
      - 0.315
 
 Every cell comes from the timing facts but one. The facts keep the worst
@@ -222,12 +224,12 @@ path of each endpoint, and in the ECO revision every endpoint that
 ``mom_ready`` reaches has a worse hold path from elsewhere, so
 ``interface_slack.py`` marks that cell and fails. ``make trace_ports``
 times the stream inputs in both revisions in a session of its own and gave
-0.394 ns there (0.189 ns in the base revision, against 0.190 ns from the
-facts).
+0.394 ns there (0.189 ns in the base revision, against 0.191 ns from the
+facts), on layouts byte for byte those of the release run.
 
 The sample inputs lose 0.80 ns, exactly the wider budget, on the same path
-from ``smp_valid`` to the registered ``smp_ready`` (+1.130 ns in the base
-revision, +0.329 ns in the ECO revision by ``make trace_ports``). In release
+from ``smp_valid`` to the registered ``smp_ready`` (+1.131 ns and +0.330
+ns in the facts of release 1.3). In release
 1.1 the table showed 1.08 ns because the base's worst sample-input path
 ended elsewhere: the facts kept, at ``smp_ready``, a worse path from a
 register, which hid the path from ``smp_valid`` (1.081 ns in the base, 0.281
@@ -236,5 +238,7 @@ input loses 0.4 ns to its budget and about 0.7 ns to the longer wire from
 the north edge, repeater included. The moment outputs lose 0.4 ns to their
 budget and about 1.1 ns to the haul to the north edge, repeater included,
 and their hold slack grows by the haul. The AHB-Lite and scan figures do
-not move. The worst paths of the whole design lie inside it and are the
-same in both revisions: setup slack +0.118 ns and hold slack +0.101 ns.
+not move, apart from the AHB-Lite outputs, whose setup slack fell by 0.21
+ns to 8.057 ns, since the ID patch stands ahead of the output buffers of
+``hrdata[1:0]``. The worst paths of the whole design lie inside it and are
+the same in both revisions: setup slack +0.117 ns and hold slack +0.100 ns.

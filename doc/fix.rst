@@ -5,8 +5,9 @@ Revision 2 changes the function of Nzega-MEU in three places after release
 1.2's masks were made (``specification.rst``, section "Mask revisions"). The
 change is made on release 1.2's routed base database from the spare cells
 that the base holds, in the metal and via layers alone. No cell is added,
-removed, resized or moved, and the filler cells are unchanged (the flow writes no metal fill), so the front-end masks
-and every layer below Metal1 stay those of release 1.2.
+removed, resized or moved, and the filler cells are unchanged (the flow
+writes no metal fill), so the front-end masks and every layer below Metal1
+stay those of release 1.2.
 
 Both revisions of release 1.2 take the fix:
 
@@ -126,10 +127,16 @@ Islands
 
 The v0_q and v1_q registers lie in a 300 x 35 um strip (x 2085 to 2373 um,
 y 903 to 937 um). The macros leave islands only in the channel row r05
-around it, and in columns c11 and c16 above and below, so the velocity patch
-spreads over islands c10 to c16 of row r05 and c11 of rows r04 and r06. The
-AHB-Lite registers sit at the south edge, and the ID patch takes islands
-c16 to c18 of rows r00 and r01. The phase patch uses one island, c16_r04.
+around it and in columns c10, c11 and c16 above and below, so the velocity
+patch takes 73 spares in 13 islands: c10 to c16 of row r05, c11 and c16 of
+rows r04 and r06, and c10 of rows r03 and r07. The phase patch uses island
+c16_r04. The AHB-Lite registers sit at the south edge, and the ID patch
+takes 15 spares in islands c16 and c17 of rows r00 and r01 and c18_r00. In
+all, 90 spares of 11 kinds in 18 islands are used, and no buffer spare.
+``fix_cells.rst`` lists each with its distance to its farthest load. After
+the fix the nearest free spare of a kind lies up to 503.3 um from a cell
+around the velocity registers (``make spare_reach``, and the same on the
+ECO revision), against 144.5 um on release 1.2's base.
 
 Timing of the changed paths
 ---------------------------
@@ -167,5 +174,7 @@ the ID patch adds one gate ahead of each of the two output buffers.
      - +0.351
 
 These are the figures of ``make fix_paths`` on the parasitics that sign-off
-extracts, and both revisions give the same. Every other path keeps its
+extracts, and both revisions give the same. They were taken on the working
+build, whose routed DEF files are byte for byte those of the release run
+``release_1.3``. Every other path keeps its
 slack of release 1.2.

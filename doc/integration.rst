@@ -13,6 +13,15 @@ larger budgets outside the block. You choose the revision that fits the
 placement of the block's neighbours on the chip. ``eco.rst`` describes how
 the ECO revision is made from the base one.
 
+Release 1.3 carries mask revision 2 of the function in both revisions, on
+release 1.2's masks below Metal1 (``fix.rst``). Software tells the mask
+revisions apart by the low byte of ID, 0x31 on release 1.2 and 0x32 on
+release 1.3. On release 1.3, V is positive for a target moving toward the
+radar and lies in -32767 .. 32767, and a gate whose V power is at or below
+its noise fails the phase test (``specification.rst``, section Mask
+revisions). Take the hand-off views of release 1.3, since its netlist and
+its timing views differ from release 1.2's.
+
 Outline and pins
 ----------------
 
@@ -150,6 +159,11 @@ comes from its own timing on the base revision of release 1.2 (run
 release 1.3 give the same window, since the fix touches no net of the
 ``scan_en`` tree.
 
+The engine's velocity stage, from ``v0_q`` to ``v1_q``, is a multicycle
+path of revision 2 (``eco/constraints/nzega_meu_velocity.sdc``). The
+block's scan test captures at the shift clock, and an at-speed capture
+would have to mask ``v1_q``.
+
 The memory wrappers force the macro enables low through logic while
 ``scan_en`` is 1. The request flags and the address and data registers of
 the wrappers are in the scan chains, so the first capture edge after a
@@ -191,15 +205,18 @@ To use a spare in a change of your own, take a ``free`` cell of the right
 kind near the logic that changes, unhook its inputs from the island's tie
 net, connect it, and route the touched nets again. Leave one spare of each
 kind free in every island, so the next change still finds one within
-150 um. ``make check_spares`` measures that reach on the base layout and
-``make check_spares_eco`` on the ECO revision, counting free spares alone.
-In the ECO revision's list the 131 repeaters of the moment bus are marked
-``used``.
+150 um. ``make check_spares`` measures that reach on release 1.2's base
+layout, and ``make spare_reach`` and ``make spare_reach_eco`` on the fixed
+revisions, counting free spares alone. Release 1.3's fix uses 90 spares
+around the engine's velocity registers and the register file, so there the
+nearest free spare of a kind can lie up to 503 um away (``fix.rst``). In
+the ECO revision's list the 131 repeaters of the moment bus are marked
+``used``, and in both lists the fix's spares.
 
 Deliverables
 ------------
 
-``make handoff`` builds the views of the base revision in
+``make handoff`` builds the views of the fixed base revision in
 ``build/handoff/``: the GDS, an abstract LEF, Liberty timing views at the
 slow, typical and fast corners, the routed netlist, the SPEF of each corner
 and the constraints of both modes. ``make handoff_eco`` builds the same set
@@ -268,9 +285,18 @@ both revisions are the one cell ``nzega_meu``.
      - yes
      - yes
    * - ``eco.tcl``
-     - the ECO script that made the revision from the base database
+     - the ECO script that made the revision from the fixed base database
      - no
      - yes
+   * - ``fix.tcl``, ``spare_edit.tcl``, ``fix_cells.txt``
+     - the script of revision 2's fix, its procedures, and the spare cells
+       that it used
+     - yes
+     - yes
+   * - ``start/nzega_meu.def``, ``.odb``, ``.gds``
+     - release 1.2's base layout, from which the fix starts
+     - yes
+     - no
 
 The summary is written by ``scripts/signoff_summary.py``. It fails unless
 the report is of a whole run with the verdict PASS or OPEN, and unless the

@@ -244,14 +244,20 @@ outside the repository, and the two mutant runs on a bad input replaced
 Not checked
 -----------
 
-- Sign-off's gate-level runs of the base revision simulate a netlist made
-  with REVISION=1 (``BASE_REVISION``), so every bench entry can be expected
-  to fail there, as on release 1.2's netlist above. Neither the gate-level
-  check nor the power run was run here, and nothing in sign-off passes
-  ``+revision=1``.
-- No netlist of revision 2 exists yet, so the new cases ran on no netlist
-  that should pass them.
 - The bench stops after 20 errors. On release 1.2's netlist ``id_decode``
   reaches that limit in its first ID reads, so its reads of the neighbours
   were not reached there.
 - The older cases ran on release 1.2's netlist without a seed only.
+
+Fixed netlists
+--------------
+
+Once the fix existed, the three new cases ran on both fixed netlists of the
+working build at commit 9cb052c, without a seed and with ``+seed=1``
+(``make bench_netlist BENCH_NETLIST=build/fix/8_final.v`` and
+``build/eco/8_final.v``, ``BENCH_TESTS=velocity,phase_low_power,id_decode``).
+All four runs passed. Sign-off itself judges the fixed revisions, so its
+gate-level check runs every bench entry, the new cases included, on each
+fixed netlist. That check passed on the fixed base in the release run
+(``runs/release_1.3.rst``). The base layout of release 1.2, synthesized
+with REVISION=1, is no longer judged by sign-off.

@@ -61,3 +61,5 @@ clean_macro_clock_up,2026-12-26,cb3f350,signoff,+0.343,0.0,+0.112,0,0,102350,,cl
 scan_en_timing,2026-12-27,7b12710,final,-2.254,-154.0,-0.019,,,102350,,scan_en timed in shift (constraints/nzega_meu_shift_timed.sdc: budget 8.0 and 0.0 ns on clk and hclk) on release 1.2's base layout by make scan_en_timing: setup -2.254 ns at slow on 143 falling-edge SCE pins of seven accumulator wrappers (tree of 4028 size-1 buffers and inverters and 34 levels; 13.4 ns); hold +0.863 ns at fast on every register and +1.757 ns on the macro enables; -0.019 ns on 6 scan_out pins (OpenROAD +0.092); window 0.1 to 5.7 ns leaves no failing pin; runs/scan_en_timing.rst
 revision2_cases,2026-12-27,f72afd0,verification,,,,,,,,model and cases and bench at revision 2 in the working tree: 12 bench entries pass on the RTL in Verilator and the simulator; velocity and phase_low_power and id_decode and all 16 regenerated cases fail on release 1.2's netlist; 5 mutants of the changed lines killed in 4.6 s; runs/revision2_cases.rst
 base_layers,2026-12-27,f72afd0,signoff,,,,,,,,scripts/base_layers.py digest of release 1.2's base GDS written to signoff/release_1.2_base_layers.txt (10 base layers; 8 s; 0.86 GB); make check_base_layers: base and ECO GDS of release_1.2 PASS; copies with a moved or removed or swapped cell or an added Activ or GatPoly box FAIL; copies with a Metal2 box or via instances or renamed cells PASS; runs/base_layers.rst
+release_1.3a,2026-12-27,642f7de,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff: fixed base SIGNOFF PASS 31 checks, then the own checks stopped on the missing unfixed base GDS (no step merged it); fixed by 3b17c4f
+release_1.3,2026-12-27,3b17c4f,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff 67 min 34 s: release 1.2's base DEF byte for byte; fixed base SIGNOFF PASS 31 checks; own checks pass; fixed ECO SIGNOFF PASS 31 checks; 90 spares for the fix; 261 and 560 nets rerouted against release 1.2's base; 145.50 and 145.57 mW; runs/release_1.3.rst
