@@ -138,6 +138,90 @@ the fix the nearest free spare of a kind lies up to 503.3 um from a cell
 around the velocity registers (``make spare_reach``, and the same on the
 ECO revision), against 144.5 um on release 1.2's base.
 
+Reach of the free spares after the fix, per kind, from ``make spare_reach``
+and ``make spare_reach_eco`` in the release run (the farthest standard cell
+from a free spare of the kind). These figures carry no bar and tell the
+next ECO what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - free, base
+     - reach, base (um)
+     - free, ECO
+     - reach, ECO (um)
+   * - a21oi_1
+     - 205
+     - 361.6
+     - 205
+     - 361.6
+   * - and2_1
+     - 207
+     - 334.2
+     - 207
+     - 334.2
+   * - antennanp
+     - 214
+     - 136.9
+     - 214
+     - 136.9
+   * - buf_1
+     - 214
+     - 143.3
+     - 214
+     - 143.3
+   * - buf_4
+     - 345
+     - 143.8
+     - 214
+     - 143.8
+   * - inv_1
+     - 210
+     - 334.9
+     - 210
+     - 334.9
+   * - inv_4
+     - 206
+     - 431.0
+     - 206
+     - 431.0
+   * - mux2_1
+     - 205
+     - 473.3
+     - 205
+     - 473.3
+   * - nand2_1
+     - 203
+     - 457.5
+     - 203
+     - 457.5
+   * - nor2_1
+     - 205
+     - 409.9
+     - 205
+     - 409.9
+   * - o21ai_1
+     - 205
+     - 474.9
+     - 205
+     - 474.9
+   * - or2_1
+     - 204
+     - 463.8
+     - 204
+     - 463.8
+   * - xnor2_1
+     - 209
+     - 361.1
+     - 209
+     - 361.1
+   * - xor2_1
+     - 205
+     - 503.3
+     - 205
+     - 503.3
+
 Timing of the changed paths
 ---------------------------
 
@@ -176,5 +260,8 @@ the ID patch adds one gate ahead of each of the two output buffers.
 These are the figures of ``make fix_paths`` on the parasitics that sign-off
 extracts, and both revisions give the same. They were taken on the working
 build, whose routed DEF files are byte for byte those of the release run
-``release_1.3``. Every other path keeps its
+``release_1.3``. The slack of each interface in both revisions, from that
+run's sign-off, stands in ``eco.rst`` (Interface slack). Only the AHB-Lite
+outputs moved, by 0.21 ns to +8.057 ns, since the ID patch stands ahead of
+the output buffers of ``hrdata[1:0]``. Every other path keeps its
 slack of release 1.2.
