@@ -100,3 +100,38 @@ and density was not judged.
 
 The kit's extra rules therefore find no marker on either revision of
 release 1.2.
+
+Release 1.3
+-----------
+
+The drc check with the kit's extra rules ran on the GDS files of the release
+run ``release_1.3`` in its own checkout (``make drc_extra``, the fixed base
+first, then the fixed ECO revision), with nothing heavy beside it but one
+CI run during the base run's first quarter hour. The GDS that the base run
+read is byte for byte the one in the base release folder (SHA-256
+``eadc750c...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict of the drc check
+     - markers of the extra rules
+     - run time
+   * - fixed base
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 78 minutes (4,670 s)
+   * - fixed ECO
+     - running at this record's writing
+     -
+     -
+
+The base run's log::
+
+    PASS  drc          3 of 3 items passed, 4670 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each extra-rule part of the base run ended with ``Number of DRC errors for
+maximum rule set: 0``.

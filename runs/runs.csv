@@ -63,3 +63,4 @@ revision2_cases,2026-12-27,f72afd0,verification,,,,,,,,model and cases and bench
 base_layers,2026-12-27,f72afd0,signoff,,,,,,,,scripts/base_layers.py digest of release 1.2's base GDS written to signoff/release_1.2_base_layers.txt (10 base layers; 8 s; 0.86 GB); make check_base_layers: base and ECO GDS of release_1.2 PASS; copies with a moved or removed or swapped cell or an added Activ or GatPoly box FAIL; copies with a Metal2 box or via instances or renamed cells PASS; runs/base_layers.rst
 release_1.3a,2026-12-27,642f7de,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff: fixed base SIGNOFF PASS 31 checks, then the own checks stopped on the missing unfixed base GDS (no step merged it); fixed by 3b17c4f
 release_1.3,2026-12-27,3b17c4f,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff 67 min 34 s: release 1.2's base DEF byte for byte; fixed base SIGNOFF PASS 31 checks; own checks pass; fixed ECO SIGNOFF PASS 31 checks; 90 spares for the fix; 261 and 560 nets rerouted against release 1.2's base; 145.50 and 145.57 mW; runs/release_1.3.rst
+drc_extra_base_1.3,2026-12-27,3b17c4f,drc,,,,,0,,,make drc_extra_base on the fixed base GDS of release_1.3 (sha256 eadc750c...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts; 4670 s; runs/drc_extra.rst
