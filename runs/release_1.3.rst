@@ -101,3 +101,13 @@ Not run here
 The kit's extra DRC rules ran afterwards on this run's GDS files, one
 revision at a time (``runs/drc_extra.rst``). ``scripts/picture.py`` drew
 ``doc/layout.png`` from this run's fixed base DEF.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit b10c087, which adds only documents
+and records to the release commit, with an empty ``HOME``, passed in 13
+minutes (``ci: all passed``). It ran the revision 2 mutants, the flow of
+release 1.2's base through detailed routing, and the equivalence of its
+synthesized and routed netlists with REVISION=1.
+
