@@ -108,8 +108,8 @@ The drc check with the kit's extra rules ran on the GDS files of the release
 run ``release_1.3`` in its own checkout (``make drc_extra``, the fixed base
 first, then the fixed ECO revision), with nothing heavy beside it but one
 CI run during the base run's first quarter hour. The GDS that the base run
-read is byte for byte the one in the base release folder (SHA-256
-``eadc750c...``).
+read is byte for byte the one in its release folder (SHA-256
+``eadc750c...`` for the base, ``cfb9ed3b...`` for the ECO revision).
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +123,9 @@ read is byte for byte the one in the base release folder (SHA-256
      - 0 in each of the six parts
      - 78 minutes (4,670 s)
    * - fixed ECO
-     - running at this record's writing
-     -
-     -
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 78 minutes (4,701 s)
 
 The base run's log::
 
@@ -133,5 +133,6 @@ The base run's log::
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-Each extra-rule part of the base run ended with ``Number of DRC errors for
-maximum rule set: 0``.
+Each extra-rule part of both runs ended with ``Number of DRC errors for
+maximum rule set: 0``. The kit's extra rules therefore find no marker on
+either revision of release 1.3.

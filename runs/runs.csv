@@ -64,3 +64,4 @@ base_layers,2026-12-27,f72afd0,signoff,,,,,,,,scripts/base_layers.py digest of r
 release_1.3a,2026-12-27,642f7de,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff: fixed base SIGNOFF PASS 31 checks, then the own checks stopped on the missing unfixed base GDS (no step merged it); fixed by 3b17c4f
 release_1.3,2026-12-27,3b17c4f,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff 67 min 34 s: release 1.2's base DEF byte for byte; fixed base SIGNOFF PASS 31 checks; own checks pass; fixed ECO SIGNOFF PASS 31 checks; 90 spares for the fix; 261 and 560 nets rerouted against release 1.2's base; 145.50 and 145.57 mW; runs/release_1.3.rst
 drc_extra_base_1.3,2026-12-27,3b17c4f,drc,,,,,0,,,make drc_extra_base on the fixed base GDS of release_1.3 (sha256 eadc750c...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts; 4670 s; runs/drc_extra.rst
+drc_extra_eco_1.3,2026-12-27,3b17c4f,drc,,,,,0,,,make drc_extra_eco on the fixed ECO GDS of release_1.3 (sha256 cfb9ed3b...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts; 4701 s; runs/drc_extra.rst
