@@ -2,7 +2,7 @@
 
 if {[llength $argv] != 2} {
     puts stderr "usage: tclsh tools/eqcheck.tcl NETLIST FOLDER"
-    exit 4
+    exit 1
 }
 lassign $argv netlist folder
 
@@ -74,7 +74,7 @@ set text [read $handle]
 close $handle
 if {![regexp -indices "module\\s+\\\\?$top\\s*\\((\[^)\]*)\\)\\s*;" $text -> list]} {
     puts stderr "equiv: no module $top in $netlist"
-    exit 4
+    exit 1
 }
 set ports {}
 foreach port [split [string range $text {*}$list] ","] {
@@ -93,7 +93,7 @@ foreach port $cut_ports {
     }
     if {!$done} {
         puts stderr "equiv: $netlist declares no output $port"
-        exit 4
+        exit 1
     }
 }
 set handle [open $inputs/netlist.v w]
@@ -147,8 +147,13 @@ if {[catch {exec eqcheck --config job.yaml >@ stdout 2>@ stderr} message options
     set status [expr {$code eq "CHILDSTATUS" ? [lindex [dict get $options -errorcode] 2] : 5}]
 }
 set seconds [expr {[clock seconds] - $start}]
+# Exit 3 on a proved difference, and 1 on any other failure, which is no verdict
+if {$status == 1} {
+    puts "equiv: DIFFERS, eqcheck exit 1 after $seconds s: a difference was proved; see $folder/eqcheck.log"
+    exit 3
+}
 if {$status != 0} {
-    puts "equiv: FAIL, eqcheck exit $status after $seconds s (1 differs, 2 no answer, 3 to 5 refused); see $folder/eqcheck.log"
+    puts "equiv: FAIL, eqcheck exit $status after $seconds s (2 no answer, 3 to 5 refused), no verdict; see $folder/eqcheck.log"
     exit 1
 }
 puts "equiv: PASS, $netlist equals the RTL, proved in $seconds s"

@@ -20,4 +20,7 @@ export ECO_ROUTE_ARGS = -bridge_antennas
 simulate = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps $(1) --top $(2) 2>&1 | tee $(3)
 
 # Equivalence with the RTL: $(call equivalence,NETLIST,FOLDER)
+# Exit 0 when equal, EQUIV_DIFFERS_STATUS when a difference is proved, and 1
+# on any other end, which gives no verdict.
 equivalence = tclsh tools/eqcheck.tcl $(1) $(2)
+EQUIV_DIFFERS_STATUS = 3
