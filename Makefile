@@ -19,7 +19,7 @@ SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_
 	RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-FINAL_NETLIST ?= $(FIX_DIR)/8_final.v
+FINAL_NETLIST ?= $(SHIP_DIR)/8_final.v
 VERIF_DIR ?= $(BUILD_DIR)/verif
 
 # The kit's cell models race behind a clock tree at zero delay, so netlists run on models made from Liberty,
@@ -37,9 +37,9 @@ fourstate:
 	mkdir -p $(VERIF_DIR)
 	$(call simulate,-f $(RTL_LIST) $(SRAM_MODELS) $(CELL_MODELS) tb/fourstate_tb.sv,fourstate_tb,$(VERIF_DIR)/fourstate.log)
 
-# The same check on the fixed base's netlist and on the ECO revision's
+# The same check on the shipped base's netlist and on the ECO revision's
 fourstate_final: $(LIBERTY_CELLS)
-	test -f $(FINAL_NETLIST) || $(MAKE) fix
+	test -f $(FINAL_NETLIST) || $(MAKE) ship
 	$(call simulate,$(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/fourstate_tb.sv,fourstate_tb,$(VERIF_DIR)/fourstate_final.log)
 
 fourstate_eco: $(LIBERTY_CELLS)
@@ -51,7 +51,7 @@ SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
 SCAN_DIR ?= $(VERIF_DIR)/scan_shift
 
 scan_shift: $(LIBERTY_CELLS)
-	test -f $(FINAL_NETLIST) || $(MAKE) fix
+	test -f $(FINAL_NETLIST) || $(MAKE) ship
 	mkdir -p $(SCAN_DIR)
 	python3 tb/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
 	$(call simulate,+incdir+$(SCAN_DIR) $(LIBERTY_CELLS) tb/clock_gate_cell.sv $(SRAM_MODELS) $(FINAL_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,$(SCAN_DIR)/scan_shift.log)

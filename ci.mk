@@ -19,9 +19,9 @@ EQUIV_WALL_S ?= 1200
 
 export EQUIV_CLOCKS EQUIV_HOLD EQUIV_CUT_PORTS EQUIV_WALL_S
 
-.PHONY: equiv equiv_synth equiv_release_differs check_route ci
+.PHONY: equiv equiv_synth equiv_release_differs equiv_revision_differs equiv_no_verdict check_route ci
 
-# Prove release 1.2's routed base netlist equal to the RTL of its revision
+# Prove the routed base netlist equal to the RTL of its revision
 equiv: $(LAYOUT_DIR)/8_final.odb
 	EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/final)
 
@@ -29,16 +29,37 @@ equiv: $(LAYOUT_DIR)/8_final.odb
 equiv_synth: $(NETLIST)
 	EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(NETLIST),$(EQUIV_DIR)/synth)
 
-# The base netlist must differ from the RTL of revision 2, which the fixed
-# netlists equal: the proof has to end with a difference, not with no answer
-equiv_release_differs: $(LAYOUT_DIR)/8_final.odb $(FIX_NETLIST)
-	mkdir -p $(EQUIV_DIR)
-	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/release_differs) \
-		> $(EQUIV_DIR)/release_differs.log 2>&1 || true
-	@if grep -q 'eqcheck exit 1 ' $(EQUIV_DIR)/release_differs.log; then \
-		echo "release 1.2's base netlist differs from the RTL of revision 2, as it must"; \
+# $(call equiv_differs,NETLIST,FOLDER,LABEL): pass only when the equivalence run
+# proves a difference, which has an exit status of its own; no answer fails
+define equiv_differs
+	mkdir -p $(2)
+	status=0; $(call equivalence,$(1),$(2)) > $(2).log 2>&1 || status=$$?; \
+	if [ $$status -eq $(EQUIV_DIFFERS_STATUS) ]; then \
+		echo "$(3) differs, as it must"; \
 	else \
-		tail -5 $(EQUIV_DIR)/release_differs.log; echo "FAIL: no difference proved, see $(EQUIV_DIR)/release_differs.log"; exit 1; \
+		tail -5 $(2).log; echo "FAIL: no difference proved (exit $$status), see $(2).log"; exit 1; \
+	fi
+endef
+
+# Release 1.2's base netlist must differ from the RTL of revision 2, which
+# release 1.3's fixed netlists equal: the proof has to end with a difference
+equiv_release_differs: $(LAYOUT_DIR)/8_final.odb $(FIX_NETLIST)
+	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equiv_differs,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/release_differs,release 1.2's base netlist against revision 2)
+
+# The base netlist of revision 2 must differ from the RTL of revision 1, so
+# that the revision setting is seen to reach the proof
+equiv_revision_differs: $(LAYOUT_DIR)/8_final.odb
+	EQUIV_PARAMETERS=REVISION=1 $(call equiv_differs,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/revision_differs,the base netlist against revision 1)
+
+# An equivalence run cut off at one second gives no verdict: neither equal nor a proved difference
+equiv_no_verdict: $(NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	status=0; EQUIV_WALL_S=1 EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(NETLIST),$(EQUIV_DIR)/no_verdict) \
+		> $(EQUIV_DIR)/no_verdict.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne $(EQUIV_DIFFERS_STATUS) ]; then \
+		echo "a run cut off at 1 s ends with exit $$status, no verdict, as it must"; \
+	else \
+		tail -5 $(EQUIV_DIR)/no_verdict.log; echo "FAIL: a run cut off at 1 s ended with exit $$status"; exit 1; \
 	fi
 
 # Hold the routed layout to the router's checks, its supplies and its slack
@@ -63,6 +84,8 @@ ci:
 	$(CI_MAKE) CHECK_DIR=$(CI_DIR)/checks check_spares
 	@echo "ci: equivalence of the synthesized and routed netlists with the RTL"
 	$(CI_MAKE) equiv_synth equiv
+	@echo "ci: equivalence runs that must end in a proved difference and in no verdict"
+	$(CI_MAKE) equiv_revision_differs equiv_no_verdict
 	@echo "ci: two-port wrapper unit testbench and its write-flag mutant"
 	$(CI_MAKE) sram_ports mutant_sram_write
 	@echo "ci: mutants of the revision 2 changes"

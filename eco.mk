@@ -1,7 +1,6 @@
-# Revision 2 fix and moment bus ECO of nzega_meu, on release 1.2's routed base
+# Moment bus ECO of nzega_meu, and release 1.3's fix of revision 2 on release 1.2's base
 
 ECO_DIR ?= $(BUILD_DIR)/eco
-ECO_SDC ?= eco/constraints/nzega_meu_flow.sdc
 ECO_THREADS ?= 2
 
 export ECO_DIR ECO_SDC
@@ -48,11 +47,11 @@ eco_gds: $(ECO_DIR)/$(DESIGN_TOP).gds
 
 # Pin the ECO's own thread count, so that it repeats exactly. The setting is
 # private, because the base layout steps that it depends on must keep theirs.
-# The moment bus ECO starts from the fixed base.
+# The moment bus ECO starts from the base that the release ships.
 $(ECO_DIR)/8_final.odb: private THREADS = $(ECO_THREADS)
-$(ECO_DIR)/8_final.odb: $(FIX_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl eco/spare_edit.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(ECO_CONSTRAINTS) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
+$(ECO_DIR)/8_final.odb: $(SHIP_DIR)/8_final.odb $(call stamp,eco,eco/eco.tcl eco/spare_edit.tcl flow/moment_bus.tcl flow/corners.tcl flow/extract.tcl flow/final_report.tcl $(ECO_CONSTRAINTS) $(FLOW_COMMON) $(CONSTRAINTS),ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS))
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	LAYOUT_DIR=$(FIX_DIR) $(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
+	LAYOUT_DIR=$(SHIP_DIR) $(call layout_step,eco/eco.tcl,$(ECO_DIR)/logs/eco.log)
 	LAYOUT_DIR=$(ECO_DIR) $(OPENROAD) -exit -no_splash -threads $(THREADS) -log $(ECO_DIR)/logs/8_extract.log flow/extract.tcl
 	LAYOUT_DIR=$(ECO_DIR) SDC_FLOW=$(ECO_SDC) $(call layout_step,flow/final_report.tcl,$(ECO_DIR)/logs/8_report.log)
 
@@ -65,14 +64,12 @@ $(ECO_DIR)/$(DESIGN_TOP).gds: $(ECO_DIR)/8_final.odb $(call stamp,eco_gds,flow/g
 	klayout -zz -r flow/gds.py -rd layout_dir=$(ECO_DIR)
 
 # Prove the ECO netlist equal to the RTL of revision 2
-equiv_eco: $(ECO_DIR)/8_final.odb $(FIX_NETLIST)
-	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
+equiv_eco: $(ECO_DIR)/8_final.odb $(SHIP_SYNTH_DIR)/$(DESIGN_TOP).v
+	SYNTH_DIR=$(SHIP_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equivalence,$(ECO_DIR)/8_final.v,$(EQUIV_DIR)/eco)
 
 # Hand-off views of the ECO revision
 ECO_HANDOFF_DIR ?= $(BUILD_DIR)/handoff_eco
 ECO_HANDOFF_WORK ?= $(BUILD_DIR)/handoff_eco_work
-ECO_SDC_FUNC ?= eco/constraints/nzega_meu_func.sdc
-ECO_SDC_SHIFT ?= eco/constraints/nzega_meu_shift.sdc
 
 ECO_HANDOFF_CORNER_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 ECO_HANDOFF_BLOCK_FILES := $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).lef $(ECO_HANDOFF_DIR)/$(DESIGN_TOP).v $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
@@ -104,7 +101,7 @@ $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_spares.csv: $(ECO_DIR)/8_final.def scripts/spar
 	mkdir -p $(ECO_HANDOFF_DIR)
 	python3 scripts/spare_cells.py list $< --lef $(CELL_LEF) --output $@
 
-# Reach of the spares that the fix and the ECO leave free, for the next ECO
+# Reach of the spares that the ECO leaves free, for the next ECO
 spare_reach_eco: $(ECO_DIR)/8_final.def
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/spare_cells.py check $< --lef $(CELL_LEF) --kinds $(SPARE_KINDS) --free-only --no-limit | tee $(CHECK_DIR)/spares_eco.log

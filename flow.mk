@@ -14,31 +14,75 @@ THREADS ?= 4
 CORE_WIDTH ?= 3434.40
 CORE_HEIGHT ?= 2449.44
 export CORE_WIDTH CORE_HEIGHT
-SDC_FUNC ?= constraints/nzega_meu_func.sdc
-SDC_SHIFT ?= constraints/nzega_meu_shift.sdc
-SDC_FLOW ?= constraints/nzega_meu_flow.sdc
 MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 OPENROAD ?= openroad
 # Core clock tree top: builder, or designed (flow/clock_top.tcl)
 CLOCK_TOP ?= builder
-# Two-port macro clocks one level up the tree (flow/cts.tcl), for the next full mask set
-MACRO_CLOCK_UP ?= 0
-# Mask revision of the base layout's RTL: 1, release 1.2's masks
-BASE_REVISION ?= 1
 
-export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP
+# Release to build
+#   2.0  a full mask set of revision 2: the base synthesizes revision 2, the two-port
+#        macro clocks sit one level up the tree, scan_en has a tree of its own
+#        (flow/scan_en_tree.tcl) and its shift budget, and the moment bus ECO is
+#        made on that base
+#   1.3  release 1.2's base (revision 1, its constraints in release_1.3/), the
+#        fix of revision 2 from its spares (eco/fix.tcl) and the moment bus ECO
+#        on the fixed base
+RELEASE ?= 2.0
+# Each release sets its own values, which an exported value of another release's
+# make must not override
+ifeq ($(RELEASE),2.0)
+# Mask revision of the base layout's RTL
+BASE_REVISION = 2
+# Two-port macro clocks one level up the tree (flow/cts.tcl)
+MACRO_CLOCK_UP = 1
+# Step that detailed placement starts from: the scan_en tree
+PLACE_FROM = 4_scan_en
+SDC_FLOW = constraints/nzega_meu_flow.sdc
+SDC_SHIFT = constraints/nzega_meu_shift.sdc
+ECO_SDC = eco/constraints/nzega_meu_flow.sdc
+ECO_SDC_FUNC = eco/constraints/nzega_meu_func.sdc
+ECO_SDC_SHIFT = eco/constraints/nzega_meu_shift.sdc
+else ifeq ($(RELEASE),1.3)
+BASE_REVISION = 1
+MACRO_CLOCK_UP = 0
+PLACE_FROM = 4_spares
+SDC_FLOW = release_1.3/constraints/nzega_meu_flow.sdc
+SDC_SHIFT = release_1.3/constraints/nzega_meu_shift.sdc
+ECO_SDC = release_1.3/eco/nzega_meu_flow.sdc
+ECO_SDC_FUNC = release_1.3/eco/nzega_meu_func.sdc
+ECO_SDC_SHIFT = release_1.3/eco/nzega_meu_shift.sdc
+else
+$(error RELEASE is 2.0 or 1.3, not $(RELEASE))
+endif
+SDC_FUNC ?= constraints/nzega_meu_func.sdc
+
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP PLACE_FROM
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS := $(wildcard constraints/*.sdc release_1.3/constraints/*.sdc)
 
 # Revision 2 on release 1.2's base: the fixed layout and its constraints
 FIX_DIR ?= $(BUILD_DIR)/fix
 FIX_SDC ?= eco/constraints/nzega_meu_fix_flow.sdc
 FIX_SDC_FUNC ?= eco/constraints/nzega_meu_fix_func.sdc
-ECO_CONSTRAINTS := $(wildcard eco/constraints/*.sdc)
+ECO_CONSTRAINTS := $(wildcard eco/constraints/*.sdc release_1.3/eco/*.sdc)
 export FIX_DIR
+
+# The layout that a release ships as its base revision, with its constraints and
+# the synthesis that sign-off compares it with; the ECO revision starts from it
+ifeq ($(RELEASE),1.3)
+SHIP_DIR = $(FIX_DIR)
+SHIP_SDC_FLOW = $(FIX_SDC)
+SHIP_SDC_FUNC = $(FIX_SDC_FUNC)
+SHIP_SYNTH_DIR = $(FIX_SYNTH_DIR)
+else
+SHIP_DIR = $(LAYOUT_DIR)
+SHIP_SDC_FLOW = $(SDC_FLOW)
+SHIP_SDC_FUNC = $(SDC_FUNC)
+SHIP_SYNTH_DIR = $(SYNTH_DIR)
+endif
 FLOW_COMMON := flow/settings.tcl
 
 # Stamp the content of a step's inputs and settings, so that a step runs again
@@ -50,7 +94,8 @@ stamp = $(shell mkdir -p $(STAMP_DIR) && sum=$$( (cat $(2); echo '$(SETTINGS)$(i
     if [ "$$(cat $(STAMP_DIR)/$(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(STAMP_DIR)/$(1); fi && \
     echo $(STAMP_DIR)/$(1))
 
-.PHONY: synth floorplan pdn scan global_place spares place cts route repair_routed final gds check_place picture
+
+.PHONY: synth floorplan pdn scan global_place spares scan_en_tree place cts route repair_routed final gds check_place picture
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -58,6 +103,7 @@ pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
 global_place: $(LAYOUT_DIR)/4_global_place.odb
 spares: $(LAYOUT_DIR)/4_spares.odb
+scan_en_tree: $(LAYOUT_DIR)/4_scan_en.odb
 place: $(LAYOUT_DIR)/5_place.odb check_place
 cts: $(LAYOUT_DIR)/6_cts.odb
 route: $(LAYOUT_DIR)/7_route.odb
@@ -98,7 +144,11 @@ $(LAYOUT_DIR)/4_global_place.odb: $(LAYOUT_DIR)/3_scan.odb $(call stamp,global_p
 $(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,spares,flow/spares.tcl flow/moment_bus.tcl $(FLOW_COMMON))
 	$(call layout_step,flow/spares.tcl,$(LAYOUT_DIR)/logs/4_spares.log)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON))
+# Scan enable tree from the placed sinks
+$(LAYOUT_DIR)/4_scan_en.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,scan_en_tree,flow/scan_en_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call layout_step,flow/scan_en_tree.tcl,$(LAYOUT_DIR)/logs/4_scan_en.log)
+
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON),PLACE_FROM=$(PLACE_FROM))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_CLOCK_UP=$(MACRO_CLOCK_UP))

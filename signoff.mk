@@ -1,16 +1,35 @@
-# Full sign-off of both fixed revisions on release 1.2's base
+# Full sign-off of both revisions of a release
 
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 RELEASE_DIR ?= $(BUILD_DIR)/release
 
 .PHONY: signoff signoff_base signoff_eco own_checks release release_base release_eco check_base_def
 
+# Sign-off configurations and the project's own checks of each release
+ifeq ($(RELEASE),1.3)
+SIGNOFF_BASE_CONFIG = release_1.3/signoff/$(DESIGN_TOP).toml
+SIGNOFF_ECO_CONFIG = release_1.3/signoff/$(DESIGN_TOP)_eco.toml
+SIGNOFF_FIRST = check_base_def
+BASE_NEEDS = fix_gds handoff synth_fix
+OWN_FIRST = check_base_def check_base_layers BASE_LAYERS_GDS="$(LAYOUT_DIR)/$(DESIGN_TOP).gds $(FIX_DIR)/$(DESIGN_TOP).gds"
+OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_fix equiv_release_differs formal_velocity
+ECO_LAYER_CHECK = check_base_layers BASE_LAYERS_GDS="$(ECO_DIR)/$(DESIGN_TOP).gds"
+else
+SIGNOFF_BASE_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+SIGNOFF_FIRST =
+BASE_NEEDS = gds handoff synth
+OWN_FIRST = check_base_def_other
+OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_revision_differs
+ECO_LAYER_CHECK =
+endif
+
 # Build every result from the checkout, judge it, then collect both revisions
-signoff: check_eco_limits check_base_def signoff_base own_checks signoff_eco
+signoff: check_eco_limits $(SIGNOFF_FIRST) signoff_base own_checks signoff_eco
 	$(MAKE) release
 
-# The fix starts from release 1.2's base, whose routed DEF the flow must give
-# byte for byte
+# Release 1.3's fix starts from release 1.2's base, whose routed DEF the flow
+# must give byte for byte
 RELEASE_1_2_DEF_SHA256 := f88ea4f074869c660971fbf7ddebbd57c06308bc09787c59ebb4ee000f3bfe86
 
 check_base_def: $(LAYOUT_DIR)/8_final.def
@@ -21,33 +40,48 @@ check_base_def: $(LAYOUT_DIR)/8_final.def
 		echo "FAIL: base DEF sha256 $$sum, release 1.2 has $(RELEASE_1_2_DEF_SHA256)"; exit 1; \
 	fi
 
-# Run the sign-off command on the fixed base revision
-signoff_base: fix_gds handoff synth_fix
-	signoff run signoff/nzega_meu.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
+# A new mask set must not give release 1.2's base
+check_base_def_other: $(LAYOUT_DIR)/8_final.def
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$sum" = "$(RELEASE_1_2_DEF_SHA256)" ]; then \
+		echo "FAIL: base DEF is release 1.2's (sha256 $$sum), so the release setting did not reach the flow"; exit 1; \
+	else \
+		echo "base DEF is a new layout: sha256 $$sum"; \
+	fi
 
-# Run the project's own checks of the base and the fixed base
-own_checks: gds fix_gds handoff synth_fix
-	$(MAKE) check_base_def check_base_layers BASE_LAYERS_GDS="$(LAYOUT_DIR)/$(DESIGN_TOP).gds $(FIX_DIR)/$(DESIGN_TOP).gds"
-	$(MAKE) check_layout fourstate fourstate_final scan_shift equiv equiv_fix equiv_release_differs formal_velocity
+# Run the sign-off command on the base revision
+signoff_base: $(BASE_NEEDS)
+	signoff run $(SIGNOFF_BASE_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
 
-# Build and judge the fixed revision with the moment bus ECO
-signoff_eco: fix_gds check_eco_limits synth_fix
+# Run the project's own checks of the base revision
+own_checks: $(BASE_NEEDS)
+	$(MAKE) $(OWN_FIRST)
+	$(MAKE) $(OWN_CHECKS)
+
+# Build and judge the revision with the moment bus ECO
+signoff_eco: $(BASE_NEEDS) check_eco_limits
 	$(MAKE) eco eco_gds handoff_eco equiv_eco spare_reach_eco fourstate_eco scan_shift_eco
-	$(MAKE) check_base_layers BASE_LAYERS_GDS="$(ECO_DIR)/$(DESIGN_TOP).gds"
-	signoff run signoff/nzega_meu_eco.toml -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco
+	$(if $(ECO_LAYER_CHECK),$(MAKE) $(ECO_LAYER_CHECK))
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco
 
 # Fail on a missing or empty file: $(call check_files,FILES)
 check_files = for file in $(1); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
 
 # Release folders, one for each revision
+# Release 1.3 adds the fix's script and cell list, and release 1.2's base as its start.
 BASE_RELEASE := $(RELEASE_DIR)/base
 ECO_RELEASE := $(RELEASE_DIR)/eco
 LAYOUT_FILES = $(DESIGN_TOP).def $(DESIGN_TOP).odb
 SIGNOFF_FILES = signoff_summary.txt signoff_report.json
+ifeq ($(RELEASE),1.3)
 FIX_RELEASE_FILES = fix.tcl spare_edit.tcl fix_cells.txt
-BASE_RELEASE_FILES := $(addprefix $(BASE_RELEASE)/,$(notdir $(HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES) $(FIX_RELEASE_FILES) \
-	start/$(DESIGN_TOP).def start/$(DESIGN_TOP).odb start/$(DESIGN_TOP).gds)
-ECO_RELEASE_FILES := $(addprefix $(ECO_RELEASE)/,$(notdir $(ECO_HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES) eco.tcl $(FIX_RELEASE_FILES))
+START_FILES = start/$(DESIGN_TOP).def start/$(DESIGN_TOP).odb start/$(DESIGN_TOP).gds
+else
+FIX_RELEASE_FILES =
+START_FILES =
+endif
+BASE_RELEASE_FILES := $(addprefix $(BASE_RELEASE)/,$(notdir $(HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES) $(FIX_RELEASE_FILES) $(START_FILES))
+ECO_RELEASE_FILES := $(addprefix $(ECO_RELEASE)/,$(notdir $(ECO_HANDOFF_FILES)) $(LAYOUT_FILES) $(SIGNOFF_FILES) eco.tcl spare_edit.tcl $(FIX_RELEASE_FILES))
 
 release: release_base release_eco
 
@@ -56,13 +90,15 @@ release_base: handoff
 	rm -rf $(BASE_RELEASE)
 	mkdir -p $(BASE_RELEASE)
 	cp $(HANDOFF_FILES) $(BASE_RELEASE)/
-	cp $(FIX_DIR)/8_final.def $(BASE_RELEASE)/$(DESIGN_TOP).def
-	cp $(FIX_DIR)/8_final.odb $(BASE_RELEASE)/$(DESIGN_TOP).odb
+	cp $(SHIP_DIR)/8_final.def $(BASE_RELEASE)/$(DESIGN_TOP).def
+	cp $(SHIP_DIR)/8_final.odb $(BASE_RELEASE)/$(DESIGN_TOP).odb
+ifeq ($(RELEASE),1.3)
 	cp eco/fix.tcl eco/spare_edit.tcl $(FIX_DIR)/fix_cells.txt $(BASE_RELEASE)/
 	mkdir -p $(BASE_RELEASE)/start
 	cp $(LAYOUT_DIR)/8_final.def $(BASE_RELEASE)/start/$(DESIGN_TOP).def
 	cp $(LAYOUT_DIR)/8_final.odb $(BASE_RELEASE)/start/$(DESIGN_TOP).odb
 	cp $(LAYOUT_DIR)/$(DESIGN_TOP).gds $(BASE_RELEASE)/start/$(DESIGN_TOP).gds
+endif
 	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)/report.json $(BASE_RELEASE)/signoff_report.json
 	python3 scripts/signoff_summary.py $(BASE_RELEASE)/signoff_report.json --name $(DESIGN_TOP) \
 		--judged $(BASE_RELEASE)/$(DESIGN_TOP).def $(BASE_RELEASE)/$(DESIGN_TOP).gds --output $(BASE_RELEASE)/signoff_summary.txt
@@ -73,7 +109,10 @@ release_base: handoff
 release_eco: handoff_eco
 	rm -rf $(ECO_RELEASE)
 	mkdir -p $(ECO_RELEASE)
-	cp $(ECO_HANDOFF_FILES) eco/eco.tcl eco/fix.tcl eco/spare_edit.tcl $(FIX_DIR)/fix_cells.txt $(ECO_RELEASE)/
+	cp $(ECO_HANDOFF_FILES) eco/eco.tcl eco/spare_edit.tcl $(ECO_RELEASE)/
+ifeq ($(RELEASE),1.3)
+	cp eco/fix.tcl $(FIX_DIR)/fix_cells.txt $(ECO_RELEASE)/
+endif
 	cp $(ECO_DIR)/8_final.def $(ECO_RELEASE)/$(DESIGN_TOP).def
 	cp $(ECO_DIR)/8_final.odb $(ECO_RELEASE)/$(DESIGN_TOP).odb
 	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco/report.json $(ECO_RELEASE)/signoff_report.json
@@ -92,19 +131,19 @@ drc_extra:
 	$(MAKE) drc_extra_base
 	$(MAKE) drc_extra_eco
 
-drc_extra_base: fix_gds
-	$(call drc_extra_run,$(DESIGN_TOP))
+drc_extra_base: $(SHIP_DIR)/$(DESIGN_TOP).gds
+	$(call drc_extra_run,$(SIGNOFF_BASE_CONFIG),$(DESIGN_TOP))
 
 drc_extra_eco: eco_gds
-	$(call drc_extra_run,$(DESIGN_TOP)_eco)
+	$(call drc_extra_run,$(SIGNOFF_ECO_CONFIG),$(DESIGN_TOP)_eco)
 
-# Run one configuration's drc check with the extra rules: $(call drc_extra_run,NAME)
+# Run one configuration's drc check with the extra rules: $(call drc_extra_run,CONFIG,NAME)
 define drc_extra_run
 	mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA_DIR)/$(1).toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(1).toml || { echo "no extra_rules setting in signoff/$(1).toml"; exit 1; }
-	signoff run $(DRC_EXTRA_DIR)/$(1).toml -D build=$(BUILD_DIR) --only drc --out $(DRC_EXTRA_DIR)/$(1) 2>&1 | tee $(DRC_EXTRA_DIR)/$(1).log
-	grep -q '^PASS  drc' $(DRC_EXTRA_DIR)/$(1).log
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(DRC_EXTRA_DIR)/$(2).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(2).toml || { echo "no extra_rules setting in $(1)"; exit 1; }
+	signoff run $(DRC_EXTRA_DIR)/$(2).toml -D build=$(BUILD_DIR) --only drc --out $(DRC_EXTRA_DIR)/$(2) 2>&1 | tee $(DRC_EXTRA_DIR)/$(2).log
+	grep -q '^PASS  drc' $(DRC_EXTRA_DIR)/$(2).log
 endef
 
 # Power of the base revision's sign-off by unit and kind
@@ -131,3 +170,25 @@ check_base_layers:
 	done; \
 	test $$failed -eq 0 || { echo "FAIL check_base_layers: $$failed of $(words $(BASE_LAYERS_GDS)) GDS files differ from $(BASE_LAYERS_REFERENCE)"; exit 1; }; \
 	echo "PASS check_base_layers: $(words $(BASE_LAYERS_GDS)) GDS files"
+
+# Rebuild release 1.3 from this checkout in a build folder of its own, and hold
+# its three routed DEFs to release 1.3's, whose sha256 its sign-off summaries give
+RELEASE_1_3_BUILD ?= $(BUILD_DIR)/release_1.3
+RELEASE_1_3_FOLDERS = BUILD_DIR=$(RELEASE_1_3_BUILD) SYNTH_DIR=$(RELEASE_1_3_BUILD)/synth LAYOUT_DIR=$(RELEASE_1_3_BUILD)/layout \
+	NETLIST=$(RELEASE_1_3_BUILD)/synth/$(DESIGN_TOP).v FIX_DIR=$(RELEASE_1_3_BUILD)/fix ECO_DIR=$(RELEASE_1_3_BUILD)/eco
+RELEASE_1_3_DEFS = layout:f88ea4f074869c660971fbf7ddebbd57c06308bc09787c59ebb4ee000f3bfe86 \
+	fix:bae53e0fcccc528d60dc6b26561d0a1e53ae9ec10dc7b999e86e7a377083a380 \
+	eco:46247c0214da1cbe9e465e3298c80eeac6d7f4183ef9e3f32613e710cb8a16f8
+
+.PHONY: release_1.3_check
+
+release_1.3_check:
+	$(MAKE) RELEASE=1.3 $(RELEASE_1_3_FOLDERS) eco
+	@failed=0; \
+	for entry in $(RELEASE_1_3_DEFS); do \
+		folder=$${entry%%:*}; expected=$${entry#*:}; \
+		sum=$$(sha256sum $(RELEASE_1_3_BUILD)/$$folder/8_final.def | cut -d' ' -f1); \
+		if [ "$$sum" = "$$expected" ]; then echo "release 1.3 $$folder DEF: sha256 $$sum, equal"; \
+		else echo "FAIL: release 1.3 $$folder DEF: sha256 $$sum, release 1.3 has $$expected"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 && echo "PASS release_1.3_check: three routed DEFs equal release 1.3's"

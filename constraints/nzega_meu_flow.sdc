@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] nzega_meu_func.sdc]
 
 # Free the test pins
 # The layout times the functional mode with test_mode and scan_en free, so that
-# scan_en gets a buffer tree and the scan paths get hold repair; sign-off holds
-# them by case analysis in each mode.
+# the scan paths get hold repair; sign-off holds test_mode by case analysis in
+# each mode, and scan_en at 0 in the functional one.
 unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Give the scan pins their shift budgets
+source [file join [file dirname [info script]] nzega_meu_scan_budget.sdc]

@@ -6,9 +6,10 @@ create_clock -name hclk -period 40.0 [get_ports hclk]
 
 source [file join [file dirname [info script]] nzega_meu_common.sdc]
 
-# Select the scan path and bypass the reset synchronizers
+# Bypass the reset synchronizers
+# scan_en is free: it is timed as a data input with the budget of every other
+# pin below, to each scan flip-flop, clock gate, macro enable and chain end.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -30,6 +31,13 @@ set_input_delay {*}$fabric -max 8.0 $fabric_inputs
 set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max 8.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
+
+# Time scan_en against hclk as well
+# Chain 15 and the register file's clock gates are clocked by hclk, and no hold
+# is checked between the clocks. scan_en therefore takes the same budget on
+# hclk too, so that those pins get a hold check of their own.
+set_input_delay {*}$fabric -max 8.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
 
 # Paths between the clocks
 # No chain mixes the clocks, and the functional inputs of the scan registers are not

@@ -813,6 +813,10 @@ A spare is named ``spare_ISLAND_KIND_N`` and its tie nets
 (``c20_r11`` is column 20, row 11, counted from the southwest) and the kind
 is the cell name without ``sg13g2_``. The spares are placed after global
 placement as fixed cells and kept from the repairs and the tree builder.
+Release 2.0 is a new mask set, so its islands are placed afresh on its own
+placement by the same rules. Because revision 2 is in its base logic, no
+spare is used by a fix, and the islands around the engine's velocity and
+phase registers, which release 1.3's fix drained, are full again.
 
 Every macro read ends in a register within 30 um of the macro's pins. At
 the slow corner a read takes up to 7.03 ns with the 5% derate, which with
@@ -845,10 +849,15 @@ The builder hangs each two-port macro's clock pin on a leaf buffer of its
 own, so a macro read and its register part near the root and the derates of
 both branches fall on the read. After the tree is built, each macro clock
 pin therefore moves to the net that feeds its leaf buffer, within the fanout
-limit, and a leaf buffer left without a load is removed. The macros then
-come first in the tree. After release 1.2 this gave a latest sink at
-2.757 ns, skew of 0.431 ns and setup slack of +0.343 ns (run
-``macro_clock_up``); release 1.2 itself does not have it.
+limit of 8, and a driver weaker than ``sg13g2_buf_8`` is sized up to it. A
+leaf buffer left without a load is removed. The macros then come one level
+before their read registers, which gives a read the time of one buffer
+stage. On release 1.2's netlist this gave a latest sink at 2.757 ns, skew
+of 0.431 ns and setup slack of +0.343 ns (run ``clean_macro_clock_up``).
+Releases 1.2 and 1.3 do not have it; from release 2.0 it is the flow's
+default (``MACRO_CLOCK_UP=1``). A pin stays on its leaf where the parent net
+has no room, and the macro inputs, launched on the falling edge, keep about
+2 ns of setup margin when their clock comes one stage earlier.
 
 A designed top, a trunk of ``sg13g2_buf_16`` from the pin to 16 taps with
 the gates hung on it and the builder below (``CLOCK_TOP=designed``,
@@ -1065,6 +1074,74 @@ not. The check runs in every run of the testbench. The scan shift
 simulation clocks every chain with every gated register in it, and the
 clock tree check counts every sink behind the gates.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` enters on the south edge (Metal2, x = 345 um) and reaches
+20,023 pins across the whole core: the ``SCE`` pins of the 19,767 scan
+flip-flops and of the 178 clock gates, the 32 scan port gates at the two
+ends of every chain, and the gates of the macro enables, 44 of which take
+``scan_en`` inverted and 2 of which take it directly.
+
+Through release 1.3 the net had no timing in the layout steps. Placement's
+repair gave it a tree of about 3,600 small buffers and inverters, up to 46
+levels deep, to which repair later added more. Sign-off held it at a
+constant in both modes, and in shift it missed setup at 143 falling-edge
+pins by 2.254 ns (``runs/scan_en_timing.rst``).
+
+From release 2.0 a flow step of its own (``flow/scan_en_tree.tcl``, after
+the spares) builds the tree from the placed sinks. It finds the sinks by
+walking from the pin through every buffer and inverter that placement left
+on the net, removes those cells, and builds the levels below bottom up,
+keeping each sink's polarity. Each level needs n/F patches for n loads and a
+fan-out of F, rounded up. It sorts the loads along the wider side of their
+bounding box and cuts them into two parts that need half of those patches
+each, and so on until every patch has at most F loads. One driver is placed
+at the centre of each patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - loads each
+     - drivers
+   * - leaf
+     - ``sg13g2_buf_4``
+     - up to 20 sinks
+     - 999
+   * - branch
+     - ``sg13g2_buf_8``
+     - up to 6 leaves
+     - 167
+   * - trunk
+     - ``sg13g2_buf_16``
+     - up to 6
+     - 28, then 5
+   * - root
+     - ``sg13g2_buf_16``, beside the pin
+     - 6
+     - 1
+
+The 44 inverted sinks get three leaves under one ``sg13g2_inv_4``, which the
+root drives. These leaves span up to a third of the macro array, so the
+later repair buffers their wires. A leaf of 20 flip-flops covers about 50 um, so its load is
+some 20 pin loads and 150 um of wire, well within a ``sg13g2_buf_4``. The
+upper levels carry the long wires across the macro array, which the later
+repair buffers for slew and sizes against the shift budget. The tree
+therefore has five levels of drivers from the pin to any sink, against up
+to 46 before.
+
+The layout times ``scan_en``, ``scan_in`` and ``scan_out`` with the shift
+budgets of the limits, 8.0 ns late and 0.0 ns early from the mean clock
+arrival (``constraints/nzega_meu_scan_budget.sdc``). The layout steps time
+one mode at the functional periods, so multicycle paths move each of these
+checks to the shift edge: 5 periods of ``clk`` to a rising edge, 2.5 to a
+falling one, and 2 periods of ``hclk``, with hold at the launching edge.
+Sign-off's shift mode times the same paths at 40 ns with no exception and
+no case analysis on ``scan_en`` (``test_mode`` stays at 1). Its functional
+mode holds ``scan_en`` at 0.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1072,8 +1149,11 @@ Metal1 rails follow the rows. TopMetal1 stripes 4 um wide at a 50 um pitch
 cross the whole core and join a ring of 5 um on Metal5 and TopMetal1. Metal5
 straps 2 um wide at a pitch of 20.16 um cross every macro's Metal4 supply
 pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
-cells, since such stripes left rails near them without a via stack to
-TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. At
+cells, unlike the plan, which draws horizontal Metal5 stripes there. Such
+stripes left rails near them without a via stack to TopMetal1, and the
+grid does not need them, because the static drop with TopMetal1 stripes
+alone is 0.09% of the supply against the 3% limit. Metal5 is left to the
+signal routes, which need it over the standard cells. Nothing is drawn on TopMetal2, which belongs to the chip. At
 about 145 mW on the workload, the block draws some 120 mA from 1.2 V. The
 static drop is held within 3% per rail with feed points where the chip's
 TopMetal2 straps cross the TopMetal1 stripes.
@@ -1086,7 +1166,11 @@ reason from a report, a review or a failing test, named in its commit.
 Release 1.2 changes the base RTL for clock gating, with the power report of
 release 1.1 as its reason, and is a new mask set with the same outline, pins
 and spare grid. The moment bus ECO is run again on its routed database and
-judged by its own sign-off.
+judged by its own sign-off. Release 2.0 is a new mask set of revision 2
+with the same outline, pins and spare grid. Its base synthesizes revision 2
+(``REVISION=2``), so the velocity stage from ``v0_q`` to ``v1_q`` is timed
+in one cycle like every other path, and the moment bus ECO is made again on
+its routed database.
 
 Mask revisions
 ~~~~~~~~~~~~~~
@@ -1094,7 +1178,29 @@ Mask revisions
 Release 1.3 changes the function in three places after release 1.2's masks
 were made. The change is made from the spare cells in the metal and via
 layers alone, so the base layers of release 1.2 stay as they are. The low
-byte of ID gives the revision as an ASCII digit.
+byte of ID gives the revision of the function as an ASCII digit. A new mask
+set of the same function keeps it, so release 2.0, whose every mask is new,
+reads 0x4D455532 like release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - masks
+     - function
+     - ID
+   * - 1.2
+     - new set
+     - revision 1
+     - 0x4D455531
+   * - 1.3
+     - Metal1 to TopMetal1 and Via1 to TopVia1 on release 1.2's base layers
+     - revision 2, from spare cells
+     - 0x4D455532
+   * - 2.0
+     - new set
+     - revision 2, in the base logic
+     - 0x4D455532
 
 .. list-table::
    :header-rows: 1
@@ -1120,8 +1226,9 @@ that gate and of the gates after it on the radial. The test cases
 ``velocity``, ``phase_low_power`` and ``id_decode`` fail on release 1.2's
 netlist and pass on revision 2 (``runs/revision2_cases.rst``).
 
-The RTL holds both functions. Its top-level parameter REVISION (default 2) selects one, and synthesis of
-the base layout sets it to 1. Each change stands in the next-state or output
+The RTL holds both functions. Its top-level parameter REVISION (default 2) selects one. Synthesis of
+release 2.0's base sets it to 2, and that of release 1.2's base, which
+release 1.3 starts from, to 1. Each change stands in the next-state or output
 logic of the register or port where the ECO makes it, so that every register
 keeps its name and place.
 

@@ -2,7 +2,8 @@
 
 source flow/settings.tcl
 
-open_step 4_spares
+# Start from the scan enable tree, or from the spares where no tree is built
+open_step [env_or PLACE_FROM 4_scan_en]
 estimate_parasitics -placement
 
 # Buffer the ports, and split the loads of tie cells

@@ -1,4 +1,4 @@
-# Sign-off of the base revision, with revision 2's fix on release 1.2's base
+# Sign-off of the base revision
 
 include = ["signoff/nzega_meu.limits.toml", "signoff/nzega_meu.power.toml"]
 design = "design.json"
@@ -8,18 +8,18 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/synth_fix/nzega_meu.v"
-def = "$build/fix/8_final.def"
-gds = "$build/fix/nzega_meu.gds"
+synth = "$build/synth/nzega_meu.v"
+def = "$build/layout/8_final.def"
+gds = "$build/layout/nzega_meu.gds"
 
-# Workload power at most 10% below release 1.1's 180.34 mW
+# Workload power at most release 1.3's 145.5 mW plus 1%, within the goal of 162 mW
 [[goal]]
 figure = "power_mw"
-max = 162.0
+max = 147.0
 
 [[mode]]
 name = "func"
-sdc = ["eco/constraints/nzega_meu_fix_func.sdc"]
+sdc = ["constraints/nzega_meu_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -39,12 +39,6 @@ reason = "scan chains are stitched after placement"
 
 [decks]
 extra_rules = false
-
-# Release 1.2's base, of which only the metal and via layers may change
-[frozen]
-start = "$build/layout/8_final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "revision 2 changes the function after release 1.2's masks, from the base's spare cells in the metal and via layers alone"
 
 # Modes, macros, crossings and allowed cases below are those of signoff/nzega_meu_eco.toml.
 # Change both files together.

@@ -1,4 +1,4 @@
-# Sign-off of the moment bus ECO, with revision 2's fix on release 1.2's base
+# Sign-off of the moment bus ECO
 
 # This revision's stream budgets come first, written by scripts/eco_limits.py
 # from the locked limits, because the first port entry that matches binds. The
@@ -12,14 +12,14 @@ patience = 3
 build = "build"
 
 [files]
-synth = "$build/synth_fix/nzega_meu.v"
+synth = "$build/synth/nzega_meu.v"
 def = "$build/eco/8_final.def"
 gds = "$build/eco/nzega_meu.gds"
 
-# Workload power at most 10% below release 1.1's 180.34 mW
+# Workload power at most release 1.3's 145.5 mW plus 1%, within the goal of 162 mW
 [[goal]]
 figure = "power_mw"
-max = 162.0
+max = 147.0
 
 [[mode]]
 name = "func"
@@ -44,12 +44,12 @@ reason = "scan chains are stitched after placement"
 [decks]
 extra_rules = false
 
-# Release 1.2's base, of which only the moment pins and the metal and via layers may change
+# The base layout, of which only the moment pins and the metal and via layers may change
 [frozen]
 start = "$build/layout/8_final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 except = ["mom_*"]
-reason = "revision 2 changes the function from the base's spare cells, and the ECO moves the moment bus from the east edge to the north edge above the east region with spare buffers as its repeaters, all in the metal and via layers"
+reason = "the ECO moves the moment bus from the east edge to the north edge above the east region, with spare buffers of the base as its repeaters"
 
 # Modes, macros, crossings and allowed cases below are those of signoff/nzega_meu.toml.
 # Change both files together.

@@ -10,5 +10,3 @@ set_output_delay {*}$core -max 4.4 [get_ports smp_ready]
 set_input_delay {*}$core -max 3.6 [get_ports mom_ready]
 set_output_delay {*}$core -max 3.6 $moment_outputs
 
-# Revision 2 velocity stage
-source [file join [file dirname [info script]] nzega_meu_velocity.sdc]

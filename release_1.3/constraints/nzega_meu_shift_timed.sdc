@@ -1,4 +1,4 @@
-# Nzega-MEU, scan shift with scan_en timed
+# Nzega-MEU release 1.3, scan shift with scan_en timed
 
 source [file join [file dirname [info script]] nzega_meu_shift.sdc]
 
