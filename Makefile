@@ -240,6 +240,7 @@ mutant_id_decode:
 		"assign hrdata = data_read ? ((data_addr & ~12'h040) == 12'h000 ? {read_value[31:2], 2'b10} : read_value) : 32'd0;"
 	$(call mutant_bench,rtl/meu_regfile.sv,id_decode)
 
+include gate_mutants.mk
 include eco.mk
 include signoff.mk
 

@@ -90,4 +90,6 @@ ci:
 	$(CI_MAKE) sram_ports mutant_sram_write
 	@echo "ci: mutants of the revision 2 changes"
 	$(CI_MAKE) mutants_revision2
+	@echo "ci: mutants of the clock gate enables"
+	$(CI_MAKE) mutants_gates
 	@echo "ci: all passed"
