@@ -1,6 +1,8 @@
 # Full sign-off of both revisions of a release
 
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+# Further arguments of each sign-off run, such as --record after a change that moves its figures
+SIGNOFF_ARGS ?=
 RELEASE_DIR ?= $(BUILD_DIR)/release
 
 .PHONY: signoff signoff_base signoff_eco own_checks release release_base release_eco check_base_def
@@ -51,7 +53,7 @@ check_base_def_other: $(LAYOUT_DIR)/8_final.def
 
 # Run the sign-off command on the base revision
 signoff_base: $(BASE_NEEDS)
-	signoff run $(SIGNOFF_BASE_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_BASE_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP) $(SIGNOFF_ARGS)
 
 # Run the project's own checks of the base revision
 own_checks: $(BASE_NEEDS)
@@ -62,7 +64,7 @@ own_checks: $(BASE_NEEDS)
 signoff_eco: $(BASE_NEEDS) check_eco_limits
 	$(MAKE) eco eco_gds handoff_eco equiv_eco spare_reach_eco fourstate_eco scan_shift_eco
 	$(if $(ECO_LAYER_CHECK),$(MAKE) $(ECO_LAYER_CHECK))
-	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco $(SIGNOFF_ARGS)
 
 # Fail on a missing or empty file: $(call check_files,FILES)
 check_files = for file in $(1); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done

@@ -17,7 +17,11 @@ A unit testbench of the two-port wrapper, written from the specification
 after release 1.2, added rows G1 and G2. A reading of revision 2 and its
 ECO plan (``fix.rst``), from the specification and the requirements alone,
 added rows H1 to H12. Each was then checked on release 1.2's netlist and on
-the fixed layouts.
+the fixed layouts. A reading of release 2.0's plan (the clock tree top with
+the macro pins, the ``scan_en`` tree and its constraints, the spares and the
+grid), from the specification, the requirements and the plan alone, added
+rows J1 to J8. Each was then checked on release 2.0's layouts and
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +460,75 @@ the fixed layouts.
      - ``fix.rst`` says that the filler cells are unchanged. The flow writes no
        metal fill.
      - ``[frozen]`` ``base_layers`` (filler cells included)
+   * - J1
+     - The specification said that 44 macro enables take ``scan_en`` inverted
+       and 2 directly, and then put 46 sinks under the inverter. The two
+       direct sinks would then see ``scan_en`` inverted and hold their macros
+       off in functional operation.
+     - high (in the text)
+     - The step keeps each sink's polarity, as its report shows: 44
+       ``and2`` inputs under the inverter, the two ``nor2b`` inputs and the 32
+       scan port gates in the true tree. The specification now says 44.
+     - ``build/layout/reports/scan_en_tree.txt``, ``make equiv`` (routed
+       netlist equal to the RTL with ``scan_en`` at 0), sign-off's ``rtl``
+       and ``gatesim``
+   * - J2
+     - With no case analysis on ``scan_en`` in shift, every path between
+       ``hclk`` and ``clk`` would be timed for hold at one edge, which the
+       layout never repairs.
+     - high (not met)
+     - None needed. The shift constraints keep ``set_false_path -hold``
+       between the clocks, with its reason that no chain mixes the clocks.
+       Setup between them stays timed at 40 ns.
+     - sign-off's ``slack`` in shift at both corners, ``exceptions``
+   * - J3
+     - A budget on ``scan_en`` against one clock lands the ``hclk`` multicycle
+       at 24 ns, and the functional bound of 8 ns between the clocks would
+       override it.
+     - medium
+     - ``scan_en`` has an input delay against each clock, and the paths that
+       cross from one budget to the other clock are cut in the layout's
+       constraints through the port. ``scan_in[15]`` and ``scan_out[15]``
+       refer to ``hclk``.
+     - ``constraints/nzega_meu_scan_budget.sdc``, sign-off's ``slack`` and
+       ``constrained`` in shift
+   * - J4
+     - A falling-edge sink needs 2.5 periods, which no multiplier gives, and
+       the rising multipliers would check it at 36 ns and hide release 1.3's
+       miss.
+     - low
+     - Falling captures take ``-setup 3`` and ``-hold 2`` with ``-fall_to``,
+       which lands on the shift edge at 20 ns.
+     - ``constraints/nzega_meu_scan_budget.sdc``, sign-off's shift setup
+       (worst ``scan_en`` path to a falling-edge sink)
+   * - J5
+     - Bisection at the median gives 1,024 leaves and six levels, not the
+       table's 999 leaves and five levels.
+     - low
+     - The step cuts each part to a whole number of full groups, so the
+       counts are those of the table. The specification now says so.
+     - ``build/layout/reports/scan_en_tree.txt``
+   * - J6
+     - With the new defaults, a rebuild of release 1.2's base, on which release
+       1.3 stands, would no longer give its masks.
+     - medium
+     - ``RELEASE=1.3`` sets revision 1, the old clock tree, no ``scan_en``
+       step and release 1.3's constraints and sign-off configurations
+       (``release_1.3/``).
+     - ``make release_1.3_check``: the three routed DEFs of release 1.3 byte
+       for byte
+   * - J7
+     - The grid rules allow an island 155.5 um from a cell, beyond the stated
+       150 um.
+     - low
+     - None in the rules. The reach is measured on every build.
+     - ``make check_spares`` in ``make signoff`` and ``make ci``
+   * - J8
+     - One early budget of 0.0 ns has no single meaning across corners, so a
+       fast-corner hold at a macro enable could be hidden.
+     - medium (not met)
+     - None needed. Each budget is set against a reference pin, the register
+       whose clock arrives nearest the mean at every corner, so at each
+       corner it counts from that corner's own arrival.
+     - sign-off's shift hold at the fast corner, ``clocks`` (port budgets
+       from the mean arrival)

@@ -88,12 +88,10 @@ for port.
 Masks
 -----
 
-Against release 1.2's GDS, the top cells differ in Metal2 to Metal5 and
-TopMetal1 shapes and in Via1 to Via4 and TopVia1 cells, whose landing pads
-also lie on Metal1. The top cell's own Metal1 shapes are unchanged, and
-TopVia2 and TopMetal2 are empty. These counts were read with a short
-KLayout script outside the repository. Every base layer equals release
-1.2's by ``make check_base_layers``.
+Every base layer of both fixed GDS files equals release 1.2's by
+``make check_base_layers``, and neither holds a TopVia2 or TopMetal2 shape
+(``make check_gds_layers``). Which metal and via layers differ from release
+1.2's is not shown by a committed check, so no count is given here.
 
 Not run here
 ------------
