@@ -37,8 +37,9 @@ ifeq ($(RELEASE),2.0)
 BASE_REVISION = 2
 # Two-port macro clocks one level up the tree (flow/cts.tcl)
 MACRO_CLOCK_UP = 1
-# Step that detailed placement starts from: the scan_en tree
+# Step that detailed placement starts from: the scan_en tree, which repair keeps
 PLACE_FROM = 4_scan_en
+KEEP_BUFFERS = 1
 SDC_FLOW = constraints/nzega_meu_flow.sdc
 SDC_SHIFT = constraints/nzega_meu_shift.sdc
 ECO_SDC = eco/constraints/nzega_meu_flow.sdc
@@ -48,6 +49,7 @@ else ifeq ($(RELEASE),1.3)
 BASE_REVISION = 1
 MACRO_CLOCK_UP = 0
 PLACE_FROM = 4_spares
+KEEP_BUFFERS = 0
 SDC_FLOW = release_1.3/constraints/nzega_meu_flow.sdc
 SDC_SHIFT = release_1.3/constraints/nzega_meu_shift.sdc
 ECO_SDC = release_1.3/eco/nzega_meu_flow.sdc
@@ -58,7 +60,7 @@ $(error RELEASE is 2.0 or 1.3, not $(RELEASE))
 endif
 SDC_FUNC ?= constraints/nzega_meu_func.sdc
 
-export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP PLACE_FROM
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP PLACE_FROM KEEP_BUFFERS
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc release_1.3/constraints/*.sdc)
@@ -148,7 +150,7 @@ $(LAYOUT_DIR)/4_spares.odb: $(LAYOUT_DIR)/4_global_place.odb $(call stamp,spares
 $(LAYOUT_DIR)/4_scan_en.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,scan_en_tree,flow/scan_en_tree.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 	$(call layout_step,flow/scan_en_tree.tcl,$(LAYOUT_DIR)/logs/4_scan_en.log)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON),PLACE_FROM=$(PLACE_FROM))
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON),PLACE_FROM=$(PLACE_FROM) KEEP_BUFFERS=$(KEEP_BUFFERS))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_CLOCK_UP=$(MACRO_CLOCK_UP))

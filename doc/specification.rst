@@ -1103,41 +1103,45 @@ at the centre of each patch.
    :header-rows: 1
 
    * - level
-     - cell
+     - cell placed
      - loads each
      - drivers
    * - leaf
      - ``sg13g2_buf_4``
-     - up to 20 sinks
-     - 999
+     - up to 8 sinks
+     - 2,498
    * - branch
      - ``sg13g2_buf_8``
-     - up to 6 leaves
-     - 167
+     - up to 8 leaves
+     - 313
    * - trunk
      - ``sg13g2_buf_16``
-     - up to 6
-     - 28, then 5
+     - up to 8
+     - 40, then 5
    * - root
      - ``sg13g2_buf_16``, beside the pin
      - 6
      - 1
 
-The 44 inverted sinks get three leaves under one ``sg13g2_inv_4``, which the
-root drives. These leaves span up to a third of the macro array, so the
-later repair buffers their wires. A leaf of 20 flip-flops covers about 50 um, so its load is
-some 20 pin loads and 150 um of wire, well within a ``sg13g2_buf_4``. The
-upper levels carry the long wires across the macro array, which the later
-repair buffers for slew and sizes against the shift budget. The tree
-therefore has five levels of drivers from the pin to any sink, against up
-to 46 before.
+The fan-out of 8 is the library's limit. With leaves of 20 sinks, repair
+found 1,002 fan-out violations, and with buffer removal it stripped the
+tree and built the net again from ``sg13g2_buf_1``, 28 levels deep. The 44 inverted sinks get six leaves
+under one ``sg13g2_inv_4``, which the root drives. Repair then sizes every
+driver to its load and slew and buffers the long wires of the upper levels,
+which span the macro array. The flow's repair of timing keeps every buffer
+in release 2.0 (``-skip_buffer_removal``), because its buffer removal would
+otherwise strip the tree as well. The sizes and depth after repair are
+given in ``runs/scan_en_tree.rst``.
 
 The layout times ``scan_en``, ``scan_in`` and ``scan_out`` with the shift
 budgets of the limits, 8.0 ns late and 0.0 ns early from the mean clock
 arrival (``constraints/nzega_meu_scan_budget.sdc``). The layout steps time
 one mode at the functional periods, so multicycle paths move each of these
-checks to the shift edge: 5 periods of ``clk`` to a rising edge, 2.5 to a
-falling one, and 2 periods of ``hclk``, with hold at the launching edge.
+checks to the shift edge: 5 periods of ``clk`` to a rising edge
+(``-setup 5``, ``-hold 4``), the third falling edge to a falling one, 20 ns
+after the launch (``-setup 3``, ``-hold 2`` with ``-fall_to``), and 2
+periods of ``hclk`` (``-setup 2``, ``-hold 1``), with hold at the launching
+edge.
 Sign-off's shift mode times the same paths at 40 ns with no exception and
 no case analysis on ``scan_en`` (``test_mode`` stays at 1). Its functional
 mode holds ``scan_en`` at 0.

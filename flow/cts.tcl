@@ -75,8 +75,8 @@ if {[env_or MACRO_CLOCK_UP 0]} {
 }
 
 # Repair setup, then hold at the fast corner
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_args
 detailed_placement
 check_placement -verbose
 

@@ -41,7 +41,7 @@ detailed_placement
 
 # Repair setup against ideal clocks, then the limits that its new buffers break
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_timing_args
 repair_design
 
 # Legalize again

@@ -13,8 +13,8 @@ report_step 7_global_route
 # Repair timing on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_args
+repair_timing -hold -hold_margin $hold_margin {*}$repair_timing_args
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

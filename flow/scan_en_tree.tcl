@@ -6,8 +6,10 @@ open_step 4_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set leaf_fanout [env_or SCAN_EN_LEAF_FANOUT 20]
-set branch_fanout [env_or SCAN_EN_BRANCH_FANOUT 6]
+# Keep every driver within the library's fan-out limit of 8, which repair
+# would otherwise meet by rebuilding the tree from its smallest buffers
+set leaf_fanout [env_or SCAN_EN_LEAF_FANOUT 8]
+set branch_fanout [env_or SCAN_EN_BRANCH_FANOUT 8]
 
 # Walk from the pin to the sinks
 # Placement's repair left scan_en an untimed tree of small buffers and

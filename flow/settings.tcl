@@ -41,6 +41,11 @@ set hold_margin 0.1
 set setup_margin 0.0
 set route_setup_margin 0.15
 
+# Repair keeps every buffer where the flow builds the scan_en tree, since
+# buffer removal would strip that tree and repair would rebuild the net from
+# its smallest buffers
+set repair_timing_args [expr {[env_or KEEP_BUFFERS 0] ? "-skip_buffer_removal" : ""}]
+
 # Read the slow corner for setup and the fast one for hold
 proc read_libraries {} {
     global platform sram macros
