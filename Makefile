@@ -63,7 +63,11 @@ scan_shift_eco:
 # Time scan_en in scan shift from its input budget on a routed layout, setup and hold
 # at each corner with that corner's parasitics. The layout is only read, so it is no
 # prerequisite that make could rebuild.
-SCAN_EN_SDC ?= constraints/nzega_meu_shift_timed.sdc
+ifeq ($(RELEASE),1.3)
+SCAN_EN_SDC ?= release_1.3/constraints/nzega_meu_shift_timed.sdc
+else
+SCAN_EN_SDC ?= $(SDC_SHIFT)
+endif
 SCAN_EN_SPEF_SLOW ?= $(LAYOUT_DIR)/8_final_slow.spef
 SCAN_EN_SPEF_FAST ?= $(LAYOUT_DIR)/8_final_fast.spef
 SCAN_EN_DIR ?= $(CHECK_DIR)/scan_en

@@ -42,6 +42,7 @@ PLACE_FROM = 4_scan_en
 KEEP_BUFFERS = 1
 SDC_FLOW = constraints/nzega_meu_flow.sdc
 SDC_SHIFT = constraints/nzega_meu_shift.sdc
+CTS_SDC = constraints/nzega_meu_tree.sdc
 ECO_SDC = eco/constraints/nzega_meu_flow.sdc
 ECO_SDC_FUNC = eco/constraints/nzega_meu_func.sdc
 ECO_SDC_SHIFT = eco/constraints/nzega_meu_shift.sdc
@@ -50,6 +51,7 @@ BASE_REVISION = 1
 MACRO_CLOCK_UP = 0
 PLACE_FROM = 4_spares
 KEEP_BUFFERS = 0
+CTS_SDC =
 SDC_FLOW = release_1.3/constraints/nzega_meu_flow.sdc
 SDC_SHIFT = release_1.3/constraints/nzega_meu_shift.sdc
 ECO_SDC = release_1.3/eco/nzega_meu_flow.sdc
@@ -60,7 +62,7 @@ $(error RELEASE is 2.0 or 1.3, not $(RELEASE))
 endif
 SDC_FUNC ?= constraints/nzega_meu_func.sdc
 
-export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP PLACE_FROM KEEP_BUFFERS
+export DESIGN_TOP BUILD_DIR SYNTH_DIR LAYOUT_DIR RTL_LIST THREADS SDC_FUNC SDC_SHIFT SDC_FLOW MACROS DONT_USE_CELLS NETLIST CLOCK_TOP MACRO_CLOCK_UP PLACE_FROM KEEP_BUFFERS CTS_SDC
 
 RTL_SOURCES := $(wildcard rtl/*.sv rtl/*.v)
 CONSTRAINTS := $(wildcard constraints/*.sdc release_1.3/constraints/*.sdc)
@@ -153,7 +155,7 @@ $(LAYOUT_DIR)/4_scan_en.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,scan_en_tre
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON),PLACE_FROM=$(PLACE_FROM) KEEP_BUFFERS=$(KEEP_BUFFERS))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_CLOCK_UP=$(MACRO_CLOCK_UP))
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_CLOCK_UP=$(MACRO_CLOCK_UP) CTS_SDC=$(CTS_SDC))
 	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))

@@ -22,7 +22,7 @@ SIGNOFF_ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 SIGNOFF_FIRST =
 BASE_NEEDS = gds handoff synth
 OWN_FIRST = check_base_def_other
-OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_revision_differs
+OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_revision_differs route_usage scan_en_timing
 ECO_LAYER_CHECK =
 endif
 

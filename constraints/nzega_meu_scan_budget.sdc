@@ -1,4 +1,4 @@
-# Nzega-MEU, shift budgets of the scan pins in the layout steps
+# Nzega-MEU, shift budgets of the scan and reset pins in the layout steps
 #
 # The layout steps time one mode, the functional one, at 8 ns on clk and 20 ns
 # on hclk. The scan pins change only in scan shift, at 40 ns on both clocks,
@@ -53,3 +53,13 @@ set_multicycle_path -setup 2 -from [get_ports {scan_en scan_in[15]}] -to [get_cl
 set_multicycle_path -hold 1 -from [get_ports {scan_en scan_in[15]}] -to [get_clocks hclk]
 set_multicycle_path -setup 2 -to [get_ports {scan_out[15]}]
 set_multicycle_path -hold 1 -to [get_ports {scan_out[15]}]
+
+# Reset pins in scan shift
+# With test_mode at 1 the reset synchronizers are bypassed, and scan shift
+# times the removal of each reset pin at the registers from 0.0 ns after the
+# mean clock arrival. The functional constraints cut the hold side of the reset
+# pins, so it is restored here for hold repair, with the shift budget's early
+# arrival. The late side stays bounded by the functional maximum delay.
+unset_path_exceptions -hold -from [get_ports {rst_n hresetn}]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]

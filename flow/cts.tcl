@@ -2,7 +2,13 @@
 
 source flow/settings.tcl
 
+# Build the tree against the constraints of CTS_SDC where one is given
+# The tree builder spends skew on timing, and in release 2.0 the scan pins'
+# shift budgets drew it into a tree of 0.46 ns of skew, against 0.18 ns
+# without them. The full constraints are read once the tree stands.
+set ::env(STEP_SDC) [env_or CTS_SDC $::env(SDC_FLOW)]
 open_step 5_place
+unset ::env(STEP_SDC)
 estimate_parasitics -placement
 
 # Build the trees from the southwest pin to balanced leaves

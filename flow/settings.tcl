@@ -73,7 +73,7 @@ proc open_step {name {tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_libraries
     read_db $layout/$name.odb
-    read_sdc $::env(SDC_FLOW)
+    read_sdc [env_or STEP_SDC $::env(SDC_FLOW)]
     set_wires
     set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -63,6 +63,15 @@ to = ["u_rst_core.stage", "u_rst_core.released", "u_regs.u_core_link_reset.stage
 modes = ["func"]
 reason = "the core reset and the handshake halves are released through two-stage reset synchronizers"
 
+# Reset pins in scan shift
+# test_mode bypasses the reset synchronizers, and with scan_en free in shift the
+# reset pins reach registers of both clocks through the functional logic.
+[[crossing]]
+scheme = "other"
+from = ["hresetn", "rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronizers, so both reset pins act directly on the registers of both clocks; the tester holds them inactive while it shifts and changes them only between patterns"
+
 # Fabric reset of the AHB-Lite slave
 [[crossing]]
 scheme = "other"
