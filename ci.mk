@@ -29,27 +29,28 @@ equiv: $(LAYOUT_DIR)/8_final.odb
 equiv_synth: $(NETLIST)
 	EQUIV_PARAMETERS=REVISION=$(BASE_REVISION) $(call equivalence,$(NETLIST),$(EQUIV_DIR)/synth)
 
-# $(call equiv_differs,NETLIST,FOLDER,LABEL): pass only when the equivalence run
-# proves a difference, which has an exit status of its own; no answer fails
+# $(call equiv_differs,SETTINGS,NETLIST,FOLDER,LABEL): pass only when the
+# equivalence run with the environment SETTINGS proves a difference, which has
+# an exit status of its own; no answer fails
 define equiv_differs
-	mkdir -p $(2)
-	status=0; $(call equivalence,$(1),$(2)) > $(2).log 2>&1 || status=$$?; \
+	mkdir -p $(3)
+	status=0; $(1) $(call equivalence,$(2),$(3)) > $(3).log 2>&1 || status=$$?; \
 	if [ $$status -eq $(EQUIV_DIFFERS_STATUS) ]; then \
-		echo "$(3) differs, as it must"; \
+		echo "$(4) differs, as it must"; \
 	else \
-		tail -5 $(2).log; echo "FAIL: no difference proved (exit $$status), see $(2).log"; exit 1; \
+		tail -5 $(3).log; echo "FAIL: no difference proved (exit $$status), see $(3).log"; exit 1; \
 	fi
 endef
 
 # Release 1.2's base netlist must differ from the RTL of revision 2, which
 # release 1.3's fixed netlists equal: the proof has to end with a difference
 equiv_release_differs: $(LAYOUT_DIR)/8_final.odb $(FIX_NETLIST)
-	SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2 $(call equiv_differs,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/release_differs,release 1.2's base netlist against revision 2)
+	$(call equiv_differs,SYNTH_DIR=$(FIX_SYNTH_DIR) EQUIV_PARAMETERS=REVISION=2,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/release_differs,release 1.2's base netlist against revision 2)
 
 # The base netlist of revision 2 must differ from the RTL of revision 1, so
 # that the revision setting is seen to reach the proof
 equiv_revision_differs: $(LAYOUT_DIR)/8_final.odb
-	EQUIV_PARAMETERS=REVISION=1 $(call equiv_differs,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/revision_differs,the base netlist against revision 1)
+	$(call equiv_differs,EQUIV_PARAMETERS=REVISION=1,$(LAYOUT_DIR)/8_final.v,$(EQUIV_DIR)/revision_differs,the base netlist against revision 1)
 
 # An equivalence run cut off at one second gives no verdict: neither equal nor a proved difference
 equiv_no_verdict: $(NETLIST)

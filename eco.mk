@@ -139,10 +139,10 @@ eco_repeaters: $(ECO_DIR)/8_final.odb
 # Trace the worst paths from the stream inputs in both revisions, setup at the
 # slow corner and hold at the fast one
 .PHONY: trace_ports
-trace_ports: $(FIX_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
+trace_ports: $(SHIP_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
 	mkdir -p $(CHECK_DIR)
 	for corner in slow fast; do \
-		LAYOUT_DIR=$(FIX_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(FIX_DIR)/8_final_$$corner.spef TRACE_SDC=$(FIX_SDC_FUNC) \
+		LAYOUT_DIR=$(SHIP_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(SHIP_DIR)/8_final_$$corner.spef TRACE_SDC=$(SHIP_SDC_FUNC) \
 			$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_base_$$corner.log) || exit 1; \
 		LAYOUT_DIR=$(ECO_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(ECO_DIR)/8_final_$$corner.spef TRACE_SDC=$(ECO_SDC_FUNC) \
 			$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_eco_$$corner.log) || exit 1; \
