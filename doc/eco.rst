@@ -9,11 +9,12 @@ widens the budgets outside the block, to 4.4 ns for the sample stream and
 grid and every other pin are those of the base revision, so both revisions
 hold the same logic and either can ship.
 
-From release 1.3 on, the ECO runs on the fixed base, which carries revision
-2 of the function on release 1.2's masks (``fix.rst``). You build the
-revision with ``make eco`` and its GDS with ``make eco_gds``. They take the
-fixed base from ``$(BUILD_DIR)/fix/`` and write ``$(BUILD_DIR)/eco/``, which then holds
-``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
+In release 2.0 the ECO runs on release 2.0's routed base, which carries
+revision 2 of the function in its base logic. (Release 1.3 ran it on the
+fixed base of release 1.2, ``fix.rst``.) You build the revision with
+``make eco`` and its GDS with ``make eco_gds``. They take the routed base
+from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then
+holds ``8_final.odb``, ``8_final.def``, ``8_final.v``, ``8_final.spef`` and
 ``nzega_meu.gds`` under the same names as the base. The script
 ``eco/eco.tcl`` changes the metal and via layers alone. It moves the pins,
 takes a spare buffer of the base as the repeater of each long haul, rewires
@@ -21,13 +22,13 @@ it from its tie net, and routes the touched nets again. The router cures an
 antenna that the new wires break with metal bridges alone, since its own
 cure would add a diode, and where bridges fall short the script joins a
 spare diode to the net. The script stops if a cell was added, removed,
-resized or moved. The result is
-timed on the extractor that sign-off runs, as in the base flow. Sign-off of
-the revision uses ``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table
-holds the layout to release 1.2's routed base DEF, ``placement`` and
-``base_layers`` included, so the sign-off shows that the revision differs
-from release 1.2's masks in metal and via layers alone. Masks of the front end and of the cells are
-shared.
+resized or moved. The result is timed on the extractor that sign-off runs,
+as in the base flow. Sign-off of the revision uses
+``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
+release 2.0's routed base DEF, with ``logic``, ``placement`` and
+``base_layers`` among what it keeps, so the sign-off shows that the revision
+differs from the base in metal and via layers alone. Masks of the front end
+and of the cells are shared.
 
 ``make handoff_eco`` writes the revision's hand-off views to
 ``$(BUILD_DIR)/handoff_eco/``, with the same session as the base views and
@@ -129,32 +130,28 @@ port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
 repeater drives the old input buffer. No other cell changes, and the fill is
 the base revision's.
 
-The repeaters stand 4.4 to 312.8 um from the middles of their hauls, 76 um
+The repeaters stand up to 297.4 um from the middles of their hauls, 66.9 um
 at the median. The table below gives each one with the worst setup and hold
-slack at its pin, from the revision's sign-off. A least-squares fit of the
-outputs' setup slack against the distance from the middle and the haul
-length gives +0.197 ns for every 100 um off the middle, so the distance
-does not set the slack: the haul length and the route do, and every output
-keeps at least 1.481 ns. The hold slack at ``mom_ready`` is not in the
-sign-off's timing facts (see below), so ``make eco_repeaters`` writes that
-cell as missing and fails. The router cured the new wires' antennas with
-bridges, so no spare diode was used.
+slack at its pin, from the revision's sign-off in run ``release_2.0``. A
+least-squares fit of the outputs' setup slack against the distance from the
+middle and the haul length gives +0.065 ns for every 100 um off the middle,
+so the distance does not set the slack: the haul length and the route do,
+and every output keeps at least 1.370 ns. The router cured the new wires'
+antennas with bridges, so no spare diode was used.
 
 .. include:: eco_repeaters.rst
 
 Nets rerouted
 -------------
 
-The ``frozen`` check of each sign-off compares the layout with release 1.2's
-base. It counts 261 nets whose wiring differs in the fixed base, those of
-revision 2's fix with the tie nets of its spares and the nets that the
-router laid again beside them, and 560 in the ECO revision, which adds the
-131 moved moment pins, the 131 hauls to the repeaters and their tie nets
-(run ``release_1.3``).
+The ``frozen`` check of the revision's sign-off compares the layout with
+release 2.0's routed base. It counts 296 nets whose wiring differs: the 131
+moved moment pins, the 131 hauls to the repeaters, the repeaters' tie nets
+and the nets that the router laid again beside them (run ``release_2.0``).
 
 No cell was added, removed, resized or moved, and the filler cells are
-unchanged, so both revisions differ from release 1.2's masks in the metal
-and via layers alone.
+unchanged, so the revision differs from the base in the metal and via
+layers alone.
 
 Interface slack
 ---------------
@@ -164,8 +161,8 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
-own budgets. The figures come from the release run ``release_1.3``, in
-which both fixed revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
+own budgets. The figures come from the release run ``release_2.0``, in
+which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
 prints the table from the two sign-off folders
 (``python3 scripts/interface_slack.py build/signoff/nzega_meu
 build/signoff/nzega_meu_eco``).
@@ -179,66 +176,56 @@ build/signoff/nzega_meu_eco``).
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.131
-     - 0.204
-     - 0.330
-     - 0.204
+     - 0.904
+     - 0.141
+     - 0.103
+     - 0.142
    * - sample stream, ``smp_ready``
-     - 1.818
-     - 0.700
-     - 1.019
-     - 0.700
+     - 1.433
+     - 0.827
+     - 0.634
+     - 0.826
    * - moment stream, ``mom_ready``
-     - 1.506
-     - 0.191
-     - 0.381
-     - 0.394 (``make trace_ports``)
+     - 1.532
+     - 0.147
+     - 0.360
+     - 0.358
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.016
-     - 0.179
-     - 1.481
-     - 0.420
+     - 2.791
+     - 0.263
+     - 1.370
+     - 0.510
    * - AHB-Lite inputs
-     - 9.692
-     - 0.146
-     - 9.692
-     - 0.146
+     - 9.583
+     - 0.136
+     - 9.583
+     - 0.136
    * - AHB-Lite outputs
-     - 8.057
-     - 0.180
-     - 8.057
-     - 0.180
+     - 7.754
+     - 0.177
+     - 7.754
+     - 0.177
    * - scan inputs
-     - 6.600
-     - 0.559
-     - 6.599
-     - 0.559
+     - 6.344
+     - 0.407
+     - 6.346
+     - 0.408
    * - scan outputs
-     - 28.228
-     - 0.315
-     - 28.229
-     - 0.315
+     - 19.004
+     - 0.369
+     - 19.003
+     - 0.369
 
-Every cell comes from the timing facts but one. The facts keep the worst
-path of each endpoint, and in the ECO revision every endpoint that
-``mom_ready`` reaches has a worse hold path from elsewhere, so
-``interface_slack.py`` marks that cell and fails. ``make trace_ports``
-times the stream inputs in both revisions in a session of its own and gave
-0.394 ns there (0.189 ns in the base revision, against 0.191 ns from the
-facts), on layouts byte for byte those of the release run.
+Every cell comes from the timing facts of run ``release_2.0``.
 
 The sample inputs lose 0.80 ns, exactly the wider budget, on the same path
-from ``smp_valid`` to the registered ``smp_ready`` (+1.131 ns and +0.330
-ns in the facts of release 1.3). In release
-1.1 the table showed 1.08 ns because the base's worst sample-input path
-ended elsewhere: the facts kept, at ``smp_ready``, a worse path from a
-register, which hid the path from ``smp_valid`` (1.081 ns in the base, 0.281
-ns in the ECO revision). ``smp_ready`` loses the 0.8 ns alone. The moment
-input loses 0.4 ns to its budget and about 0.7 ns to the longer wire from
-the north edge, repeater included. The moment outputs lose 0.4 ns to their
-budget and about 1.1 ns to the haul to the north edge, repeater included,
-and their hold slack grows by the haul. The AHB-Lite and scan figures do
-not move, apart from the AHB-Lite outputs, whose setup slack fell by 0.21
-ns to 8.057 ns, since the ID patch stands ahead of the output buffers of
-``hrdata[1:0]``. The worst paths of the whole design lie inside it and are
-the same in both revisions: setup slack +0.117 ns and hold slack +0.100 ns.
+from ``smp_valid`` to the registered ``smp_ready`` (+0.904 ns and +0.103 ns),
+which is the ECO revision's worst path and misses release 2.0's target of
++0.24 ns (``signoff/pending``). ``smp_ready`` loses the 0.8 ns alone. The
+moment input loses 0.4 ns to its budget and about 0.8 ns to the longer wire
+from the north edge, repeater included. The moment outputs lose 0.4 ns to
+their budget and about 1.0 ns to the haul to the north edge, repeater
+included, and their hold slack grows by the haul. The AHB-Lite and scan
+figures do not move. The worst path of the base revision lies inside the
+design, a macro read at +0.261 ns, and its hold slack of +0.107 ns is the
+same in both revisions.

@@ -13,14 +13,15 @@ larger budgets outside the block. You choose the revision that fits the
 placement of the block's neighbours on the chip. ``eco.rst`` describes how
 the ECO revision is made from the base one.
 
-Release 1.3 carries mask revision 2 of the function in both revisions, on
-release 1.2's masks below Metal1 (``fix.rst``). Software tells the mask
-revisions apart by the low byte of ID, 0x31 on release 1.2 and 0x32 on
-release 1.3. On release 1.3, V is positive for a target moving toward the
-radar and lies in -32767 .. 32767, and a gate whose V power is at or below
-its noise fails the phase test (``specification.rst``, section Mask
-revisions). Take the hand-off views of release 1.3, since its netlist and
-its timing views differ from release 1.2's.
+Release 2.0 is a new mask set of revision 2 of the function, in both
+revisions. Software tells the functions apart by the low byte of ID, 0x31
+for revision 1 (release 1.2) and 0x32 for revision 2 (releases 1.3 and
+2.0). With revision 2, V is positive for a target moving toward the radar
+and lies in -32767 .. 32767, and a gate whose V power is at or below its
+noise fails the phase test (``specification.rst``, section Mask
+revisions). Release 2.0's netlist, timing views and layout differ from
+release 1.3's, so take the hand-off views of the release that you build
+with.
 
 Outline and pins
 ----------------
@@ -84,8 +85,8 @@ static drop was measured with 10 um TopMetal2 straps running east to west
 every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
 strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
 straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
-workload's 145 mW the block's own drop was 0.07% on VDD and 0.09% on VSS
-(run ``release_1.2``),
+workload's 146 mW the block's own drop was 0.081% on VDD and 0.080% on VSS
+(run ``release_2.0``),
 so nearly all of the 3% budget per rail is left to the chip's grid down to
 TopMetal2.
 
@@ -94,8 +95,9 @@ Clocks and resets
 
 ``clk`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
 Drive each with a cell no weaker than ``sg13g2_buf_8``. The insertion delay
-from ``clk`` to the registers and macro clock pins lies between 2.4 and
-2.8 ns at the slow corner and between 1.0 and 1.3 ns at the fast corner, so
+from ``clk`` to the registers and macro clock pins lies between 2.29 and
+2.87 ns at the slow corner and between 1.01 and 1.27 ns at the fast corner
+(run ``release_2.0``), so
 a chip clock tree that balances this block against others must allow for
 it. The Liberty views carry these latencies.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
@@ -128,7 +130,7 @@ direction, and a ready signal takes the budget of its own stream.
      - 20
      - 8.0
      - 8.0
-   * - every port in scan shift but ``scan_en``
+   * - every port in scan shift
      - 40
      - 8.0
      - 8.0
@@ -142,27 +144,26 @@ by ``hclk``, and each chain starts with its falling-edge registers. Hold
 ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset pins act
 directly on the registers.
 
-In scan shift, change ``scan_en`` between 0.1 and 5.7 ns after a rising
+In scan shift, change ``scan_en`` between 0.0 and 8.0 ns after a rising
 edge of ``clk`` and ``hclk``, counted from the mean clock arrival at the
-registers like the port budgets. For ``clk`` that arrival lies 2.55 ns
-after the edge at the pin at the slow corner and 1.12 ns at the fast
-corner. ``scan_en`` reaches the scan flip-flops, the clock gates' test
-enables and the memory wrappers' macro enables through a buffer tree that
-takes up to 13.4 ns at the slow corner, so a later change reaches some
-falling-edge registers of the accumulator wrappers after the falling edge
-on which they shift. The lower bound comes from ``scan_out``, which
-``scan_en`` gates on its way out, and not from the macros' hold time, which
-every macro enable meets by 1.7 ns or more when ``scan_en`` changes at the
-edge itself. The sign-off modes hold ``scan_en`` constant, so the window
-comes from its own timing on the base revision of release 1.2 (run
-``scan_en_timing``, ``runs/scan_en_timing.rst``). Both fixed revisions of
-release 1.3 give the same window, since the fix touches no net of the
-``scan_en`` tree.
+registers like the port budgets, and hold ``rst_n`` and ``hresetn`` high.
+This is the shift budget of every pin, and sign-off's shift mode times
+``scan_en`` against it at both corners, as a data input to the scan
+flip-flops, the clock gates' test enables, the macro enables and the chain
+ends. For ``clk`` the mean arrival lies 2.62 ns after the edge at the pin
+at the slow corner and 1.14 ns at the fast corner. The release meets the
+budget with 6.34 ns to spare in setup, at a chain head's falling-edge
+register at the slow corner, and 0.55 ns in hold, at a rising-edge
+register's ``SCE`` at the fast corner (``make scan_en_timing`` in run
+``release_2.0``), so in practice a change between 0.5 ns before and
+14.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
+the narrower window of 0.1 to 5.7 ns, since its tree was never timed
+(``runs/scan_en_timing.rst``).
 
-The engine's velocity stage, from ``v0_q`` to ``v1_q``, is a multicycle
-path of revision 2 (``eco/constraints/nzega_meu_velocity.sdc``). The
-block's scan test captures at the shift clock, and an at-speed capture
-would have to mask ``v1_q``.
+Release 1.3's velocity stage, from ``v0_q`` to ``v1_q``, is a multicycle
+path of 2 cycles (``eco/constraints/nzega_meu_velocity.sdc``), so an
+at-speed capture on release 1.3 would have to mask ``v1_q``. Release 2.0
+times it in one cycle.
 
 The memory wrappers force the macro enables low through logic while
 ``scan_en`` is 1. The request flags and the address and data registers of
@@ -177,9 +178,9 @@ Both revisions carry 3,127 spare cells in 214 islands spread over every
 standard-cell area, so that a later logic change can be made in the metal and
 via layers alone. Every standard cell lies within 150 um of a spare inverter
 and buffer of two sizes, NAND, NOR, AND, OR, XOR and XNOR gates, a 2:1 mux,
-AOI and OAI gates and an antenna diode. ``specification.rst`` gives the
-plan. The spares idle with their inputs tied low and their outputs open, and
-they draw leakage alone.
+AOI and OAI gates and an antenna diode (142.9 um at most in release 2.0).
+``specification.rst`` gives the plan. The spares idle with their inputs
+tied low and their outputs open, and they draw leakage alone.
 
 ``nzega_meu_spares.csv`` in each hand-off folder lists every spare and tie
 cell. It is written from the routed DEF by ``scripts/spare_cells.py`` and
@@ -205,18 +206,18 @@ To use a spare in a change of your own, take a ``free`` cell of the right
 kind near the logic that changes, unhook its inputs from the island's tie
 net, connect it, and route the touched nets again. Leave one spare of each
 kind free in every island, so the next change still finds one within
-150 um. ``make check_spares`` measures that reach on release 1.2's base
-layout, and ``make spare_reach`` and ``make spare_reach_eco`` on the fixed
-revisions, counting free spares alone. Release 1.3's fix uses 90 spares
-around the engine's velocity registers and the register file, so there the
-nearest free spare of a kind can lie up to 503 um away (``fix.rst``). In
-the ECO revision's list the 131 repeaters of the moment bus are marked
-``used``, and in both lists the fix's spares.
+150 um. ``make check_spares`` measures that reach on the base layout, and
+``make spare_reach`` and ``make spare_reach_eco`` on each revision,
+counting free spares alone. In release 2.0 no spare is used in the base
+revision. In the ECO revision's list the 131 repeaters of the moment bus
+are marked ``used``. (Release 1.3's fix used 90 spares around the engine's
+velocity registers and the register file, so there the nearest free spare
+of a kind could lie up to 503 um away, ``fix.rst``.)
 
 Deliverables
 ------------
 
-``make handoff`` builds the views of the fixed base revision in
+``make handoff`` builds the views of the base revision in
 ``build/handoff/``: the GDS, an abstract LEF, Liberty timing views at the
 slow, typical and fast corners, the routed netlist, the SPEF of each corner
 and the constraints of both modes. ``make handoff_eco`` builds the same set
@@ -284,19 +285,15 @@ both revisions are the one cell ``nzega_meu``.
      - every spare and tie cell with its kind, place and use
      - yes
      - yes
-   * - ``eco.tcl``
-     - the ECO script that made the revision from the fixed base database
+   * - ``eco.tcl``, ``spare_edit.tcl``
+     - the ECO script that made the revision from the base database, and
+       its procedures
      - no
      - yes
-   * - ``fix.tcl``, ``spare_edit.tcl``, ``fix_cells.txt``
-     - the script of revision 2's fix, its procedures, and the spare cells
-       that it used
-     - yes
-     - yes
-   * - ``start/nzega_meu.def``, ``.odb``, ``.gds``
-     - release 1.2's base layout, from which the fix starts
-     - yes
-     - no
+
+Release 1.3's folders also hold the fix's script and cell list
+(``fix.tcl``, ``fix_cells.txt``) and, in the base folder, release 1.2's
+base layout in ``start/``, from which the fix starts.
 
 The summary is written by ``scripts/signoff_summary.py``. It fails unless
 the report is of a whole run with the verdict PASS or OPEN, and unless the

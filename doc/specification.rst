@@ -785,9 +785,10 @@ low through its own ``sg13g2_tielo`` cells (at most 8 inputs each, placed
 among them) and outputs open. The islands nearest the middles of the
 moment bus hauls to the north edge (see ``eco.rst``) carry one more
 ``sg13g2_buf_4`` for each haul, 131 in four islands of the east region. The
-spares come to 3,127 cells, 2.3% of the 137,801 placed cells of release
-1.2, and the ties to 870. Every standard cell of the layout, fill included, lies within 150 um of
-a spare of each kind.
+spares come to 3,127 cells, 2.3% of the 138,744 placed cells of release
+2.0 (137,801 in release 1.2), and the ties to 871. Every standard cell of
+the layout, fill included, lies within 150 um of a spare of each kind
+(142.9 um at most in release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -1156,8 +1157,12 @@ pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
 cells, unlike the plan, which draws horizontal Metal5 stripes there. Such
 stripes left rails near them without a via stack to TopMetal1, and the
 grid does not need them, because the static drop with TopMetal1 stripes
-alone is 0.09% of the supply against the 3% limit. Metal5 is left to the
-signal routes, which need it over the standard cells. Nothing is drawn on TopMetal2, which belongs to the chip. At
+alone is 0.081% of the supply against the 3% limit (run ``release_2.0``).
+Metal5 is left to the signal routes. In global routing of release 2.0's
+base it carries 22.6% of its derated capacity and 2.02 m of wire, nearly
+as much as Metal4, the busiest layer at 33.7% (``make route_usage``), and
+stripes over the standard cells would take their tracks from those
+routes. Nothing is drawn on TopMetal2, which belongs to the chip. At
 about 145 mW on the workload, the block draws some 120 mA from 1.2 V. The
 static drop is held within 3% per rail with feed points where the chip's
 TopMetal2 straps cross the TopMetal1 stripes.

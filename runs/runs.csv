@@ -65,3 +65,10 @@ release_1.3a,2026-12-27,642f7de,signoff,+0.117,0.0,+0.100,0,0,102280,,clean chec
 release_1.3,2026-12-27,3b17c4f,signoff,+0.117,0.0,+0.100,0,0,102280,,clean checkout make signoff 67 min 34 s: release 1.2's base DEF byte for byte; fixed base SIGNOFF PASS 31 checks; own checks pass; fixed ECO SIGNOFF PASS 31 checks; 90 spares for the fix; 261 and 560 nets rerouted against release 1.2's base; 145.50 and 145.57 mW; runs/release_1.3.rst
 drc_extra_base_1.3,2026-12-27,3b17c4f,drc,,,,,0,,,make drc_extra_base on the fixed base GDS of release_1.3 (sha256 eadc750c...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts; 4670 s; runs/drc_extra.rst
 drc_extra_eco_1.3,2026-12-27,3b17c4f,drc,,,,,0,,,make drc_extra_eco on the fixed ECO GDS of release_1.3 (sha256 cfb9ed3b...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts; 4701 s; runs/drc_extra.rst
+scan_en_tree_20,2026-12-27,9915e9c,signoff timing,+0.553,0.0,+0.098,0,,102304,,release 2.0 working build with scan_en leaves of 20 sinks: sign-off timing of base PASS (ECO +0.350); placement repair found 1002 fan-out violations and its buffer removal stripped the designed tree (3588 cells at placement; 28 levels); led to fan-out 8 and KEEP_BUFFERS; runs/scan_en_tree.rst
+release_2.0_work1,2026-12-27,b470fbc,signoff,+0.364,0.0,+0.071,0,0,102280,,working make signoff (fan-out 8 tree): base SIGNOFF FAIL on crossings (shift: reset pins to the other clock's synchronizers); hold +0.071 ns at hresetn removal in shift; 146.81 mW; own clock tree check FAIL 3.012 ns latest and 0.845 ns skew; stopped; runs/scan_en_tree.rst
+cts_sdc_experiments,2026-12-27,b470fbc,cts,,,,,,,,clock tree builder skew at placement: 0.46 ns with the flow constraints (also with no scan_en tree and with KEEP_BUFFERS=0) and 0.18 ns with release 1.3's flow constraints or without the scan budget; led to CTS_SDC=constraints/nzega_meu_tree.sdc; runs/scan_en_tree.rst
+macro_move_rule,2026-12-27,b470fbc,final,+0.207,0.0,+0.064,,,,,macro clock move counting a pin against its parent only where its leaf keeps other loads: 34 of 44 moved; flow setup +0.207 ns and hold +0.064 ns; skew 0.594 ns; dropped for the rule of release 1.2 (18 of 44; +0.261 ns; 0.586 ns)
+release_1.3_check,2026-12-27,9915e9c,final,,,,,,,,make release_1.3_check alone in 8 min 43 s: release 1.2's base f88ea4f0...; release 1.3's fixed base bae53e0f... and fixed ECO 46247c02... byte for byte; the target fails on a wrong expected sha256; runs/release_1.3_check.rst
+release_2.0a,2026-12-27,0da12ae,signoff,+0.261,0.0,+0.107,0,0,102280,2395000,clean checkout make signoff: base SIGNOFF PASS 29 checks; own checks stopped at equiv_revision_differs whose settings stood on the mkdir line (proof against revision 2 found the netlists equal); fixed by b6ca51c
+release_2.0,2026-12-27,b6ca51c,signoff,+0.261,0.0,+0.107,0,0,102280,2395000,clean checkout make signoff --record 53 min 56 s: base SIGNOFF PASS 29 checks; own checks pass; ECO SIGNOFF PASS 30 checks (frozen 9 of 9; 296 nets rerouted; no cell changed); ECO setup +0.103 ns; 146.36 and 146.45 mW; latest sink 2.872 ns and skew 0.586 ns; spare reach 142.9 um; runs/release_2.0.rst
