@@ -1,6 +1,10 @@
 Revision 2 fix
 ==============
 
+This page describes release 1.3, which you build with ``make RELEASE=1.3``
+in a build folder of its own. Release 2.0 carries revision 2 in its base
+logic and needs no fix.
+
 Revision 2 changes the function of Nzega-MEU in three places after release
 1.2's masks were made (``specification.rst``, section "Mask revisions"). The
 change is made on release 1.2's routed base database from the spare cells

@@ -856,7 +856,11 @@ before their read registers, which gives a read the time of one buffer
 stage. On release 1.2's netlist this gave a latest sink at 2.757 ns, skew
 of 0.431 ns and setup slack of +0.343 ns (run ``clean_macro_clock_up``).
 Releases 1.2 and 1.3 do not have it; from release 2.0 it is the flow's
-default (``MACRO_CLOCK_UP=1``). A pin stays on its leaf where the parent net
+default (``MACRO_CLOCK_UP=1``). In release 2.0 the builder works against
+the functional constraints alone, since the scan pins' shift budgets drew
+it into 0.46 ns of skew, and its tree left room to move 18 of the 44 pins.
+That gave a latest sink at 2.872 ns and 0.586 ns of skew over every sink,
+and setup slack of +0.261 ns (run ``release_2.0``). A pin stays on its leaf where the parent net
 has no room, and the macro inputs, launched on the falling edge, keep about
 2 ns of setup margin when their clock comes one stage earlier.
 
