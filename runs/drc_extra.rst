@@ -136,3 +136,35 @@ The base run's log::
 Each extra-rule part of both runs ended with ``Number of DRC errors for
 maximum rule set: 0``. The kit's extra rules therefore find no marker on
 either revision of release 1.3.
+
+Release 2.0
+-----------
+
+The drc check with the kit's extra rules ran on the GDS files of the release
+run ``release_2.0`` in its own checkout (``make drc_extra``, the base
+first, then the ECO revision). The GDS files are byte for byte those in the
+release folders (SHA-256 ``30d5bd56...`` for the base, ``74579974...`` for
+the ECO revision). One CI run (11.5 minutes) ran beside the base run's
+first quarter hour, with 20 GB of the machine's 47 GB in use at its peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - verdict of the drc check
+     - markers of the extra rules
+     - run time
+   * - base
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 58 minutes (3,491 s)
+
+The base run's log::
+
+    PASS  drc          3 of 3 items passed, 3491 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each extra-rule part of the base run ended with ``Number of DRC errors for
+maximum rule set: 0``, and every marker database of the run (the main
+deck's three parts and the six extra parts) holds no item.
