@@ -158,6 +158,10 @@ first quarter hour, with 20 GB of the machine's 47 GB in use at its peak.
      - PASS, 3 of 3 items
      - 0 in each of the six parts
      - 58 minutes (3,491 s)
+   * - ECO
+     - PASS, 3 of 3 items
+     - 0 in each of the six parts
+     - 63 minutes (3,768 s)
 
 The base run's log::
 
@@ -165,6 +169,7 @@ The base run's log::
             note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-Each extra-rule part of the base run ended with ``Number of DRC errors for
-maximum rule set: 0``, and every marker database of the run (the main
-deck's three parts and the six extra parts) holds no item.
+Each extra-rule part of both runs ended with ``Number of DRC errors for
+maximum rule set: 0``, and every marker database of both runs (the main
+deck's three parts and the six extra parts) holds no item. The kit's extra
+rules therefore find no marker on either revision of release 2.0.

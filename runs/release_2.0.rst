@@ -109,6 +109,6 @@ Not run here
 ------------
 
 The kit's extra DRC rules ran afterwards on this run's GDS files, one
-revision at a time (``runs/drc_extra.rst``). ``make release_1.3_check`` ran
+revision at a time, and passed with no marker (``runs/drc_extra.rst``). ``make release_1.3_check`` ran
 earlier, on commit 9915e9c (``runs/release_1.3_check.rst``).
 ``scripts/picture.py`` drew ``doc/layout.png`` from this run's base DEF.

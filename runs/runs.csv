@@ -74,3 +74,4 @@ release_2.0a,2026-12-27,0da12ae,signoff,+0.261,0.0,+0.107,0,0,102280,2395000,cle
 release_2.0,2026-12-27,b6ca51c,signoff,+0.261,0.0,+0.107,0,0,102280,2395000,clean checkout make signoff --record 53 min 56 s: base SIGNOFF PASS 29 checks; own checks pass; ECO SIGNOFF PASS 30 checks (frozen 9 of 9; 296 nets rerouted; no cell changed); ECO setup +0.103 ns; 146.36 and 146.45 mW; latest sink 2.872 ns and skew 0.586 ns; spare reach 142.9 um; runs/release_2.0.rst
 ci_2.0,2026-12-27,b6ca51c,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 11 min 33 s; the base netlist proved different from revision 1; a proof cut off at 1 s ends without a verdict; 24 of 24 gate mutants killed
 drc_extra_base_2.0,2026-12-27,b6ca51c,drc,,,,,0,,,make drc_extra_base on the base GDS of release_2.0 (sha256 30d5bd56...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts and in the main deck's three; 3491 s; runs/drc_extra.rst
+drc_extra_eco_2.0,2026-12-27,b6ca51c,drc,,,,,0,,,make drc_extra_eco on the ECO GDS of release_2.0 (sha256 74579974...): PASS 3 of 3 items; 0 markers in each of the six extra-rule parts and in the main deck's three; 3768 s; runs/drc_extra.rst
