@@ -1,6 +1,8 @@
 # Nzega-MEU, constraints of the layout steps
 
-source [file join [file dirname [info script]] nzega_meu_func.sdc]
+# The layout is closed at the 133 MHz grade, the faster of the two; the
+# 125 MHz grade's sign-off judges the same layout.
+source [file join [file dirname [info script]] nzega_meu_layout_func.sdc]
 
 # Free the test pins
 # The layout times the functional mode with test_mode and scan_en free, so that

@@ -1,56 +1,7 @@
-# Nzega-MEU, functional mode
+# Nzega-MEU, functional mode of the 125 MHz grade
 
-# Core clock
-create_clock -name clk -period 8.0 [get_ports clk]
-
-# Fabric clock
-create_clock -name hclk -period 20.0 [get_ports hclk]
-
-source [file join [file dirname [info script]] nzega_meu_common.sdc]
-
-# Hold the test pins at their functional values
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
-# Count port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
-
-# Sample stream
-set sample_inputs [get_ports {smp_valid smp_data* smp_first_gate smp_last_gate smp_last_pulse}]
-set_input_delay {*}$core -max 3.6 $sample_inputs
-set_input_delay {*}$core -min 0.0 $sample_inputs
-set_output_delay {*}$core -max 3.6 [get_ports smp_ready]
-set_output_delay {*}$core -min 0.0 [get_ports smp_ready]
-
-# Moment stream
-set moment_outputs [get_ports {mom_valid mom_data* mom_last}]
-set_input_delay {*}$core -max 3.2 [get_ports mom_ready]
-set_input_delay {*}$core -min 0.0 [get_ports mom_ready]
-set_output_delay {*}$core -max 3.2 $moment_outputs
-set_output_delay {*}$core -min 0.0 $moment_outputs
-
-# AHB-Lite
-set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
-set ahb_outputs [get_ports {hreadyout hrdata* hresp}]
-set_input_delay {*}$fabric -max 8.0 $ahb_inputs
-set_input_delay {*}$fabric -min 0.0 $ahb_inputs
-set_output_delay {*}$fabric -max 8.0 $ahb_outputs
-set_output_delay {*}$fabric -min 0.0 $ahb_outputs
-
-# Resets
-# rst_n reaches only reset synchronizers, in both clocks. hresetn is released in step
-# with hclk, but it also clears the reset synchronizer of the clk half of the
-# handshakes, where a port delay on hclk would count against the crossing bound. Both
-# are therefore bounded by one core period from the pin, with no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
-
-# Crossings between the clocks
-# Each crossing enters a two-stage synchronizer or is data held stable until its
-# synchronized request, so it needs only a bound of one core period and no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Core clock 8.0 ns; sample stream 45% (3.6 ns), moment stream 40% (3.2 ns)
+set clk_period 8.0
+set sample_share 0.45
+set moment_share 0.40
+source [file join [file dirname [info script]] nzega_meu_func_grade.sdc]

@@ -1,7 +1,8 @@
 # Nzega-MEU, shift budgets of the scan and reset pins in the layout steps
 #
-# The layout steps time one mode, the functional one, at 8 ns on clk and 20 ns
-# on hclk. The scan pins change only in scan shift, at 40 ns on both clocks,
+# The layout steps time one mode, the functional one, at the grade's core
+# period on clk (7.5 or 8.0 ns) and 20 ns on hclk. The scan pins change only
+# in scan shift, at 40 ns on both clocks,
 # where the limits give every port 8.0 ns late and 0.0 ns early from the mean
 # clock arrival. This file gives scan_en, scan_in and scan_out that budget in
 # the layout, so that placement, the buffer stage and repair build and size
@@ -31,16 +32,17 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[15]}]
 # it takes the same budget there, and each register is timed against the
 # budget of its own clock. The paths that cross from one budget to the other
 # clock are not timed, since the functional constraints limit every path
-# between the clocks to 8.0 ns, which a shift input budget of 8.0 ns leaves
-# no room under; in scan shift both clocks are one 40 ns clock and each
+# between the clocks to one core period, which a shift input budget of 8.0 ns
+# leaves no room under; in scan shift both clocks are one 40 ns clock and each
 # register is timed against both budgets.
 set_input_delay {*}$fabric -max 8.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
-# Shift edges on clk: the next rising edge 5 periods on, the falling edge
-# 20 ns on, 2.5 periods
+# Shift edges on clk: the rising edge 5 periods on (40 ns at 8.0 ns, 37.5 ns
+# at 7.5 ns) and the falling edge 2.5 periods on (20 ns and 18.75 ns), each at
+# or before the shift edge, so the check is as tight as in shift or tighter
 set_multicycle_path -setup 5 -from $scan_core_inputs -rise_to [get_clocks clk]
 set_multicycle_path -hold 4 -from $scan_core_inputs -rise_to [get_clocks clk]
 set_multicycle_path -setup 3 -from $scan_core_inputs -fall_to [get_clocks clk]

@@ -1,6 +1,6 @@
 # Nzega-MEU, constraints of the clock tree builder
 
-source [file join [file dirname [info script]] nzega_meu_func.sdc]
+source [file join [file dirname [info script]] nzega_meu_layout_func.sdc]
 
 # Free the test pins
 # The builder sees the functional mode alone, without the shift budgets of

@@ -1,6 +1,7 @@
 # Nzega-MEU ECO revision, constraints of the layout steps
 
-source [file join [file dirname [info script]] nzega_meu_func.sdc]
+# The ECO is closed at the 133 MHz grade, as the base is
+source [file join [file dirname [info script]] nzega_meu_133_func.sdc]
 
 # Free the test pins
 # As in the base flow, repair times the functional mode with test_mode and scan_en

@@ -1,12 +1,7 @@
-# Nzega-MEU ECO revision, functional mode
+# Nzega-MEU ECO revision, functional mode of the 125 MHz grade
 
-source [file join [file dirname [info script]] .. .. constraints nzega_meu_func.sdc]
-
-# Sample stream
-set_input_delay {*}$core -max 4.4 $sample_inputs
-set_output_delay {*}$core -max 4.4 [get_ports smp_ready]
-
-# Moment stream
-set_input_delay {*}$core -max 3.6 [get_ports mom_ready]
-set_output_delay {*}$core -max 3.6 $moment_outputs
-
+# Core clock 8.0 ns; sample stream 55% (4.4 ns), moment stream 45% (3.6 ns)
+set clk_period 8.0
+set sample_share 0.55
+set moment_share 0.45
+source [file join [file dirname [info script]] .. .. constraints nzega_meu_func_grade.sdc]
