@@ -61,8 +61,10 @@ scan_shift_eco:
 	$(MAKE) scan_shift FINAL_NETLIST=$(ECO_DIR)/8_final.v SCAN_DIR=$(VERIF_DIR)/scan_shift_eco
 
 # Time scan_en in scan shift from its input budget on a routed layout, setup and hold
-# at each corner with that corner's parasitics. The layout is only read, so it is no
-# prerequisite that make could rebuild.
+# at each corner with that corner's parasitics, and give the worst slack of each kind
+# of pin for the integration notes. Sign-off's shift mode judges the slack, so this
+# fails only where a pin of some kind has no timed path from scan_en. The layout is
+# only read, so it is no prerequisite that make could rebuild.
 ifeq ($(RELEASE),1.3)
 SCAN_EN_SDC ?= release_1.3/constraints/nzega_meu_shift_timed.sdc
 else
@@ -83,6 +85,12 @@ scan_en_timing:
 		$(call layout_step,scripts/scan_en_timing.tcl,$(SCAN_EN_DIR)/scan_en_slow.log)
 	SCAN_EN_CORNER=fast SCAN_EN_SPEF=$(SCAN_EN_SPEF_FAST) SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_REPORT=$(SCAN_EN_DIR)/scan_en_fast.txt \
 		$(call layout_step,scripts/scan_en_timing.tcl,$(SCAN_EN_DIR)/scan_en_fast.log)
+	@for corner in slow fast; do \
+		report=$(SCAN_EN_DIR)/scan_en_$$corner.txt; \
+		grep -q '^check ' $$report || { echo "FAIL scan_en_timing: no slack table in $$report"; exit 1; }; \
+		echo "scan_en in scan shift, $$corner corner"; \
+		sed -n '/^check /,/^$$/p' $$report; \
+	done
 
 .PHONY: mutant_sigma formal_sigma
 

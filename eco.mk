@@ -110,19 +110,22 @@ spare_reach_eco: $(ECO_DIR)/8_final.def
 $(ECO_HANDOFF_BLOCK_FILES): $(ECO_HANDOFF_DIR)/$(DESIGN_TOP)_slow.lib
 	test -s $@
 
-# Sign-off limits of the ECO revision
+# Sign-off limits of the ECO revision at each grade
 ECO_LIMITS := signoff/$(DESIGN_TOP)_eco.limits.toml
 LOCKED_LIMITS := signoff/$(DESIGN_TOP).limits.toml
+ECO_LIMITS_133 := signoff/$(DESIGN_TOP)_eco_133.limits.toml
+LOCKED_LIMITS_133 := signoff/$(DESIGN_TOP)_133.limits.toml
+ECO_LIMITS_PAIRS = --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS) --locked $(LOCKED_LIMITS_133) --output $(ECO_LIMITS_133)
 
 .PHONY: eco_limits check_eco_limits
 
 # Write them from the locked limits
 eco_limits:
-	python3 scripts/eco_limits.py --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS)
+	python3 scripts/eco_limits.py $(ECO_LIMITS_PAIRS)
 
 # Fail where the committed ECO limits are not those that the locked limits give
 check_eco_limits:
-	python3 scripts/eco_limits.py --check --locked $(LOCKED_LIMITS) --output $(ECO_LIMITS)
+	python3 scripts/eco_limits.py --check $(ECO_LIMITS_PAIRS)
 
 # Table of the spare repeaters of the ECO with the slack at each moment pin,
 # from the ECO run and its sign-off
@@ -147,3 +150,13 @@ trace_ports: $(SHIP_DIR)/8_final.odb $(ECO_DIR)/8_final.odb
 		LAYOUT_DIR=$(ECO_DIR) TRACE_CORNER=$$corner TRACE_SPEF=$(ECO_DIR)/8_final_$$corner.spef TRACE_SDC=$(ECO_SDC_FUNC) \
 			$(call layout_step,scripts/trace_ports.tcl,$(CHECK_DIR)/trace_ports_eco_$$corner.log) || exit 1; \
 	done
+
+# Worst slack at each interface of both revisions, at each grade, from their sign-off runs
+INTERFACE_SLACK_RST ?= doc/interface_slack.rst
+INTERFACE_SLACK_GRADES = --grade 125 $(SIGNOFF_OUT)/$(DESIGN_TOP) $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco \
+	$(if $(SIGNOFF_133),--grade 133 $(SIGNOFF_OUT)/$(DESIGN_TOP)_133 $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco_133)
+
+.PHONY: interface_slack
+
+interface_slack:
+	python3 scripts/interface_slack.py $(INTERFACE_SLACK_GRADES) --output $(INTERFACE_SLACK_RST)

@@ -1,11 +1,11 @@
-# Full sign-off of both revisions of a release
+# Full sign-off of both revisions of a release at each speed grade
 
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
 # Further arguments of each sign-off run, such as --record after a change that moves its figures
 SIGNOFF_ARGS ?=
 RELEASE_DIR ?= $(BUILD_DIR)/release
 
-.PHONY: signoff signoff_base signoff_eco own_checks release release_base release_eco check_base_def
+.PHONY: signoff signoff_base signoff_eco signoff_base_133 signoff_eco_133 own_checks release release_base release_eco check_base_def
 
 # Sign-off configurations and the project's own checks of each release
 ifeq ($(RELEASE),1.3)
@@ -16,18 +16,26 @@ BASE_NEEDS = fix_gds handoff synth_fix
 OWN_FIRST = check_base_def check_base_layers BASE_LAYERS_GDS="$(LAYOUT_DIR)/$(DESIGN_TOP).gds $(FIX_DIR)/$(DESIGN_TOP).gds"
 OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_fix equiv_release_differs formal_velocity
 ECO_LAYER_CHECK = check_base_layers BASE_LAYERS_GDS="$(ECO_DIR)/$(DESIGN_TOP).gds"
+SIGNOFF_COMMON =
+SIGNOFF_133 =
 else
 SIGNOFF_BASE_CONFIG = signoff/$(DESIGN_TOP).toml
 SIGNOFF_ECO_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+SIGNOFF_BASE_133_CONFIG = signoff/$(DESIGN_TOP)_133.toml
+SIGNOFF_ECO_133_CONFIG = signoff/$(DESIGN_TOP)_eco_133.toml
 SIGNOFF_FIRST =
 BASE_NEEDS = gds handoff synth
 OWN_FIRST = check_base_def_other
 OWN_CHECKS = check_layout fourstate fourstate_final scan_shift equiv equiv_revision_differs route_usage scan_en_timing
 ECO_LAYER_CHECK =
+# Settings that every configuration of the release includes
+SIGNOFF_COMMON = signoff/$(DESIGN_TOP).common.toml
+# Sign-off at the 133 MHz grade, after both revisions at 125 MHz
+SIGNOFF_133 = signoff_base_133 signoff_eco_133
 endif
 
 # Build every result from the checkout, judge it, then collect both revisions
-signoff: check_eco_limits $(SIGNOFF_FIRST) signoff_base own_checks signoff_eco
+signoff: check_eco_limits $(SIGNOFF_FIRST) signoff_base own_checks signoff_eco $(SIGNOFF_133)
 	$(MAKE) release
 
 # Release 1.3's fix starts from release 1.2's base, whose routed DEF the flow
@@ -66,19 +74,39 @@ signoff_eco: $(BASE_NEEDS) check_eco_limits
 	$(if $(ECO_LAYER_CHECK),$(MAKE) $(ECO_LAYER_CHECK))
 	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco $(SIGNOFF_ARGS)
 
+ifneq ($(SIGNOFF_133),)
+# Judge the same base layout at 133 MHz
+signoff_base_133: $(BASE_NEEDS)
+	signoff run $(SIGNOFF_BASE_133_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_133 $(SIGNOFF_ARGS)
+
+# Judge the same ECO layout at 133 MHz
+signoff_eco_133: $(BASE_NEEDS) check_eco_limits
+	$(MAKE) eco_gds $(ECO_DIR)/8_final.def
+	signoff run $(SIGNOFF_ECO_133_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco_133 $(SIGNOFF_ARGS)
+endif
+
 # Fail on a missing or empty file: $(call check_files,FILES)
 check_files = for file in $(1); do test -s $$file || { echo "missing or empty: $$file"; exit 1; }; done
 
-# Release folders, one for each revision
+# Copy a whole sign-off run into a release folder and summarize it:
+# $(call release_signoff,FOLDER,NAME,PREFIX)
+define release_signoff
+	cp $(SIGNOFF_OUT)/$(2)/report.json $(1)/$(3)_report.json
+	python3 scripts/signoff_summary.py $(1)/$(3)_report.json --name $(2) \
+		--judged $(1)/$(DESIGN_TOP).def $(1)/$(DESIGN_TOP).gds --output $(1)/$(3)_summary.txt
+endef
+
+# Release folders, one for each revision, with the sign-off of each grade
 # Release 1.3 adds the fix's script and cell list, and release 1.2's base as its start.
 BASE_RELEASE := $(RELEASE_DIR)/base
 ECO_RELEASE := $(RELEASE_DIR)/eco
 LAYOUT_FILES = $(DESIGN_TOP).def $(DESIGN_TOP).odb
-SIGNOFF_FILES = signoff_summary.txt signoff_report.json
 ifeq ($(RELEASE),1.3)
+SIGNOFF_FILES = signoff_summary.txt signoff_report.json
 FIX_RELEASE_FILES = fix.tcl spare_edit.tcl fix_cells.txt
 START_FILES = start/$(DESIGN_TOP).def start/$(DESIGN_TOP).odb start/$(DESIGN_TOP).gds
 else
+SIGNOFF_FILES = signoff_summary.txt signoff_report.json signoff_133_summary.txt signoff_133_report.json
 FIX_RELEASE_FILES =
 START_FILES =
 endif
@@ -101,9 +129,8 @@ ifeq ($(RELEASE),1.3)
 	cp $(LAYOUT_DIR)/8_final.odb $(BASE_RELEASE)/start/$(DESIGN_TOP).odb
 	cp $(LAYOUT_DIR)/$(DESIGN_TOP).gds $(BASE_RELEASE)/start/$(DESIGN_TOP).gds
 endif
-	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)/report.json $(BASE_RELEASE)/signoff_report.json
-	python3 scripts/signoff_summary.py $(BASE_RELEASE)/signoff_report.json --name $(DESIGN_TOP) \
-		--judged $(BASE_RELEASE)/$(DESIGN_TOP).def $(BASE_RELEASE)/$(DESIGN_TOP).gds --output $(BASE_RELEASE)/signoff_summary.txt
+	$(call release_signoff,$(BASE_RELEASE),$(DESIGN_TOP),signoff)
+	$(if $(SIGNOFF_133),$(call release_signoff,$(BASE_RELEASE),$(DESIGN_TOP)_133,signoff_133))
 	@$(call check_files,$(BASE_RELEASE_FILES))
 	@echo "base revision complete in $(BASE_RELEASE)"
 
@@ -117,14 +144,14 @@ ifeq ($(RELEASE),1.3)
 endif
 	cp $(ECO_DIR)/8_final.def $(ECO_RELEASE)/$(DESIGN_TOP).def
 	cp $(ECO_DIR)/8_final.odb $(ECO_RELEASE)/$(DESIGN_TOP).odb
-	cp $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco/report.json $(ECO_RELEASE)/signoff_report.json
-	python3 scripts/signoff_summary.py $(ECO_RELEASE)/signoff_report.json --name $(DESIGN_TOP)_eco \
-		--judged $(ECO_RELEASE)/$(DESIGN_TOP).def $(ECO_RELEASE)/$(DESIGN_TOP).gds --output $(ECO_RELEASE)/signoff_summary.txt
+	$(call release_signoff,$(ECO_RELEASE),$(DESIGN_TOP)_eco,signoff)
+	$(if $(SIGNOFF_133),$(call release_signoff,$(ECO_RELEASE),$(DESIGN_TOP)_eco_133,signoff_133))
 	@$(call check_files,$(ECO_RELEASE_FILES))
 	@echo "ECO revision complete in $(ECO_RELEASE)"
 
 # The drc check with the kit's extra rules, which a whole sign-off of this
-# size leaves out, on both revisions one after the other
+# size leaves out, on both revisions one after the other. The 125 MHz
+# configurations serve, since both grades judge the same GDS.
 DRC_EXTRA_DIR ?= $(BUILD_DIR)/drc_extra
 
 .PHONY: drc_extra drc_extra_base drc_extra_eco
@@ -140,10 +167,15 @@ drc_extra_eco: eco_gds
 	$(call drc_extra_run,$(SIGNOFF_ECO_CONFIG),$(DESIGN_TOP)_eco)
 
 # Run one configuration's drc check with the extra rules: $(call drc_extra_run,CONFIG,NAME)
+# Where the setting stands in the file that every configuration includes, that
+# file is copied with it changed, and the configuration's copy includes the copy.
 define drc_extra_run
 	mkdir -p $(DRC_EXTRA_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(DRC_EXTRA_DIR)/$(2).toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(2).toml || { echo "no extra_rules setting in $(1)"; exit 1; }
+	$(if $(SIGNOFF_COMMON),sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_COMMON) > $(DRC_EXTRA_DIR)/$(2).common.toml)
+	sed $(if $(SIGNOFF_COMMON),-e 's#"$(SIGNOFF_COMMON)"#"$(DRC_EXTRA_DIR)/$(2).common.toml"#') \
+		-e 's/^extra_rules = false$$/extra_rules = true/' $(1) > $(DRC_EXTRA_DIR)/$(2).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(2)$(if $(SIGNOFF_COMMON),.common).toml || { echo "no extra_rules setting in $(or $(SIGNOFF_COMMON),$(1))"; exit 1; }
+	$(if $(SIGNOFF_COMMON),grep -qF '"$(DRC_EXTRA_DIR)/$(2).common.toml"' $(DRC_EXTRA_DIR)/$(2).toml || { echo "$(1) does not include $(SIGNOFF_COMMON)"; exit 1; })
 	signoff run $(DRC_EXTRA_DIR)/$(2).toml -D build=$(BUILD_DIR) --only drc --out $(DRC_EXTRA_DIR)/$(2) 2>&1 | tee $(DRC_EXTRA_DIR)/$(2).log
 	grep -q '^PASS  drc' $(DRC_EXTRA_DIR)/$(2).log
 endef

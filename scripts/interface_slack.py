@@ -1,7 +1,8 @@
-# Interface slack of both revisions
+# Interface slack of both revisions at each speed grade
 
 import argparse
 import fnmatch
+import json
 import sys
 
 # Interfaces: name, mode, side of the port (start for inputs, end for outputs), port patterns
@@ -53,43 +54,68 @@ def worst(rows, side, patterns):
     return min(found) if found else None
 
 
+def grade_period(folder):
+    """Return the core period that a sign-off run timed."""
+    path = f"{folder}/report.json"
+    try:
+        with open(path) as handle:
+            return float(json.load(handle)["figures"]["period_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read period_ns from {path} ({error!r})")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Worst slack at each interface of the base and ECO revisions.")
-    parser.add_argument("base", help="output folder of the base revision's sign-off")
-    parser.add_argument("eco", help="output folder of the ECO revision's sign-off")
+    parser = argparse.ArgumentParser(description="Worst slack at each interface of the base and ECO revisions at each grade.")
+    parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("LABEL", "BASE", "ECO"),
+                        help="a speed grade, such as 133, and the sign-off output folders of its base and ECO revisions")
+    parser.add_argument("--output", help="file for the tables, in place of the standard output")
     args = parser.parse_args()
 
-    # Read each revision's timing facts once per mode and check
+    # Read each run's timing facts once per mode and check
     # The facts keep one path per endpoint, so an interface whose endpoints all
     # have a worse path from elsewhere has none; its cell is marked and the run
-    # fails after the table, to be filled from a trace of its own.
+    # fails after the tables, to be filled from a trace of its own.
     cache = {}
-    table = []
+    tables = []
     missing = []
-    for name, mode, side, patterns in INTERFACES:
-        row = [name]
-        for folder in (args.base, args.eco):
-            for check in ("setup", "hold"):
-                key = (folder, mode, check)
-                if key not in cache:
-                    cache[key] = read_slacks(folder, mode, check)
-                value = worst(cache[key], side, patterns)
-                if value is None:
-                    missing.append(f"no {check} path at {name} in {folder} ({mode})")
-                    row.append("not in the timing facts")
-                else:
-                    row.append(f"{value:.3f}")
-        table.append(row)
+    for label, base, eco in args.grade:
+        periods = {folder: grade_period(folder) for folder in (base, eco)}
+        if periods[base] != periods[eco]:
+            fail(f"the {label} MHz runs timed different periods: {periods[base]} ns in {base}, {periods[eco]} ns in {eco}")
+        print(f"interface_slack: {label} MHz grade, clk {periods[base]} ns, from {base} and {eco}", file=sys.stderr)
+        table = []
+        for name, mode, side, patterns in INTERFACES:
+            row = [name]
+            for folder in (base, eco):
+                for check in ("setup", "hold"):
+                    key = (folder, mode, check)
+                    if key not in cache:
+                        cache[key] = read_slacks(folder, mode, check)
+                    value = worst(cache[key], side, patterns)
+                    if value is None:
+                        missing.append(f"no {check} path at {name} in {folder} ({mode})")
+                        row.append("not in the timing facts")
+                    else:
+                        row.append(f"{value:.3f}")
+            table.append(row)
+        tables.append((f"{label} MHz grade, ``clk`` at {periods[base]} ns", table))
 
-    # Print the table
-    print(".. list-table::")
-    print("   :header-rows: 1")
-    print()
+    # Write one table for each grade
+    lines = []
     header = ["interface", "base setup (ns)", "base hold (ns)", "ECO setup (ns)", "ECO hold (ns)"]
-    for row in [header] + table:
-        print(f"   * - {row[0]}")
-        for cell in row[1:]:
-            print(f"     - {cell}")
+    for title, table in tables:
+        lines += [f".. list-table:: {title}", "   :header-rows: 1", ""]
+        for row in [header] + table:
+            lines.append(f"   * - {row[0]}")
+            lines += [f"     - {cell}" for cell in row[1:]]
+        lines.append("")
+    text = "\n".join(lines[:-1]) + "\n"
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(text)
+        print(f"interface_slack: wrote {args.output}", file=sys.stderr)
+    else:
+        sys.stdout.write(text)
     for message in missing:
         print(f"FAIL interface_slack: {message}", file=sys.stderr)
     if missing:

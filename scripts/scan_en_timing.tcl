@@ -100,9 +100,8 @@ puts $out "parasitics $spef"
 puts $out "constraints $sdc"
 puts $out "mean clock arrival at the registers: [join $arrivals {, }]"
 puts $out ""
-puts $out [format "%-6s %-13s %6s %8s %8s %10s  %s" check kind pins reached failing "worst (ns)" "worst pin"]
+puts $out [format "%-6s %-13s %6s %8s %10s  %s" check kind pins reached "worst (ns)" "worst pin"]
 set problems {}
-set failures {}
 foreach delay {max min} {
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
     set slacks {}
@@ -129,12 +128,10 @@ foreach delay {max min} {
             set kind other
         }
         dict lappend reached $kind $name $slack
-        if {$slack < 0} {
-            lappend failures [format "%-6s %+8.3f  %s" $check $slack $name]
-        }
     }
 
     # Report the worst slack of each kind
+    # Sign-off's shift mode judges the slack, so a negative one is only reported here.
     foreach kind [concat $kinds other] {
         set count [expr {$kind eq "other" ? 0 : [dict get $expected $kind]}]
         set pairs [expr {[dict exists $reached $kind] ? [dict get $reached $kind] : {}}]
@@ -145,11 +142,7 @@ foreach delay {max min} {
         if {$kind eq "other" && ![llength $pairs]} continue
         set worst ""
         set worst_pin ""
-        set failing 0
         foreach {name slack} $pairs {
-            if {$slack < 0} {
-                incr failing
-            }
             if {$worst eq "" || $slack < $worst} {
                 set worst $slack
                 set worst_pin $name
@@ -163,7 +156,7 @@ foreach delay {max min} {
             lappend problems "$check: no timed path from scan_en reaches a pin of kind $kind"
             continue
         }
-        set line [format "%-6s %-13s %6d %8d %8d %+10.3f  %s" $check $kind $count $hit $failing $worst $worst_pin]
+        set line [format "%-6s %-13s %6d %8d %+10.3f  %s" $check $kind $count $hit $worst $worst_pin]
         puts $line
         puts $out $line
         if {$hit < $count} {
@@ -180,15 +173,8 @@ foreach delay {max min} {
     }
 }
 
-# Name every failing pin
-puts $out ""
-puts $out "[llength $failures] failing pins"
-foreach line $failures {
-    puts $out "  $line"
-}
 puts $out ""
 close $out
-puts "[llength $failures] failing pins"
 
 # Append the worst path of each kind
 foreach delay {max min} {
