@@ -28,56 +28,9 @@ read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock the two-port macros one level up the tree
-# A macro read is a wire to a register beside the macro, so only the clock can
-# give it room, and the builder hangs each macro clock pin on a leaf buffer of
-# its own. Each pin therefore moves to the net that feeds its leaf buffer, where
-# that net has room under the fanout limit of 8, and a driver weaker than
-# sg13g2_buf_8 is sized up to it. A leaf buffer left without a load is removed.
-# The macro inputs, launched on the falling edge, have about 2 ns to spare.
-# It changes base layers, so it is off for release 1.2's masks and waits for
-# the next full mask set (MACRO_CLOCK_UP=1).
-if {[env_or MACRO_CLOCK_UP 0]} {
-    set block [ord::get_db_block]
-    set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[string match RM_IHPSG13_2P_* [[$inst getMaster] getName]]} {
-            lappend macros $inst
-        }
-    }
-    set moved_pins 0
-    set removed_buffers 0
-    foreach inst $macros {
-        foreach pin_name {A_CLK B_CLK} {
-            set pin [$inst findITerm $pin_name]
-            set leaf [$pin getNet]
-            set driver [$leaf getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set buffer [$driver getInst]
-            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-            set parent [[$buffer findITerm A] getNet]
-            set parent_driver [$parent getFirstOutput]
-            if {$parent_driver eq "NULL"} continue
-            if {[llength [$parent getITerms]] - 1 >= 8} continue
-            set parent_buffer [$parent_driver getInst]
-            if {[regexp {^sg13g2_buf_([124])$} [[$parent_buffer getMaster] getName]]} {
-                $parent_buffer swapMaster $strong_buffer
-            }
-            $pin disconnect
-            $pin connect $parent
-            incr moved_pins
-
-            # Remove the leaf buffer once it drives nothing
-            if {[llength [$leaf getITerms]] == 1} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $leaf
-                incr removed_buffers
-            }
-        }
-    }
-    puts "macro clock pins moved up: $moved_pins of 44, leaf buffers removed: $removed_buffers"
-    estimate_parasitics -placement
+# Clock the read ports of the two-port macros early
+if {[env_or MACRO_READ_LEAD ""] ne ""} {
+    source flow/macro_clocks.tcl
 }
 
 # Repair setup, then hold at the fast corner

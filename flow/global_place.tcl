@@ -16,6 +16,9 @@ source flow/slice_regions.tcl
 global_placement -skip_io -density $density
 source flow/pins.tcl
 
+# Keep the sample input beside its pins
+source flow/unit_regions.tcl
+
 # Stitch the scan chains by place
 source flow/scan_stitch.tcl
 

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 
-open_step 7_route 1
+open_step [env_or REPAIR_FROM 7_route] 1
 
 # Extract with the slow corner's capacitance
 # Sign-off times setup with 12% more wire capacitance than the nominal rules give.

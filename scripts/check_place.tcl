@@ -202,7 +202,8 @@ foreach port [$block getBTerms] {
     set side [side_of $x $y]
     incr counted
     switch -glob $name {
-        clk - rst_n { set ok [expr {$side eq "bottom" && $x < $core_left + 60}] }
+        clk { set ok [expr {$side eq "bottom" && $x > $array_west && $x < $array_east}] }
+        rst_n { set ok [expr {$side eq "bottom" && $x < $core_left + 60}] }
         test_mode - scan_en - scan_in* - scan_out* { set ok [expr {$side eq "bottom" && $x < $array_west}] }
         smp_* { set ok [expr {$side eq "left" && abs($y - $middle) < 0.2 * $core_height}] }
         mom_* { set ok [expr {$side eq "right" && $y > $middle}] }
@@ -380,13 +381,20 @@ while {[llength $nets]} {
 }
 check scan_enable [expr {$enable_faults == 0 && $widest <= 8}] "$enable_faults scan flops off scan_en, widest net of its tree drives $widest pins"
 
-# Hold each accumulator slice's cells to its region beside the macro pins
+# Hold each slice's and history unit's cells to its region beside the macro pins
 set region_faults {}
 set held 0
-for {set slice 0} {$slice < 16} {incr slice} {
-    set region [$block findRegion slice_$slice]
+set units {}
+for {set index 0} {$index < 16} {incr index} {
+    lappend units slice_$index
+}
+for {set index 0} {$index < 6} {incr index} {
+    lappend units history_$index
+}
+foreach unit $units {
+    set region [$block findRegion $unit]
     if {$region eq "NULL"} {
-        lappend region_faults "no region slice_$slice"
+        lappend region_faults "no region $unit"
         continue
     }
     set boxes [$region getBoundaries]
@@ -402,16 +410,16 @@ for {set slice 0} {$slice < 16} {incr slice} {
                 }
             }
             if {!$inside} {
-                lappend region_faults "[$inst getName] outside slice_$slice"
+                lappend region_faults "[$inst getName] outside $unit"
             }
         }
     }
     if {$members == 0} {
-        lappend region_faults "slice_$slice holds no cells"
+        lappend region_faults "$unit holds no cells"
     }
     incr held $members
 }
-check slice_regions [expr {![llength $region_faults]}] [expr {[llength $region_faults] ? "[llength $region_faults] faults, such as [join [lrange $region_faults 0 4] {; }]" : "16 regions hold all $held of their cells"}]
+check unit_regions [expr {![llength $region_faults]}] [expr {[llength $region_faults] ? "[llength $region_faults] faults, such as [join [lrange $region_faults 0 4] {; }]" : "[llength $units] regions hold all $held of their cells"}]
 
 if {$failures} {
     puts "placement check: $failures failed"
