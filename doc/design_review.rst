@@ -21,7 +21,10 @@ the fixed layouts. A reading of release 2.0's plan (the clock tree top with
 the macro pins, the ``scan_en`` tree and its constraints, the spares and the
 grid), from the specification, the requirements and the plan alone, added
 rows J1 to J8. Each was then checked on release 2.0's layouts and
-constraints.
+constraints. One reviewer who got only the specification, the requirements
+and the plan of release 2.1 (one layout closed at 7.5 ns and signed off at
+125 and 133 MHz) added rows K1 to K13, which the section Release 2.1 below
+gives with the fix as it was made.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +535,182 @@ constraints.
        corner it counts from that corner's own arrival.
      - sign-off's shift hold at the fast corner, ``clocks`` (port budgets
        from the mean arrival)
+
+Release 2.1
+-----------
+
+The plan that the reviewer read closed one layout at 7.5 ns with the
+sample input in a region of its own, the moment engine in a channel of the
+array, the core reset synchronizer moved to the centre of its registers
+with a reset tree of its own, and repair free to remove buffers everywhere
+but in the ``scan_en`` and reset trees. The engine region, the reset move
+and tree, and the buffer rule were withdrawn after trials, as the rows
+below and the specification's sections Floorplan, Clock tree and Scan
+enable say. No RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - In the plan the layout read only the base revision's 133 MHz budgets
+       (``smp_*`` 3.375 ns), while the ECO revision keeps the base's cells
+       on the sample stream and has 4.125 ns outside the block. The
+       ``smp_valid`` to ``smp_ready`` path, at about 3.3 ns in release 2.0's
+       ECO revision, has 3.885 ns in such a layout and 3.135 ns in the ECO,
+       a miss that spare cells cannot recover.
+     - high
+     - The layout's constraints (``constraints/nzega_meu_layout_func.sdc``)
+       take the sample stream at the ECO revision's 55% (4.125 ns at
+       7.5 ns), the tighter of the two revisions, and the moment stream at
+       the base revision's 40% (3.0 ns), since the ECO builds the moment
+       wires again.
+     - sign-off of the ECO revision at 125 and 133 MHz
+       (``signoff/nzega_meu_eco.toml``, ``signoff/nzega_meu_eco_133.toml``);
+       ``make interface_slack``
+   * - K2
+     - The 133 MHz budgets are shares of the period, and the ECO's limits
+       of that grade are generated, while a neighbour's clock-to-output and
+       wire do not shrink with the period. If the chip keeps 4.4 ns on
+       ``smp_*`` at 133 MHz, the ECO revision has 2.86 ns for a path of
+       about 3.3 ns, which the share-based constraints (4.125 ns) pass.
+     - medium
+     - None in the design. The locked 133 MHz limits give the stream
+       budgets as shares of the period, and the specification's grade
+       keeps those shares. The ECO's limits of each grade are written from
+       the locked limits of that grade, and ``integration.rst`` gives every
+       budget of both grades in ns.
+     - ``make check_eco_limits`` in ``make signoff`` and ``make ci``; the
+       ``sdc`` check of each of the four sign-offs
+   * - K3
+     - The plan counts 6.88 ns for a derated clock-to-``A_DOUT``, while the
+       specification gives a read of up to 7.03 ns with the derate, which
+       leaves 7.5 - 7.03 - 0.24 - 0.32 = -0.09 ns before any wire. Every
+       read at 133 MHz then rests on its clock lead, and the read pipeline
+       that the specification fixes rules out a change in the RTL.
+     - high
+     - Each macro's read registers hang on leaves behind the macro's own
+       read clock driver, so they are clocked one leaf stage (about 0.22
+       to 0.28 ns) after the macro by construction. On the routed layout
+       ``flow/clock_trim.tcl`` moves each driver's input to the net that
+       puts its read registers 0.08 ns under the latest of the other
+       sinks. The specification now derives the read at both periods.
+     - sign-off's ``slack`` at both grades in both revisions, setup at the
+       slow corner with the derates, which takes every read of the 22
+       two-port wrappers
+   * - K4
+     - Each ``A_CLK`` about 0.27 ns ahead of the registers' median arrival
+       breaks the 0.6 ns skew limit when the registers span 2.40 to 2.80 ns
+       (``A_CLK`` at 2.18 ns, skew 0.62 ns), and the median is not the
+       register that captures the read.
+     - medium
+     - The read is captured by registers behind the macro's own driver, so
+       the lead no longer counts from the median. The routed trim sets each
+       group against the latest of the other sinks, which holds the skew
+       over every sink to the lead and the spread of the groups. The
+       working build has 0.545 ns of skew over every sink, within the limit
+       and over the 0.5 ns target.
+     - ``make check_clock_tree`` over every sink, the ``A_CLK`` pins
+       included, at both corners; sign-off's ``clocks`` at both grades
+   * - K5
+     - Each new read clock driver adds a load to a balanced tree net, is
+       sized by arrival alone and can drive a long wire to the macro with
+       a slow edge.
+     - low
+     - None in the flow. The drivers are chosen from ``sg13g2_buf_4``,
+       ``sg13g2_buf_8`` and ``sg13g2_buf_16``, on nets near the pin where
+       one serves, and sign-off's electrical check takes the clock slew at
+       every pin, the read drivers and ``A_CLK`` pins included.
+     - sign-off's ``electrical`` and ``clocks`` at both grades
+   * - K6
+     - The synchronized core reset release, from the synchronizer's second
+       stage to about 1,170 ``RESET_B`` pins, is bounded by the one-period
+       maximum delay with no hold check, which hides the clock skew and
+       drops the removal check. A second stage clocked at 2.8 ns and a
+       register near the clock pin at 2.3 ns give a recovery slack of
+       -0.44 ns that the exception passes.
+     - high (not met)
+     - None needed in the constraints. The one-period bound applies from
+       the reset pins alone. The release from ``u_rst_core`` is a register
+       path in ``clk`` and is timed for recovery and removal with
+       propagated clocks, in the layout as in sign-off. The plan's reset
+       tree was withdrawn (row K7).
+     - sign-off's ``slack`` (recovery and removal) at both corners and
+       grades
+   * - K7
+     - Moved to the centre of its registers, the synchronizer would land
+       on the abutment of macro rows R4 and R5, and legalization could put
+       its two stages on opposite sides of the macros, over 400 um apart.
+     - medium
+     - The move and the reset tree were withdrawn. A balanced reset tree
+       of fan-out 8 from the synchronizer's corner missed recovery by
+       0.89 ns at placement. With the synchronizer at the centre it met
+       there (+0.80 ns), but repair on global routes then made no progress
+       in 25 minutes. The synchronizer is left to placement as in release
+       2.0.
+     - none needed, since the move was not made
+   * - K8
+     - The engine in the array's centre channel does not fit. Its
+       vectoring stages alone take 0.13 to 0.17 mm2, more than the free
+       area of a channel over columns 2 and 3 (about 0.134 mm2 after the
+       slice regions).
+     - medium
+     - The engine keeps no region and stays where placement puts it along
+       the channels. The specification gives the reason.
+     - sign-off's ``slack`` at both grades; ``make route_usage``
+   * - K9
+     - An inclusive region over the sample input's registers and their
+       whole fan-in pulls the parking guard's compare and other logic from
+       across the die to the west edge.
+     - low
+     - The region holds the port side alone: the gates from the ``smp_*``
+       inputs to the first registers, those registers and the cone of
+       ``smp_ready`` (206 registers and 283 gates, 77.8 x 399.2 um). A
+       first version over the whole fan-in pulled the core reset's bypass
+       multiplexer and configuration logic west, and the reset recovery
+       missed by 3.0 ns at placement.
+     - sign-off's ``slack`` at both grades in both revisions;
+       ``make trace_ports``
+   * - K10
+     - Drivers of the ``scan_en`` and reset trees marked dont-touch block
+       the sizing that the ``scan_en`` tree relies on, and repeaters that
+       repair adds later are not marked and can be stripped.
+     - medium
+     - The dont-touch rule was withdrawn. With only the ``scan_en`` tree's
+       drivers kept, repair stripped the core reset's distribution and the
+       release missed recovery by 0.92 ns at placement. ``KEEP_BUFFERS``
+       stays as in release 2.0, so repair still sizes every driver and
+       removes no buffer. The rule stays an open item.
+     - ``make scan_en_timing``; ``make scan_shift`` through all 16 chains;
+       sign-off's ``electrical`` and shift-mode ``slack``
+   * - K11
+     - "Any short path is fixed in the RTL" has no limits, while the
+       specification fixes several pipeline depths, and an RTL change also
+       invalidates the ECO script and its proof.
+     - medium
+     - None needed. No RTL was changed in release 2.1.
+     - ``make equiv`` and ``make equiv_eco`` (routed netlists equal to
+       revision 2); sign-off's testbench and ``gatesim``
+   * - K12
+     - Closing at 7.5 ns with slack of zero or more does not give the
+       125 MHz targets on every path group. A base sample path at
+       +0.02 ns at 133 MHz gives +0.295 ns at 125 MHz, short of +0.30 ns.
+     - low
+     - The 125 MHz grade is signed off on the same layout in both
+       revisions.
+     - sign-off at 125 MHz (``signoff/nzega_meu.toml``,
+       ``signoff/nzega_meu_eco.toml``); ``make interface_slack``
+   * - K13
+     - With ``test_mode`` free in the layout, ``hresetn``'s bypass into
+       ``clk`` would fall under the one-period crossing bound and show a
+       false violation.
+     - low
+     - None in the layout's constraints. ``hresetn`` keeps its functional
+       bound of one core period from the pin, and sign-off's shift mode,
+       with ``test_mode`` at 1, times its path through the bypass.
+     - sign-off's shift-mode ``slack`` and ``constrained`` at both grades

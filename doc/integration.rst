@@ -13,15 +13,19 @@ larger budgets outside the block. You choose the revision that fits the
 placement of the block's neighbours on the chip. ``eco.rst`` describes how
 the ECO revision is made from the base one.
 
-Release 2.0 is a new mask set of revision 2 of the function, in both
-revisions. Software tells the functions apart by the low byte of ID, 0x31
-for revision 1 (release 1.2) and 0x32 for revision 2 (releases 1.3 and
-2.0). With revision 2, V is positive for a target moving toward the radar
-and lies in -32767 .. 32767, and a gate whose V power is at or below its
-noise fails the phase test (``specification.rst``, section Mask
-revisions). Release 2.0's netlist, timing views and layout differ from
-release 1.3's, so take the hand-off views of the release that you build
-with.
+Release 2.1 is a new mask set of revision 2 of the function, in both
+revisions, with the same logic as release 2.0. It is one layout, signed off
+at two speed grades: 125 MHz (``clk`` at 8.0 ns) and 133 MHz (``clk`` at
+7.5 ns). ``hclk`` stays at 50 MHz and scan shift at 25 MHz in both grades.
+Apart from ``clk``, which has moved to the middle of the south edge, the
+pins are those of release 2.0. Software tells the functions apart by the
+low byte of ID, 0x31 for revision 1 (release 1.2) and 0x32 for revision 2
+(releases 1.3, 2.0 and 2.1). With revision 2, V is positive for a target
+moving toward the radar and lies in -32767 .. 32767, and a gate whose V
+power is at or below its noise fails the phase test (``specification.rst``,
+section Mask revisions). Each release's netlist, timing views and layout
+differ from those of the release before, so take the hand-off views of the
+release that you build with.
 
 Outline and pins
 ----------------
@@ -47,7 +51,10 @@ Outline and pins
    * - pins
      - edge
      - span (um from the die's southwest corner)
-   * - ``clk``, ``rst_n``
+   * - ``clk``
+     - south, in the 70 um gap between macro columns 2 and 3
+     - x 1955.5 (centre)
+   * - ``rst_n``
      - south, at the west corner
      - x 57 to 60
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -93,13 +100,17 @@ TopMetal2.
 Clocks and resets
 -----------------
 
-``clk`` (125 MHz) and ``hclk`` (50 MHz) are asynchronous to each other.
-Drive each with a cell no weaker than ``sg13g2_buf_8``. The insertion delay
-from ``clk`` to the registers and macro clock pins lies between 2.29 and
-2.87 ns at the slow corner and between 1.01 and 1.27 ns at the fast corner
-(run ``release_2.0``), so
-a chip clock tree that balances this block against others must allow for
-it. The Liberty views carry these latencies.
+``clk`` (125 MHz, or 133 MHz in the 133 MHz grade) and ``hclk`` (50 MHz)
+are asynchronous to each other. Drive each with a cell no weaker than
+``sg13g2_buf_8``. The ``clk`` pin stands in the middle of the south edge
+(x = 1955.5 um), so route the chip's clock to that point. The insertion
+delay from ``clk`` to the registers and macro clock pins lies between 2.29
+and 2.87 ns at the slow corner and between 1.01 and 1.27 ns at the fast
+corner (run ``release_2.0``), so a chip clock tree that balances this block
+against others must allow for it. These spans are release 2.0's, with the
+pin at the southwest corner, and will be replaced by those of release 2.1's
+release run. The Liberty views carry the latencies of the release that you
+build with.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
 released synchronously to ``hclk``, as AHB-Lite requires. Each reset must be
 held low for at least 80 ns.
@@ -109,24 +120,39 @@ Port timing
 
 Port budgets count from the mean clock arrival at the block's registers. Each
 budget is the time that the chip may take outside the block, in each
-direction, and a ready signal takes the budget of its own stream.
+direction, and a ready signal takes the budget of its own stream. The
+stream budgets are a share of the core period (45% and 40% in the base
+revision, 55% and 45% in the ECO revision), so they are smaller in the
+133 MHz grade. All figures are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
-     - period (ns)
-     - base revision (ns)
-     - ECO revision (ns)
+     - period, 125 MHz
+     - base, 125 MHz
+     - ECO, 125 MHz
+     - period, 133 MHz
+     - base, 133 MHz
+     - ECO, 133 MHz
    * - sample stream (``smp_*``)
-     - 8
+     - 8.0
      - 3.6
      - 4.4
+     - 7.5
+     - 3.375
+     - 4.125
    * - moment stream (``mom_*``)
-     - 8
+     - 8.0
      - 3.2
      - 3.6
+     - 7.5
+     - 3.0
+     - 3.375
    * - AHB-Lite
+     - 20
+     - 8.0
+     - 8.0
      - 20
      - 8.0
      - 8.0
@@ -134,6 +160,13 @@ direction, and a ready signal takes the budget of its own stream.
      - 40
      - 8.0
      - 8.0
+     - 40
+     - 8.0
+     - 8.0
+
+One layout serves both grades. It is closed at 7.5 ns with the sample
+stream at the ECO revision's 4.125 ns, the tighter of the two revisions,
+because the ECO changes no cell on that stream.
 
 Test
 ----
@@ -158,12 +191,14 @@ register's ``SCE`` at the fast corner (``make scan_en_timing`` in run
 ``release_2.0``), so in practice a change between 0.5 ns before and
 14.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
 the narrower window of 0.1 to 5.7 ns, since its tree was never timed
-(``runs/scan_en_timing.rst``).
+(``runs/scan_en_timing.rst``). The arrivals, margins and window in this
+paragraph are release 2.0's and will be replaced by release 2.1's from its
+release run. The budget of 0.0 to 8.0 ns is the same in both grades.
 
 Release 1.3's velocity stage, from ``v0_q`` to ``v1_q``, is a multicycle
 path of 2 cycles (``eco/constraints/nzega_meu_velocity.sdc``), so an
-at-speed capture on release 1.3 would have to mask ``v1_q``. Release 2.0
-times it in one cycle.
+at-speed capture on release 1.3 would have to mask ``v1_q``. Releases 2.0
+and 2.1 time it in one cycle.
 
 The memory wrappers force the macro enables low through logic while
 ``scan_en`` is 1. The request flags and the address and data registers of
@@ -220,8 +255,13 @@ Deliverables
 ``make handoff`` builds the views of the base revision in
 ``build/handoff/``: the GDS, an abstract LEF, Liberty timing views at the
 slow, typical and fast corners, the routed netlist, the SPEF of each corner
-and the constraints of both modes. ``make handoff_eco`` builds the same set
-for the ECO revision in ``build/handoff_eco/``, from the ECO's routed
+and the constraints of both modes. In release 2.1 the functional
+constraints of the views are those of the 133 MHz grade, at which the
+layout is closed. The 125 MHz grade differs from them only in the period
+of ``clk``, the stream budgets (Port timing) and the bound of one core
+period on the resets and the crossings between the clocks, which is 8.0 ns
+there (``constraints/nzega_meu_func.sdc``). ``make handoff_eco`` builds the
+same set for the ECO revision in ``build/handoff_eco/``, from the ECO's routed
 database and the constraints in ``eco/constraints/``. ``make`` builds both.
 Each Liberty view is written in a session with only its own corner loaded.
 The SPEF files come from the final extraction, made with the extractor and
@@ -235,7 +275,8 @@ over the whole die apart from the pins.
 
 ``make signoff`` ends by collecting each revision into a folder of its own,
 ``build/release/base/`` and ``build/release/eco/``, and fails if any file is
-missing or empty. The views keep the same names in both folders, because
+missing or empty. In release 2.1 each folder holds the revision's sign-off at
+both grades. The views keep the same names in both folders, because
 both revisions are the one cell ``nzega_meu``.
 
 .. list-table::
@@ -274,10 +315,18 @@ both revisions are the one cell ``nzega_meu``.
      - yes
      - yes
    * - ``signoff_report.json``
-     - whole report of the revision's sign-off run
+     - whole report of the revision's sign-off run at 125 MHz
      - yes
      - yes
    * - ``signoff_summary.txt``
+     - verdict, result of each check and the main figures of that run
+     - yes
+     - yes
+   * - ``signoff_133_report.json``
+     - whole report of the revision's sign-off run at 133 MHz
+     - yes
+     - yes
+   * - ``signoff_133_summary.txt``
      - verdict, result of each check and the main figures of that run
      - yes
      - yes
@@ -295,6 +344,6 @@ Release 1.3's folders also hold the fix's script and cell list
 (``fix.tcl``, ``fix_cells.txt``) and, in the base folder, release 1.2's
 base layout in ``start/``, from which the fix starts.
 
-The summary is written by ``scripts/signoff_summary.py``. It fails unless
+Each summary is written by ``scripts/signoff_summary.py``. It fails unless
 the report is of a whole run with the verdict PASS or OPEN, and unless the
 released DEF and GDS are byte for byte the files that the run judged.

@@ -7,7 +7,8 @@ and vertical (V) channels over a dwell of M pulses and G range gates, turns
 each gate's sums into reflectivity, differential reflectivity, correlation
 coefficient, radial velocity and spectrum width, filters the differential
 phase along the radial and sends one 128-bit record per gate. It is one
-hardened level, ``nzega_meu``, in IHP SG13G2 at 125 MHz.
+hardened level, ``nzega_meu``, in IHP SG13G2 at 125 MHz, and at 133 MHz in
+its faster speed grade.
 
 This page is normative for everything that can be seen at the ports. The
 register map and the port timing are in ``interface.rst``. Internal pipeline
@@ -541,8 +542,9 @@ reset.
 Clocks and resets
 -----------------
 
-The core clock ``clk`` runs at 125 MHz and the fabric clock ``hclk`` at 50
-MHz. The two are asynchronous. Every signal that crosses passes a two-stage
+The core clock ``clk`` runs at 125 MHz or, in the 133 MHz grade, at
+133 MHz. The fabric clock ``hclk`` runs at 50 MHz in both grades. The two
+are asynchronous. Every signal that crosses passes a two-stage
 synchronizer (request, acknowledge, and the foreign reset), and held data is
 taken only after its request has been synchronized.
 
@@ -590,6 +592,88 @@ request, ``smp_ready`` then rises by the fifth ``clk`` edge. ``test_mode``
 changes only while both resets are low, or two clock edges or more after
 they rose. Every control output is known from the moment both resets are
 low.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades, which differ only in the period of
+``clk`` and in the stream budgets that follow from it. The functional
+constraints are one body (``constraints/nzega_meu_func_grade.sdc``), read by
+a short file per grade that sets the core period and the share of it that
+each stream takes outside the block. Scan shift runs at 25 MHz (40 ns on
+both clocks) in both grades, with one set of shift constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 125 MHz grade
+     - 133 MHz grade
+   * - ``clk`` period
+     - 8.0 ns
+     - 7.5 ns
+   * - ``hclk`` period
+     - 20 ns
+     - 20 ns
+   * - uncertainty
+     - 0.24 ns setup, 0.05 ns hold
+     - the same
+   * - derates
+     - 0.95 early and 1.05 late
+     - the same
+   * - corners
+     - setup at the slow corner, hold at the fast corner
+     - the same
+   * - sample stream, base revision (45%)
+     - 3.6 ns
+     - 3.375 ns
+   * - sample stream, ECO revision (55%)
+     - 4.4 ns
+     - 4.125 ns
+   * - moment stream, base revision (40%)
+     - 3.2 ns
+     - 3.0 ns
+   * - moment stream, ECO revision (45%)
+     - 3.6 ns
+     - 3.375 ns
+   * - AHB-Lite
+     - 8 ns of 20 ns
+     - 8 ns of 20 ns
+   * - resets and crossings between ``clk`` and ``hclk``
+     - 8.0 ns, no hold check
+     - 7.5 ns, no hold check
+   * - clock insertion delay, slow corner
+     - at most 3.0 ns (target 2.6 ns)
+     - the same
+   * - clock skew over every sink, slow corner
+     - at most 0.6 ns (target 0.5 ns)
+     - the same
+   * - power on the workload
+     - at most 147 mW
+     - at most 157 mW
+   * - functional constraints (base, ECO)
+     - ``constraints/nzega_meu_func.sdc``,
+       ``eco/constraints/nzega_meu_func.sdc``
+     - ``constraints/nzega_meu_133_func.sdc``,
+       ``eco/constraints/nzega_meu_133_func.sdc``
+   * - sign-off configurations (base, ECO)
+     - ``signoff/nzega_meu.toml``, ``signoff/nzega_meu_eco.toml``
+     - ``signoff/nzega_meu_133.toml``, ``signoff/nzega_meu_eco_133.toml``
+
+The stream budgets are shares of the core period, as the locked limits of
+the 133 MHz grade give them, so a budget in ns is smaller at 133 MHz. The
+157 mW goal is release 2.0's 146.36 mW scaled to 7.5 ns, plus 0.5%. Both
+goals lie within the project's 162 mW. The four sign-off configurations
+share ``signoff/nzega_meu.common.toml``, and the ECO's limits of each grade
+are written from the locked limits of that grade.
+
+The layout is closed once, at 7.5 ns, against
+``constraints/nzega_meu_layout_func.sdc``. Its sample stream takes the ECO
+revision's 55% (4.125 ns), the tighter of the two revisions, because the
+ECO changes no cell on that stream and the base layout must already meet
+it. Its moment stream takes the base revision's 40% (3.0 ns), since the ECO
+builds the moment wires again. The 125 MHz grade's sign-off judges the
+same layout.
 
 Sizing
 ------
@@ -766,11 +850,44 @@ northeast corner. Column 1 holds the history in R1 to R3 and R6 to R8,
 column 2 the lag-0 and lag-1 sums and column 3 the lag-2 and lag-3 sums,
 which are also the parking sets.
 
+The core clock pin ``clk`` is placed on the south edge in the 70 um gap
+between columns 2 and 3, centred at x = 1955.5 um from the die's southwest
+corner, on Metal2. A tree that starts under the middle of the die has about
+0.4 ns less insertion delay than one that starts at a corner. On the same
+flow the latest sink came at 2.77 ns with the pin at the southwest corner,
+where it stood through release 2.0, and at 2.34 to 2.45 ns with the pin in
+the gap. ``rst_n`` stays at the southwest corner, and every other pin keeps
+its edge and place rule (``integration.rst``). The placement check
+(``scripts/check_place.tcl``) fails unless ``clk`` is on the south edge
+within the span of the macro array.
+
 Each accumulator slice is placed in a region of the channel that its
 macro's pins face, as wide as the macro and 40 um deep. The region holds the
 slice's registers and the adder that forms its final sum and write data, so
-that adder never straddles a macro row. About 490 cells fill each region to
-about half.
+that adder never straddles a macro row. About 490 cells fill each slice's
+region to about half. From release 2.1 each history unit (``g_hist[0]`` to
+``g_hist[5]``) has a region of the same size in front of its macro's pins.
+Left free, the history units' read registers stood far enough from their
+macros that repair buffered the read data, and 30 read data nets of the
+history macros had a buffer of up to 0.105 ns in the read path.
+
+The port side of the sample input is held in an inclusive region at its
+pins on the west edge, 77.8 x 399.2 um, sized for half density
+(``flow/unit_regions.tcl``). It contains the gates from the ``smp_*``
+inputs to the data pins of the first registers, those registers, and the
+cone of ``smp_ready``, which came to 206 registers and 283 gates. Left
+free, placement split the sample FIFO between its pins and the array's
+centre channel. A first version of the region took every gate in the fan-in
+of every ``u_sample`` register. That pulled the core reset's bypass
+multiplexer and the configuration logic to the west edge as well, and the
+reset recovery then missed by 3.0 ns at placement, so the region holds the
+port side alone.
+
+The moment engine has no region. Its vectoring stages alone hold about
+3,000 flip-flops plus their adders (0.13 to 0.17 mm2). That is more than
+the free area of a channel over columns 2 and 3, which is about 0.134 mm2
+once the slice regions are taken. The engine therefore stays where
+placement puts it along the channels.
 
 Spare cells stand in islands over every standard-cell area, so that a
 logic change after the masks are made costs metal and via layers alone. A
@@ -819,58 +936,114 @@ placement by the same rules. Because revision 2 is in its base logic, no
 spare is used by a fix, and the islands around the engine's velocity and
 phase registers, which release 1.3's fix drained, are full again.
 
-Every macro read ends in a register within 30 um of the macro's pins. At
-the slow corner a read takes up to 7.03 ns with the 5% derate, which with
-0.24 ns of uncertainty and 0.32 ns of setup leaves about 0.4 ns for wire and
-skew. The macro inputs are launched on the falling edge, which leaves about
-3 ns of hold margin against the macros' 1.03 ns requirement and about 2 ns
-of setup margin.
+Every macro read ends in a register within 30 um of the macro's pins. The
+two-port macro's clock-to-``A_DOUT`` is 6.56 ns at the slow corner (6.88 ns
+with the 5% derate), and a read takes up to 7.03 ns with the derate. With
+0.24 ns of uncertainty and 0.32 ns of setup, this leaves about 0.4 ns for
+wire and skew at 8.0 ns. At 7.5 ns they come to -0.09 ns before any wire or
+skew. Every read at 7.5 ns therefore needs the clock lead that the derived
+read clocks give, in which the read registers are clocked one leaf stage
+after their macro's read clock (Clock tree). The macro inputs are launched on the
+falling edge, which leaves about 3 ns of hold margin against the macros'
+1.03 ns requirement and about 2 ns of setup margin at 8.0 ns, of which the
+shorter half period at 7.5 ns takes 0.25 ns.
 
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters at the southwest corner and reaches about 20,000
-registers, the 44 clock pins of the two-port macros, the two phase buffers
-and the clock gates, nearly all registers behind a gate. The tree is built
-from ``sg13g2_buf_16`` down to ``sg13g2_buf_2`` with clusters of at most 8
-sinks within 100 um, because the library limits fanout to 8, and it routes
-on Metal4 to TopMetal1. The tree builder grows it from the pin, with each
-clock gate as the root of its bank's subtree, and balances the macro clock
-pins with the registers, which a later step shifts (below). The insertion delay target is 2.6 ns and the skew
-target 0.5 ns at the slow corner, within the limits of 3.0 and 0.6 ns.
+The core clock enters on the south edge between columns 2 and 3 and reaches
+about 20,000 registers, the 44 clock pins of the two-port macros, the two
+phase buffers and the clock gates, nearly all registers behind a gate. The
+insertion delay target is 2.6 ns and the skew target 0.5 ns, within the
+limits of 3.0 and 0.6 ns. The clock tree check (``make check_clock_tree``)
+holds the tree to them over every sink at the slow corner, without
+derates.
 
-With the gates the tree needs one to three more levels. The builder aims at
-0.08 ns of slew at the registers, sharper than the library asks, which took
-the gated tree from 17 levels and a latest sink at 3.096 ns to 14 levels
-and 2.786 ns after routing. Release 1.2 therefore misses the 2.6 ns target
-by 0.186 ns at its latest sink, with a mean of 2.557 ns, and meets the
-limit. Its skew is 0.395 ns.
+The tree builder grows the tree from the pin against the functional
+constraints alone (``constraints/nzega_meu_tree.sdc``), with each clock gate
+as the root of its bank's subtree. It uses ``sg13g2_buf_16`` down to
+``sg13g2_buf_2`` with clusters of at most 8 sinks within 100 um, because the
+library limits fanout to 8, routes on Metal4 to TopMetal1, aims at 0.08 ns
+of slew at the registers and is bounded to 0.4 ns of skew.
 
-The builder hangs each two-port macro's clock pin on a leaf buffer of its
-own, so a macro read and its register part near the root and the derates of
-both branches fall on the read. After the tree is built, each macro clock
-pin therefore moves to the net that feeds its leaf buffer, within the fanout
-limit of 8, and a driver weaker than ``sg13g2_buf_8`` is sized up to it. A
-leaf buffer left without a load is removed. The macros then come one level
-before their read registers, which gives a read the time of one buffer
-stage. On release 1.2's netlist this gave a latest sink at 2.757 ns, skew
-of 0.431 ns and setup slack of +0.343 ns (run ``clean_macro_clock_up``).
-Releases 1.2 and 1.3 do not have it; from release 2.0 it is the flow's
-default (``MACRO_CLOCK_UP=1``). In release 2.0 the builder works against
-the functional constraints alone, since the scan pins' shift budgets drew
-it into 0.46 ns of skew, and its tree left room to move 18 of the 44 pins.
-That gave a latest sink at 2.872 ns and 0.586 ns of skew over every sink,
-and setup slack of +0.261 ns (run ``release_2.0``). A pin stays on its leaf where the parent net
-has no room, and the macro inputs, launched on the falling edge, keep about
-2 ns of setup margin when their clock comes one stage earlier.
+A macro read leaves no room for the spread of that tree at 7.5 ns
+(Floorplan), so the read side of each two-port macro then gets a clock of
+its own (``flow/macro_clocks.tcl``). Each of the 22 read clock pins
+(``A_CLK``) gets a driver beside the pin. The driver is fed from the tree
+net on the pin's branch that puts the pin about 0.30 ns ahead of the
+registers' median arrival at the placement estimate, found by trying the
+nets near the pin with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``. The macro's 32 read registers (``rd_data``) are moved
+onto leaves of ``sg13g2_buf_2``, up to 8 registers each, which the same
+driver drives. The read registers are therefore clocked one leaf stage
+(about 0.22 to 0.28 ns) after the macro's read clock by construction. This
+gives every read its clock lead, wherever the builder would have put the
+registers in the tree's spread. The read registers' own paths into the
+slice's adder keep over 0.5 ns. The write clock pins (``B_CLK``) stay on the
+builder's leaves, because the write data is launched on the falling edge
+and would lose what the read gains.
 
-A designed top, a trunk of ``sg13g2_buf_16`` from the pin to 16 taps with
-the gates hung on it and the builder below (``CLOCK_TOP=designed``,
-``flow/clock_top.tcl``), was compared with the builder's tree on the same
-placed netlists (``runs/clock_top.rst``). It cut the levels from 14 to 9 on
-the netlist of release 1.1 but took 54% more clock power, and on the gated
-netlist it failed on the gates behind the engine's own gate. The builder's
-tree is therefore kept.
+The drivers are placed on estimates. On the routed layout,
+``flow/clock_trim.tcl`` extracts as sign-off does and moves each read
+driver's input, in up to three rounds, to the free clock net near it that
+puts its read registers 0.08 ns under the latest of the other sinks. A free
+net is one behind buffers alone, never behind a clock gate or another read
+driver. The routed repair then starts from the trimmed layout and repairs
+hold around the moved clocks.
+
+The working build of release 2.1 gave the following figures. The clock
+figures are at each corner without derates, as the clock tree check takes
+them. The slack is that of sign-off's slack check (``signoff --only
+slack``) at 133 MHz on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - working build
+     - limit (target)
+   * - latest sink, slow corner
+     - 2.451 ns
+     - 3.0 ns (2.6 ns), both met
+   * - skew over every sink, slow corner
+     - 0.545 ns
+     - 0.6 ns (0.5 ns), target missed
+   * - latest sink, fast corner
+     - 1.037 ns
+     -
+   * - skew over every sink, fast corner
+     - 0.242 ns
+     -
+   * - setup slack at 133 MHz, base and ECO revisions
+     - +0.157 ns
+     - at least 0
+   * - hold slack at 133 MHz, base and ECO revisions
+     - +0.092 ns
+     - at least 0
+
+Several other ways to give the reads their lead at 7.5 ns were tried and not
+kept. They were moving each macro pin one level up as in release 2.0, taps
+only on the pin's own branch, sizing the read drivers on global routes,
+upsizing or lifting the tree's late branches, and pricing the builder's
+wires at 1.12 or 1.3 times their capacitance. The builder's own
+``-useful_skew`` and pin latencies built as skew made the whole tree later
+(2.56 to 3.0 ns at the estimate). A routed re-balance of the tree and a
+buffer that delayed only the early read registers were tried last. Each
+either left the reads short at 7.5 ns or broke the 0.6 ns skew limit.
+
+Through release 2.0 the clock entered at the southwest corner, and the
+builder hung each two-port macro clock pin on a leaf buffer of its own, so
+a read and its register parted near the root and the derates of both
+branches fell on the read. Release 1.2's gated tree, with the 0.08 ns slew
+aim, had 14 levels, a latest sink at 2.786 ns and 0.395 ns of skew. Release
+2.0 moved each macro clock pin to the net above its leaf where that net had
+room under the fanout limit, 18 of the 44 pins. That gave a latest sink at
+2.872 ns, 0.586 ns of skew over every sink and +0.261 ns of setup slack at
+125 MHz (run ``release_2.0``). A designed top, a trunk of ``sg13g2_buf_16``
+from the pin to 16 taps with the builder below (``CLOCK_TOP=designed``,
+``flow/clock_top.tcl``), cut the levels from 14 to 9 on the netlist of
+release 1.1 but took 54% more clock power, and it failed on the gated
+netlist (``runs/clock_top.rst``). The builder's tree is therefore kept.
 
 Power and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,8 +1204,9 @@ Synchronizers, reset synchronizers and control flags that change in most
 cycles stay on the free clock, as do the engine's vector and logarithm
 pipelines, which take an operand in most cycles of an engine window. The
 wrappers' read-data registers stay on it too, because a macro read leaves
-only about 0.4 ns for wire and skew and a gated capture clock can arrive
-well before the macro's.
+little or no time for wire and skew (Floorplan) and a gated capture clock
+can arrive well before the macro's. From release 2.1 they hang on leaves
+behind their macro's own read clock driver (Clock tree).
 
 Every gate is an instance of ``meu_clock_gate``, the latch-based integrated
 clock gate ``sg13g2_slgcp_1``. Its enable is latched while the clock is
@@ -1134,19 +1308,32 @@ tree and built the net again from ``sg13g2_buf_1``, 28 levels deep. The 44 inver
 under one ``sg13g2_inv_4``, which the root drives. Repair then sizes every
 driver to its load and slew and buffers the long wires of the upper levels,
 which span the macro array. The flow's repair of timing keeps every buffer
-in release 2.0 (``-skip_buffer_removal``), because its buffer removal would
-otherwise strip the tree as well. The sizes and depth after repair are
-given in ``runs/scan_en_tree.rst``.
+in releases 2.0 and 2.1 (``KEEP_BUFFERS``, ``-skip_buffer_removal``),
+because its buffer removal would otherwise strip the tree as well. The
+sizes and depth after repair are given in ``runs/scan_en_tree.rst``.
+
+For release 2.1, keeping only the ``scan_en`` tree's drivers from repair was
+tried instead. They were marked dont-touch, found by a walk from the root,
+and repair was left free to remove buffers elsewhere. Repair then stripped
+the core reset's distribution from its synchronizer, about 1,170
+``RESET_B`` pins, and the release from ``u_rst_core`` missed recovery by
+0.92 ns at placement. A balanced reset tree of fan-out 8 rooted at the
+synchronizer's corner missed by 0.89 ns. With the synchronizer moved to the
+centre the tree met recovery at placement (+0.80 ns), but repair on global
+routes then made no progress in 25 minutes. ``KEEP_BUFFERS`` therefore
+stays in release 2.1. Repair still removes no buffer anywhere in the
+design, and this remains an open item.
 
 The layout times ``scan_en``, ``scan_in`` and ``scan_out`` with the shift
 budgets of the limits, 8.0 ns late and 0.0 ns early from the mean clock
 arrival (``constraints/nzega_meu_scan_budget.sdc``). The layout steps time
 one mode at the functional periods, so multicycle paths move each of these
-checks to the shift edge: 5 periods of ``clk`` to a rising edge
-(``-setup 5``, ``-hold 4``), the third falling edge to a falling one, 20 ns
-after the launch (``-setup 3``, ``-hold 2`` with ``-fall_to``), and 2
-periods of ``hclk`` (``-setup 2``, ``-hold 1``), with hold at the launching
-edge.
+checks to the shift edge or just before it: 5 periods of ``clk`` to a rising
+edge (``-setup 5``, ``-hold 4``), the third falling edge to a falling one
+(``-setup 3``, ``-hold 2`` with ``-fall_to``), and 2 periods of ``hclk``
+(``-setup 2``, ``-hold 1``), with hold at the launching edge. At the
+layout's 7.5 ns the ``clk`` checks fall at 37.5 ns and 18.75 ns after the
+launch, at or before the shift edges at 40 ns and 20 ns.
 Sign-off's shift mode times the same paths at 40 ns with no exception and
 no case analysis on ``scan_en`` (``test_mode`` stays at 1). Its functional
 mode holds ``scan_en`` at 0.
@@ -1183,7 +1370,9 @@ judged by its own sign-off. Release 2.0 is a new mask set of revision 2
 with the same outline, pins and spare grid. Its base synthesizes revision 2
 (``REVISION=2``), so the velocity stage from ``v0_q`` to ``v1_q`` is timed
 in one cycle like every other path, and the moment bus ECO is made again on
-its routed database.
+its routed database. Release 2.1 is a new mask set of the same RTL, with
+the same outline, closed at 7.5 ns for the 133 MHz grade. Its only pin
+change is the place of ``clk``.
 
 Mask revisions
 ~~~~~~~~~~~~~~
@@ -1192,8 +1381,9 @@ Release 1.3 changes the function in three places after release 1.2's masks
 were made. The change is made from the spare cells in the metal and via
 layers alone, so the base layers of release 1.2 stay as they are. The low
 byte of ID gives the revision of the function as an ASCII digit. A new mask
-set of the same function keeps it, so release 2.0, whose every mask is new,
-reads 0x4D455532 like release 1.3.
+set of the same function keeps it, so releases 2.0 and 2.1, whose every
+mask is new, read 0x4D455532 like release 1.3. Release 2.1 is one mask set
+for both speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -1213,6 +1403,10 @@ reads 0x4D455532 like release 1.3.
    * - 2.0
      - new set
      - revision 2, in the base logic
+     - 0x4D455532
+   * - 2.1
+     - new set, one for both speed grades
+     - revision 2, unchanged from release 2.0
      - 0x4D455532
 
 .. list-table::
