@@ -68,6 +68,41 @@ proc sink_arrivals {} {
     return $sinks
 }
 
+# Remove the tree buffers that the read registers left without a load
+# The read registers moved from the builder's leaves at the tree step, and a
+# buffer that drives nothing still switches every cycle. The nets that fed
+# them are routed again.
+global_route -start_incremental
+set fed_nets {}
+set removed_buffers 0
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} continue
+        lappend fed_nets [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        incr removed_buffers
+    }
+}
+foreach net_name [lsort -unique $fed_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+if {$removed_buffers} {
+    detailed_route -output_drc $layout/reports/7_trim_drc_0.rpt
+}
+puts "tree buffers left without a load and removed: $removed_buffers"
+
 # Collect the nets of the free core clock tree, behind buffers alone
 # A read clock driver may take any of them, but never a net behind a clock gate
 # or another read clock driver.
@@ -117,7 +152,11 @@ foreach entry $drivers {
     }
 }
 
-for {set round 1} {$round <= [env_or MACRO_READ_TRIM_ROUNDS 3]} {incr round} {
+# The rounds after the last that moves only take back moves that went wrong.
+set move_rounds [env_or MACRO_READ_TRIM_ROUNDS 3]
+set last_moves [dict create]
+set frozen [dict create]
+for {set round 1} {$round <= $move_rounds + 1} {incr round} {
     extract_corners 7_trim_$round
 
     # Find the latest of the other sinks
@@ -148,6 +187,19 @@ for {set round 1} {$round <= [env_or MACRO_READ_TRIM_ROUNDS 3]} {incr round} {
         lassign [$inst getLocation] driver_x driver_y
         set best $tap
         set best_cost [expr {abs($arrival - $aim)}]
+
+        # Take back a move of the last round that left its group further off
+        set name [$inst getName]
+        if {[dict exists $last_moves $name]} {
+            lassign [dict get $last_moves $name] old_tap old_cost
+            if {$best_cost > $old_cost + 0.01} {
+                puts [format "  %s: %.3f ns, aim %.3f ns, moved back to %s" [$pin getName /] $arrival $aim [$old_tap getName]]
+                lappend moves $inst $tap $old_tap $best_cost
+                dict set frozen $name 1
+                continue
+            }
+        }
+        if {$round > $move_rounds || [dict exists $frozen $name]} continue
         if {$best_cost <= $trim_tolerance} {
             puts [format "  %s: %.3f ns, read lead %.3f ns, aim %.3f ns, kept on %s" [$pin getName /] $arrival $lead $aim [$tap getName]]
             continue
@@ -170,19 +222,21 @@ for {set round 1} {$round <= [env_or MACRO_READ_TRIM_ROUNDS 3]} {incr round} {
         puts [format "  %s: %.3f ns, read lead %.3f ns, aim %.3f ns, %s" [$pin getName /] $arrival $lead $aim \
             [expr {$best eq $tap ? "kept on [$tap getName]" : "to move from [$tap getName] to [$best getName]"}]]
         if {$best ne $tap} {
-            lappend moves $inst $tap $best
+            lappend moves $inst $tap $best [expr {abs($arrival - $aim)}]
         }
     }
+    set last_moves [dict create]
     if {![llength $moves]} break
 
     # Move and route the changed nets again
     global_route -start_incremental
     set changed {}
-    foreach {inst tap best} $moves {
+    foreach {inst tap best cost} $moves {
         if {[llength [$best getITerms]] - 1 >= $fanout_limit} continue
         set input [$inst findITerm A]
         $input disconnect
         $input connect $best
+        dict set last_moves [$inst getName] [list $tap $cost]
         lappend changed $tap $best
     }
     foreach net [lsort -unique $changed] {
