@@ -20,6 +20,11 @@ gds = "$build/eco/nzega_meu.gds"
 figure = "power_mw"
 max = 157.0
 
+# Run the workload at this grade's period, since the bench takes the design's
+# 8.0 ns unless it is told otherwise
+[power]
+workload = "test=workload +period_ns=7.5"
+
 [[mode]]
 name = "func"
 sdc = ["eco/constraints/nzega_meu_133_func.sdc"]
