@@ -613,7 +613,7 @@ enable say. No RTL was changed.
        the lead no longer counts from the median. The routed trim sets each
        group against the latest of the other sinks, which holds the skew
        over every sink to the lead and the spread of the groups. The
-       working build has 0.545 ns of skew over every sink, within the limit
+       record run ``record_2.1`` has 0.569 ns of skew over every sink, within the limit
        and over the 0.5 ns target.
      - ``make check_clock_tree`` over every sink, the ``A_CLK`` pins
        included, at both corners; sign-off's ``clocks`` at both grades

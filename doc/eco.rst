@@ -4,13 +4,15 @@ Moment bus ECO
 The ECO revision of Nzega-MEU moves the moment stream (``mom_valid``,
 ``mom_ready``, ``mom_data[127:0]`` and ``mom_last``) from the east edge to
 the eastern half of the north edge, above the output formatter. It also
-widens the budgets outside the block, to 4.4 ns for the sample stream and
-3.6 ns for the moment stream. The RTL, the clock tree, the macros, the power
+widens the budgets outside the block, to 55% of the core period for the
+sample stream and 45% for the moment stream (4.4 and 3.6 ns at 125 MHz,
+4.125 and 3.375 ns at 133 MHz). The RTL, the clock tree, the macros, the power
 grid and every other pin are those of the base revision, so both revisions
 hold the same logic and either can ship.
 
-In release 2.0 the ECO runs on release 2.0's routed base, which carries
-revision 2 of the function in its base logic. (Release 1.3 ran it on the
+In release 2.1 the ECO runs on release 2.1's routed base, which carries
+revision 2 of the function in its base logic and is closed at 7.5 ns with
+the sample stream at this revision's budget. (Release 1.3 ran it on the
 fixed base of release 1.2, ``fix.rst``.) You build the revision with
 ``make eco`` and its GDS with ``make eco_gds``. They take the routed base
 from ``$(BUILD_DIR)/layout/`` and write ``$(BUILD_DIR)/eco/``, which then
@@ -24,8 +26,9 @@ cure would add a diode, and where bridges fall short the script joins a
 spare diode to the net. The script stops if a cell was added, removed,
 resized or moved. The result is timed on the extractor that sign-off runs,
 as in the base flow. Sign-off of the revision uses
-``signoff/nzega_meu_eco.toml``, whose ``[frozen]`` table holds the layout to
-release 2.0's routed base DEF, with ``logic``, ``placement`` and
+``signoff/nzega_meu_eco.toml`` at 125 MHz and ``signoff/nzega_meu_eco_133.toml``
+at 133 MHz, whose ``[frozen]`` table holds the layout to the release's
+routed base DEF, with ``logic``, ``placement`` and
 ``base_layers`` among what it keeps, so the sign-off shows that the revision
 differs from the base in metal and via layers alone. Masks of the front end
 and of the cells are shared.
@@ -130,14 +133,18 @@ port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
 repeater drives the old input buffer. No other cell changes, and the fill is
 the base revision's.
 
-The repeaters stand up to 297.4 um from the middles of their hauls, 66.9 um
+The repeaters stand up to 305.5 um from the middles of their hauls, 67.6 um
 at the median. The table below gives each one with the worst setup and hold
-slack at its pin, from the revision's sign-off in run ``release_2.0``. A
-least-squares fit of the outputs' setup slack against the distance from the
-middle and the haul length gives +0.065 ns for every 100 um off the middle,
-so the distance does not set the slack: the haul length and the route do,
-and every output keeps at least 1.370 ns. The router cured the new wires'
-antennas with bridges, so no spare diode was used.
+slack at its pin, from the revision's 125 MHz sign-off in run
+``record_2.1``. A least-squares fit of the outputs' setup slack against the
+distance from the middle and the haul length gives +0.138 ns for every
+100 um off the middle, so the distance does not set the slack: the haul
+length and the route do, and every output keeps at least 1.470 ns. The
+timing facts keep one path per endpoint, and every endpoint behind
+``mom_ready`` has a worse hold path from elsewhere, so its hold cell is
+marked and ``make eco_repeaters`` fails until it is filled from
+``make trace_ports``, which has not run for this release. The router cured
+the new wires' antennas with bridges, so no spare diode was used.
 
 .. include:: eco_repeaters.rst
 
@@ -145,9 +152,10 @@ Nets rerouted
 -------------
 
 The ``frozen`` check of the revision's sign-off compares the layout with
-release 2.0's routed base. It counts 296 nets whose wiring differs: the 131
-moved moment pins, the 131 hauls to the repeaters, the repeaters' tie nets
-and the nets that the router laid again beside them (run ``release_2.0``).
+the release's routed base and passes 9 of 9 items. The two routed DEFs of
+run ``record_2.1`` differ in the wiring of 300 nets: the 131 moved moment
+pins, the 131 hauls to the repeaters, the repeaters' tie nets and the nets
+that the router laid again beside them.
 
 No cell was added, removed, resized or moved, and the filler cells are
 unchanged, so the revision differs from the base in the metal and via
@@ -161,71 +169,22 @@ in functional mode for the streams and AHB-Lite and in shift mode for the
 scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
-own budgets. The figures come from the release run ``release_2.0``, in
-which both revisions gave SIGNOFF PASS, and ``scripts/interface_slack.py``
-prints the table from the two sign-off folders
-(``python3 scripts/interface_slack.py build/signoff/nzega_meu
-build/signoff/nzega_meu_eco``).
+own budgets at each grade. The figures come from the four sign-offs of run
+``record_2.1``, each SIGNOFF PASS, and ``make interface_slack`` writes the
+tables from the four sign-off folders.
 
-.. list-table::
-   :header-rows: 1
+.. include:: interface_slack.rst
 
-   * - interface
-     - base setup (ns)
-     - base hold (ns)
-     - ECO setup (ns)
-     - ECO hold (ns)
-   * - sample stream, ``smp_*`` inputs
-     - 0.904
-     - 0.141
-     - 0.103
-     - 0.142
-   * - sample stream, ``smp_ready``
-     - 1.433
-     - 0.827
-     - 0.634
-     - 0.826
-   * - moment stream, ``mom_ready``
-     - 1.532
-     - 0.147
-     - 0.360
-     - 0.358
-   * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 2.791
-     - 0.263
-     - 1.370
-     - 0.510
-   * - AHB-Lite inputs
-     - 9.583
-     - 0.136
-     - 9.583
-     - 0.136
-   * - AHB-Lite outputs
-     - 7.754
-     - 0.177
-     - 7.754
-     - 0.177
-   * - scan inputs
-     - 6.344
-     - 0.407
-     - 6.346
-     - 0.408
-   * - scan outputs
-     - 19.004
-     - 0.369
-     - 19.003
-     - 0.369
-
-Every cell comes from the timing facts of run ``release_2.0``.
-
-The sample inputs lose 0.80 ns, exactly the wider budget, on the same path
-from ``smp_valid`` to the registered ``smp_ready`` (+0.904 ns and +0.103 ns),
-which is the ECO revision's worst path and misses release 2.0's target of
-+0.24 ns (``signoff/pending``). ``smp_ready`` loses the 0.8 ns alone. The
-moment input loses 0.4 ns to its budget and about 0.8 ns to the longer wire
-from the north edge, repeater included. The moment outputs lose 0.4 ns to
-their budget and about 1.0 ns to the haul to the north edge, repeater
-included, and their hold slack grows by the haul. The AHB-Lite and scan
-figures do not move. The worst path of the base revision lies inside the
-design, a macro read at +0.261 ns, and its hold slack of +0.107 ns is the
-same in both revisions.
+The layout closes the sample stream at the ECO revision's budget (55% of the
+period), so the ECO revision's sample inputs keep +1.108 ns at 125 MHz and
++0.883 ns at 133 MHz, where release 2.0's ECO revision had +0.103 ns. The
+ECO revision's worst interface is ``mom_ready`` from the north edge, at
++0.572 ns and +0.297 ns. At 133 MHz the streams lose about 0.3 ns against
+125 MHz, the difference of the period less that of the budget. The worst
+path of every sign-off lies inside the design (+0.655 and +0.572 ns at
+125 MHz, +0.155 ns at 133 MHz), and its hold slack, +0.099 ns, is the same
+in both revisions and grades. The timing facts keep one path per endpoint,
+and every endpoint behind ``mom_ready`` in the ECO revision has a worse
+hold path from elsewhere, so that cell is marked and ``make
+interface_slack`` fails until it is filled from ``make trace_ports``, which
+has not run for this release.

@@ -991,35 +991,37 @@ net is one behind buffers alone, never behind a clock gate or another read
 driver. The routed repair then starts from the trimmed layout and repairs
 hold around the moved clocks.
 
-The working build of release 2.1 gave the following figures. The clock
-figures are at each corner without derates, as the clock tree check takes
-them. The slack is that of sign-off's slack check (``signoff --only
-slack``) at 133 MHz on the same build.
+Release 2.1's record run (``record_2.1``) gave the following figures. The
+clock figures are at each corner without derates, as the clock tree check
+takes them, and the slack is sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - working build
+     - run ``record_2.1``
      - limit (target)
    * - latest sink, slow corner
-     - 2.451 ns
+     - 2.380 ns
      - 3.0 ns (2.6 ns), both met
    * - skew over every sink, slow corner
-     - 0.545 ns
+     - 0.569 ns
      - 0.6 ns (0.5 ns), target missed
    * - latest sink, fast corner
-     - 1.037 ns
+     - 1.023 ns
      -
    * - skew over every sink, fast corner
-     - 0.242 ns
+     - 0.263 ns
      -
+   * - setup slack at 125 MHz, base and ECO revisions
+     - +0.655 ns and +0.572 ns
+     - at least 0 (aims +0.30 and +0.24 ns)
    * - setup slack at 133 MHz, base and ECO revisions
-     - +0.157 ns
-     - at least 0
-   * - hold slack at 133 MHz, base and ECO revisions
-     - +0.092 ns
-     - at least 0
+     - +0.155 ns and +0.155 ns
+     - at least 0 (aim +0.05 ns)
+   * - hold slack, fast corner, both grades and revisions
+     - +0.099 ns
+     - at least 0 (aim +0.09 ns)
 
 Several other ways to give the reads their lead at 7.5 ns were tried and not
 kept. They were moving each macro pin one level up as in release 2.0, taps
