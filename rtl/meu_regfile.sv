@@ -24,6 +24,7 @@ module meu_regfile
   input  logic        scan_en,
   output meu_cfg_t    cfg,
   output logic        cfg_valid,
+  input  logic        start_waiting,
   input  logic [5:0]  err_event,
   input  logic [31:0] stat_dwells
 );
@@ -105,6 +106,7 @@ module meu_regfile
   // configuration transfer, fabric side
   meu_cfg_t cfg_xfer;
   logic     xfer_clk;
+  logic     fabric_started;
   logic     fabric_link_up;
   logic     fabric_link_seen;
   logic     fabric_link_ok;
@@ -123,7 +125,9 @@ module meu_regfile
 
   // configuration transfer, core side
   logic cfg_req_sync;
+  logic take_reset_n;
   logic cfg_take;
+  logic pending_load;
   logic cfg_ack;
   logic take_clk;
 
@@ -333,10 +337,12 @@ module meu_regfile
   // so that the transfer register never loads on a half-settled enable.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      fabric_started <= 1'b0;
       fabric_link_seen <= 1'b0;
       fabric_link_ok <= 1'b0;
       cfg_ack_seen <= 1'b0;
     end else begin
+      fabric_started <= 1'b1;
       fabric_link_seen <= fabric_link_up;
       fabric_link_ok <= fabric_link_seen;
       cfg_ack_seen <= cfg_ack_sync;
@@ -350,8 +356,10 @@ module meu_regfile
   assign cfg_resend = cfg_idle & fabric_link_ok & resend_pending;
 
   // The first load after hresetn goes ahead without waiting for the link, so
-  // that it takes the reset values before any write can land.
-  assign cfg_fresh = cfg_idle & !resend_pending & apply_pending & (fabric_link_ok | !xfer_loaded);
+  // that it takes the reset values before any write can land. It still waits
+  // until hresetn has risen, because the core can be taking the transfer
+  // register when hresetn falls, until the link reset clears its take flag.
+  assign cfg_fresh = cfg_idle & !resend_pending & apply_pending & (fabric_link_ok | (fabric_started & !xfer_loaded));
   assign cfg_start = cfg_resend | cfg_fresh;
 
   // hold APPLY and the resend
@@ -426,12 +434,19 @@ module meu_regfile
     .q     (cfg_ack_sync)
   );
 
-  // take one set per request
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  // Clear the take flag with the link reset as well as the core reset, so
+  // that a reset of either side never leaves it set on a dropped request.
+  assign take_reset_n = rst_core_n & core_link_n;
+
+  // Take one set per request, and keep the take waiting while a sample that
+  // can start a dwell waits in the sample input.
+  assign pending_load = cfg_take & !start_waiting;
+
+  always_ff @(posedge clk or negedge take_reset_n) begin
+    if (!take_reset_n) begin
       cfg_take <= 1'b0;
     end else begin
-      cfg_take <= cfg_req_sync & !cfg_ack & !cfg_take;
+      cfg_take <= cfg_req_sync & !cfg_ack & !pending_load;
     end
   end
 
@@ -439,14 +454,14 @@ module meu_regfile
     if (!core_link_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= cfg_take | (cfg_ack & cfg_req_sync);
+      cfg_ack <= pending_load | (cfg_ack & cfg_req_sync);
     end
   end
 
   // load the pending copy
   meu_clock_gate u_take_cg (
     .clk     (clk),
-    .en      (cfg_take),
+    .en      (pending_load),
     .test_en (scan_en),
     .gclk    (take_clk)
   );
@@ -467,8 +482,8 @@ module meu_regfile
     .clk     (clk),
     .rst_n   (rst_core_n),
     .test_en (scan_en),
-    .en      (cfg_take),
-    .load    (cfg_take),
+    .en      (pending_load),
+    .load    (pending_load),
     .d       ({cfg_xfer, 1'b1}),
     .q       ({cfg, cfg_valid})
   );
@@ -569,9 +584,11 @@ module meu_regfile
     .q     (stat_ack_sync)
   );
 
-  // take one report per request
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  // Take one report per request. The take flag clears with the fabric half's
+  // link reset, which either reset asserts, so that a core reset never
+  // leaves it set on a dropped request.
+  always_ff @(posedge hclk or negedge fabric_link_n) begin
+    if (!fabric_link_n) begin
       stat_take <= 1'b0;
     end else begin
       stat_take <= stat_req_sync & !stat_ack & !stat_take;

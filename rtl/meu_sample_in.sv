@@ -17,6 +17,7 @@ module meu_sample_in
 
   input  logic             cfg_valid,
   input  meu_cfg_t         cfg,
+  output logic             start_waiting,
   output logic [5:0]       err_event,
 
   output logic             dc_load,
@@ -137,6 +138,14 @@ module meu_sample_in
   assign second_valid = (count >= 2'd2);
   assign rd_ptr_next = (rd_ptr == 2'd2) ? 2'd0 : rd_ptr + 2'd1;
   assign count_next = count + 2'(accept) - 2'(pop);
+
+  // Hold the core's take of a new set while a sample that can start a dwell
+  // waits in the buffer, so that the dwell loads the set that was pending
+  // when the sample was accepted. Every smp_first_gate sample counts, because
+  // whether it starts pulse 0 is known only at the head.
+  assign start_waiting = (head_valid && head.first_gate) ||
+                         (second_valid && second.first_gate) ||
+                         ((count == 2'd3) && (fifo[0].first_gate || fifo[1].first_gate || fifo[2].first_gate));
 
   // Open an entry's gate on smp_ready and keep smp_valid in its hold
   // multiplexer, because the input pins have no time left for the gate.

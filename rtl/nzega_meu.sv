@@ -45,6 +45,7 @@ module nzega_meu
   // configuration and status
   meu_cfg_t    cfg;
   logic        cfg_valid;
+  logic        start_waiting;
   logic [5:0]  err_event;
   logic [31:0] stat_dwells;
 
@@ -163,6 +164,7 @@ module nzega_meu
     .smp_last_pulse  (smp_last_pulse),
     .cfg_valid       (cfg_valid),
     .cfg             (cfg),
+    .start_waiting   (start_waiting),
     .err_event       (err_event),
     .dc_load         (dc_load),
     .dc_tag          (dc_tag),
@@ -402,27 +404,28 @@ module nzega_meu
   meu_regfile #(
     .REVISION (REVISION)
   ) u_regs (
-    .hclk        (hclk),
-    .hresetn     (hresetn),
-    .hsel        (hsel),
-    .haddr       (haddr),
-    .htrans      (htrans),
-    .hwrite      (hwrite),
-    .hsize       (hsize),
-    .hwdata      (hwdata),
-    .hready      (hready),
-    .hreadyout   (hreadyout),
-    .hrdata      (hrdata),
-    .hresp       (hresp),
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .rst_core_n  (rst_core_n),
-    .test_mode   (test_mode),
-    .scan_en     (scan_en),
-    .cfg         (cfg),
-    .cfg_valid   (cfg_valid),
-    .err_event   (err_event),
-    .stat_dwells (stat_dwells)
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .rst_core_n    (rst_core_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .cfg           (cfg),
+    .cfg_valid     (cfg_valid),
+    .start_waiting (start_waiting),
+    .err_event     (err_event),
+    .stat_dwells   (stat_dwells)
   );
 
 endmodule

@@ -27,8 +27,15 @@ reason = "request and acknowledge of the four-phase configuration and status han
 # Data held stable while its request is synchronized
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.cfg_xfer", "u_regs.stat_dwells_xfer", "u_regs.stat_ready_xfer", "u_regs.stat_errors_xfer"]
-reason = "transfer registers that load only while the handshake is idle and are taken after the synchronized request"
+from = ["u_regs.cfg_xfer"]
+to = ["u_regs.cfg"]
+reason = "the configuration transfer register loads only while the fabric half of its handshake is idle and never while hresetn is low, so after hresetn it loads on the second hclk edge after the release, before the link reset lets the request rise; the pending copy loads from it only on a take that follows the synchronized request, and the take flag clears with the core half's link reset, which either reset asserts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.stat_dwells_xfer", "u_regs.stat_ready_xfer", "u_regs.stat_errors_xfer"]
+to = ["u_regs.dwells", "u_regs.core_ready", "u_regs.errors"]
+reason = "the status transfer registers load only while the core half of the status handshake is idle; DWELLS, STATUS and ERRORS take them only on a take that follows the synchronized request, and the take flag clears with the fabric half's link reset, which either reset asserts"
 
 # Resets into their synchronizers
 [[crossing]]
