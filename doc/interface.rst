@@ -119,6 +119,7 @@ and ``mom_last`` hold until the transfer. ``mom_valid`` and ``mom_data``
 come from an output register whose load enable uses ``mom_ready`` straight
 from its pin, so a record is never lost or repeated and no path runs from an
 input port to an output port. ``smp_valid`` may fall without a transfer.
+The block reads ``smp_data`` and the markers only in a transfer.
 
 Sample stream
 -------------
@@ -181,7 +182,8 @@ and ignore writes.
      - DWELLS
      - RO
      - 0
-     - dwells completed since the core's reset, as last reported
+     - dwells whose last record (``mom_last``) has been taken since the
+       core's reset, as last reported
    * - 0x020
      - NOISE_H
      - RW
@@ -278,9 +280,9 @@ Requests that meet
        one cycle
      - the bit stays set (the event wins)
    * - core reset (``rst_n``) alone
-     - the register file sends the last applied set again; ``smp_ready``
-       stays low until the core has it; an APPLY held at that time is sent
-       after it
+     - the register file sends the set of the last APPLY again, also one
+       whose transfer the reset cut off; ``smp_ready`` stays low until the
+       core has it; an APPLY held at that time is sent after it
    * - fabric reset (``hresetn``) alone
      - registers take their reset values and are sent to the core; the dwell
        in progress finishes with its own set

@@ -520,21 +520,31 @@ Configuration
 -------------
 
 Software writes the configuration registers in the ``hclk`` domain and then
-sets APPLY. The register file copies the written set into a transfer register
-that has no reset and sends it to the core by a four-phase request and
-acknowledge handshake, into the core's pending copy. The sample input takes
-the pending copy at the first gate of each dwell, and the copy then travels
-with the dwell through the engines, the phase unit and the formatter. A dwell
-is never computed with two configurations.
+sets APPLY. The register file copies the set as it stands at the end of the
+APPLY write (for a held APPLY, when its transfer starts) into a transfer
+register that has no reset and sends it to the core by a four-phase request
+and acknowledge handshake, into the core's pending copy. A register written
+after that waits for the next APPLY. The sample input takes the pending copy
+at the first gate of each dwell, and the copy then travels with the dwell
+through the engines, the phase unit and the formatter. A dwell is never
+computed with two configurations.
+
+The core loads a set into its pending copy only while no sample with
+``smp_first_gate`` waits in the sample input's buffer. A dwell is therefore
+computed with the set that was pending when its first sample was accepted,
+however long that sample waits behind a fill, the parking and engine rules
+or a stalled moment stream. For that time CTRL.APPLY reads 1.
 
 An APPLY written while a transfer runs is held and started when the
-handshake is idle again, with the registers' values at that time.
+handshake is idle again.
 
 Status returns the same way. The core sends its dwell count and the error
 events since its last transfer, and the register file ORs the events into
 the sticky error register. The core reports after every change and once after either
 reset, and a change is visible in STATUS, ERRORS and DWELLS within 16
-``hclk`` cycles. An event not yet reported when a reset arrives may be lost.
+``hclk`` cycles of the core's handling of it. An error is handled when the
+sample input reaches its sample, which can wait behind a fill or the parking
+and engine rules. An event not yet reported when a reset arrives may be lost.
 Either reset clears STATUS and DWELLS on the fabric side until the next
 report. After ``hresetn`` alone, DWELLS shows the core's count since its own
 reset.
@@ -566,17 +576,20 @@ synchronized copy of ``hresetn`` resets the ``clk`` half of both handshakes.
    * - ``rst_n`` alone
      - the whole core, records in flight, the pending copy
      - the registers, including the applied set
-     - the register file sends the applied set again, and ``smp_ready``
-       stays low until the core has it; the next sample must start a dwell
+     - the register file sends the set of the last APPLY again, also one
+       whose transfer the reset cut off, and ``smp_ready`` stays low until
+       the core has it; the next sample must start a dwell
    * - ``hresetn`` alone
      - the registers (to their reset values), the sticky errors, the handshakes
      - the core and the dwells in flight
-     - the register file sends its reset values; dwells that start after they
-       arrive use them
+     - the register file sends its reset values, and CTRL.APPLY reads 1
+       until the core holds them; dwells whose first sample is accepted
+       after they arrive use them
    * - both
      - everything
      -
-     - as for ``rst_n``
+     - the register file sends its reset values, and ``smp_ready`` stays low
+       until the core has them; the next sample must start a dwell
 
 Each reset must be held low for at least 4 cycles of the slower clock
 (80 ns), so that the synchronized copy reaches the other domain's half of
@@ -774,6 +787,11 @@ engine's results for one gate). Signals between units, all in ``clk``:
      - register file
      - ``err_event[5:0]``
      - one-cycle pulses, bit order of the error register
+   * - sample input
+     - register file
+     - ``start_waiting``
+     - set while a sample with ``smp_first_gate`` is in the input buffer;
+       the pending copy does not load while it is set
    * - formatter
      - register file
      - ``stat_dwells[31:0]``
