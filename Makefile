@@ -148,6 +148,63 @@ mutant_sram_write:
 		echo "no verdict from the bench on the mutant, see $$log"; exit 1; \
 	fi
 
+.PHONY: regfile_resets
+
+# Drop hresetn across the configuration take and rst_n across a report's acknowledge phase in the register file
+REGFILE_RESETS_DIR ?= $(VERIF_DIR)/regfile_resets
+REGFILE_RESETS_TB ?= tb/unit/meu_regfile_tb.sv
+REGFILE_RESETS_RTL = $(filter %/meu_pkg.sv %/meu_sync2.sv %/meu_reset_sync.sv %/meu_clock_gate.sv %/meu_gate_check.sv \
+	%/meu_regfile.sv,$(shell cat $(RTL_LIST)))
+
+regfile_resets:
+	mkdir -p $(REGFILE_RESETS_DIR)
+	rm -f $(REGFILE_RESETS_DIR)/meu_regfile_tb.log
+	$(call simulate,$(REGFILE_RESETS_RTL) tb/clock_gate_cell.sv $(REGFILE_RESETS_TB),meu_regfile_tb,$(REGFILE_RESETS_DIR)/meu_regfile_tb.log)
+	grep -qx 'PASS meu_regfile_tb' $(REGFILE_RESETS_DIR)/meu_regfile_tb.log
+
+.PHONY: config_take mutants_config_take mutant_take_started mutant_take_third_entry
+
+# Sweep APPLY across the acceptance of a dwell's first sample at one and four engines, and check the set of every dwell
+CONFIG_TAKE_DIR ?= $(VERIF_DIR)/config_take
+CONFIG_TAKE_TB = tb/unit/config_take_run.sv tb/unit/config_take_tb.sv
+
+config_take:
+	mkdir -p $(CONFIG_TAKE_DIR)
+	rm -f $(CONFIG_TAKE_DIR)/config_take_tb.log
+	$(call simulate,-f $(RTL_LIST) $(SRAM_MODELS) tb/clock_gate_cell.sv $(CONFIG_TAKE_TB),config_take_tb,$(CONFIG_TAKE_DIR)/config_take_tb.log)
+	grep -qx 'PASS config_take_tb' $(CONFIG_TAKE_DIR)/config_take_tb.log
+
+# Mutants of the configuration take, each run on a copy in the target's folder by the testbench that must fail it
+MUTANT_TAKE_DIR ?= $(VERIF_DIR)/mutants_config_take
+
+# $(call take_verdict,TESTBENCH): pass only on the testbench's own FAIL line
+take_verdict = log=$(MUTANT_TAKE_DIR)/$@/$(1).log; \
+	if grep -q '^FAIL $(1): ' $$log; then echo "mutant killed: $$(grep '^FAIL $(1): ' $$log)"; \
+	elif grep -qx 'PASS $(1)' $$log; then echo "mutant survived: $(1) passes on $@"; exit 1; \
+	else echo "no verdict from $(1) on $@, see $$log"; exit 1; fi
+
+mutants_config_take: mutant_take_started mutant_take_third_entry
+
+# Transfer register loaded while hresetn is low, as if the fabric half had started
+mutant_take_started:
+	rm -rf $(MUTANT_TAKE_DIR)/$@
+	python3 tb/mutate_line.py rtl/meu_regfile.sv $(MUTANT_TAKE_DIR)/$@/meu_regfile.sv \
+		"(fabric_link_ok | (fabric_started & !xfer_loaded))" "(fabric_link_ok | !xfer_loaded)"
+	$(call simulate,$(filter-out %/meu_regfile.sv,$(REGFILE_RESETS_RTL)) $(MUTANT_TAKE_DIR)/$@/meu_regfile.sv \
+		tb/clock_gate_cell.sv $(REGFILE_RESETS_TB),meu_regfile_tb,$(MUTANT_TAKE_DIR)/$@/meu_regfile_tb.log) \
+		|| echo "simulation of the mutant ended with status $$?"
+	@$(call take_verdict,meu_regfile_tb)
+
+# Take of a new set let through while a dwell's first sample is the third entry of the input buffer
+mutant_take_third_entry:
+	rm -rf $(MUTANT_TAKE_DIR)/$@
+	python3 tb/mutate_line.py rtl/meu_sample_in.sv $(MUTANT_TAKE_DIR)/$@/meu_sample_in.sv \
+		"((count == 2'd3) && (fifo[0].first_gate || fifo[1].first_gate || fifo[2].first_gate))" "1'b0"
+	$(call simulate,$(filter-out %/meu_sample_in.sv,$(shell cat $(RTL_LIST))) $(MUTANT_TAKE_DIR)/$@/meu_sample_in.sv $(SRAM_MODELS) \
+		tb/clock_gate_cell.sv $(CONFIG_TAKE_TB) +engines=1,config_take_tb,$(MUTANT_TAKE_DIR)/$@/config_take_tb.log) \
+		|| echo "simulation of the mutant ended with status $$?"
+	@$(call take_verdict,config_take_tb)
+
 .PHONY: bench_rtl bench_netlist
 
 # Run the testbench in the simulator on the RTL or a netlist, for example

@@ -108,10 +108,15 @@ class Case:
         self.cycles += 5
         return data
 
-    def apply(self):
-        self.push(CMD_APPLY)
-        self.block.apply()
-        self.cycles += 60
+    def apply(self, wait=True):
+        if wait:
+            self.push(CMD_APPLY)
+            self.block.apply()
+            self.cycles += 60
+        else:
+            self.push(CMD_WRITE, (mm.ADDR_CTRL << 32) | 1)
+            self.block.apply_start()
+            self.cycles += 5
 
     def configure(self, cfg, apply=True):
         for name, value in cfg.items():
@@ -157,8 +162,8 @@ class Case:
         self.block.core_reset()
         self.cycles += 140
 
-    def fabric_reset(self):
-        if self.block.records_owed:
+    def fabric_reset(self, in_flight=False):
+        if self.block.records_owed and not in_flight:
             raise mm.ModelError("records still owed at a fabric reset")
         self.push(CMD_FABRIC_RESET)
         self.block.fabric_reset()
@@ -1137,6 +1142,105 @@ def case_id_decode():
     return case.finish()
 
 
+def case_config_accept():
+    rng = random.Random(118)
+    case = Case("config_accept", "APPLY written after a dwell's first sample is taken, while the core is still behind")
+    sigma = 150.0
+
+    # sets that differ in every field, so that a dwell on the wrong one differs in every record
+    first = weather_cfg(sigma)
+    second = weather_cfg(
+        sigma, noise_h=noise_power(1.2 * sigma), noise_v=noise_power(0.9 * sigma), snr_thr=0x0600,
+        z_offset=0x0C00, zdr_offset=0x0100, phidp_offset=0x1800, vel_scale=2400, width_scale=1500,
+        rho_thr=0x6800, filter_w=3, phi_thr=0x0600, range_offset=25,
+    )
+    third = weather_cfg(
+        sigma, noise_h=noise_power(0.8 * sigma), noise_v=noise_power(1.1 * sigma), snr_thr=0x0300,
+        z_offset=0x1600, zdr_offset=0xFE00, phidp_offset=0x0800, vel_scale=1200, width_scale=700,
+        rho_thr=0x5800, filter_w=7, phi_thr=0x0A00, range_offset=60,
+    )
+    fourth = weather_cfg(
+        sigma, noise_h=noise_power(1.3 * sigma), noise_v=noise_power(1.3 * sigma), snr_thr=0x0500,
+        z_offset=0x0A00, zdr_offset=0x0200, phidp_offset=0x2000, vel_scale=3000, width_scale=2000,
+        rho_thr=0x6400, filter_w=2, phi_thr=0x0400, range_offset=90,
+    )
+
+    def signal(pulses, gates):
+        return weather_dwell(rng, pulses, gates, noise_sigma=sigma, cells=3)
+
+    # check the dwell just completed against its set and against the set that came too late
+    def check_last(pulses, wanted, wrong):
+        dwell = case.block.results[-1]
+        if dwell["cfg"] != wanted:
+            raise mm.ModelError("config_accept: a dwell took the wrong set")
+        fields = {}
+        for (right, _), (other, _) in zip(dwell["records"], mm.dwell_records(pulses, wrong)):
+            if right == other:
+                raise mm.ModelError("config_accept: gate %d is the same under both sets" % (right >> 119))
+            new_fields = mm.unpack_record(right)
+            old_fields = mm.unpack_record(other)
+            for name in new_fields:
+                if new_fields[name] != old_fields[name]:
+                    fields[name.upper()] = fields.get(name.upper(), 0) + 1
+        changes = ", ".join("%s %d" % (name, count) for name, count in sorted(fields.items()))
+        if case.write_files:
+            print("             %d records against the late set: %s" % (len(dwell["records"]), changes))
+
+    case.configure(first)
+    case.configure(second, apply=False)
+    case.read_config()
+
+    # The next dwell's first sample ends the last pulse at gate 10, which is filled to 192 gates. The
+    # core reaches that sample 182 last-pulse gates later, long after the transfer.
+    lead = signal(2, 192)
+    late = signal(1, 192)
+    case.pulse(lead[0])
+    case.pulse(lead[1][:10], last_gate=False, last_pulse=True)
+    case.sample(late[0][0], first=True, last_pulse=True)
+    case.apply(wait=False)
+    case.pulse(late[0][1:], first=False)
+    check_last(late, first, second)
+    case.read(mm.ADDR_CTRL)
+    case.dwell(signal(2, 192))
+
+    # the first sample taken while the last pulse before it drains from the input buffer
+    case.configure(third, apply=False)
+    case.read_config()
+    case.dwell(signal(2, 16))
+    late = signal(1, 16)
+    case.sample(late[0][0], first=True, last_pulse=True)
+    case.apply(wait=False)
+    case.pulse(late[0][1:], first=False)
+    check_last(late, second, third)
+    case.read(mm.ADDR_CTRL)
+    case.dwell(signal(1, 16))
+
+    # three one-pulse dwells back to back; with four engines the third waits for the radial two before it
+    case.configure(fourth, apply=False)
+    case.read_config()
+    case.dwell(signal(1, 17))
+    case.dwell(signal(1, 17))
+    late = signal(1, 17)
+    case.sample(late[0][0], first=True, last_pulse=True)
+    case.apply(wait=False)
+    case.pulse(late[0][1:], first=False)
+    check_last(late, third, fourth)
+    case.read(mm.ADDR_CTRL)
+    case.dwell(signal(1, 17))
+
+    # hresetn alone while the first sample waits behind a fill, so the reset values come too late
+    lead = signal(2, 192)
+    late = signal(1, 192)
+    case.pulse(lead[0])
+    case.pulse(lead[1][:10], last_gate=False, last_pulse=True)
+    case.sample(late[0][0], first=True, last_pulse=True)
+    case.fabric_reset(in_flight=True)
+    case.pulse(late[0][1:], first=False)
+    check_last(late, fourth, mm.RESET_CFG)
+    case.dwell(signal(2, 192))
+    return case.finish()
+
+
 # Differences from release 1.2's masks
 
 def revision_diff(build, case):
@@ -1208,6 +1312,7 @@ CASES = (
     case_velocity,
     case_phase_low_power,
     case_id_decode,
+    case_config_accept,
 )
 
 

@@ -562,6 +562,7 @@ class SampleInput:
         self.gates = None
         self.is_last = False
         self.cfg = None
+        self.starts = 0
 
     def accept(self, sample, first, last_gate, last_pulse, cfg):
         """Returns (error bits, completed dwells, fill cycles)."""
@@ -625,6 +626,7 @@ class SampleInput:
         if not self.pulses:
             self.cfg = dict(cfg)
             self.gates = None
+            self.starts += 1
         self.is_last = bool(last_pulse)
         if not self.is_last and len(self.pulses) == 255:
             self.errors |= 1 << ERR_M_OVER
@@ -680,6 +682,7 @@ class Block:
         self.dwells_register = {0}
         self.dwell_reported = False
         self.records_owed = False
+        self.transfer_open = False
 
     # register file
 
@@ -690,6 +693,8 @@ class Block:
         if addr == ADDR_ID:
             return id_value(self.revision), False
         if addr == ADDR_CTRL:
+            # the testbench reads CTRL again until APPLY is 0, so the transfer has ended
+            self.transfer_open = False
             return 0, False
         if addr == ADDR_STATUS:
             self.require_settled("STATUS")
@@ -736,6 +741,18 @@ class Block:
     def apply(self):
         self.applied = dict(self.regs)
         self.pending = dict(self.applied)
+        self.transfer_open = False
+
+    def apply_start(self):
+        """APPLY written without waiting for the transfer.
+
+        The dwells that started before the write keep their set, and no dwell
+        may start until a read of CTRL has seen the transfer end, since the
+        set that such a dwell takes would depend on timing.
+        """
+        self.applied = dict(self.regs)
+        self.pending = dict(self.applied)
+        self.transfer_open = True
 
     def settled(self):
         self.status_settled = True
@@ -747,7 +764,10 @@ class Block:
 
     def sample(self, sample, first=False, last_gate=False, last_pulse=False):
         """Accept one sample; returns the fill cycles that it caused."""
+        starts = self.input.starts
         errors, done, fill = self.input.accept(sample, first, last_gate, last_pulse, self.pending)
+        if self.transfer_open and self.input.starts != starts:
+            raise ModelError("a dwell starts while an APPLY transfer may still run")
         self.errors |= errors
         self.events_since_settle |= errors
         self.status_settled = False
@@ -783,6 +803,7 @@ class Block:
         self.dwell_reported = False
         self.records_owed = False
         self.status_settled = False
+        self.transfer_open = False
         self.expected.append((1 << MARKER_BIT) | 4)
 
     def fabric_reset(self):
@@ -794,4 +815,5 @@ class Block:
         self.dwells_register = {0, self.dwells}
         self.dwell_reported = False
         self.status_settled = False
+        self.transfer_open = False
         self.expected.append((1 << MARKER_BIT) | 5)
