@@ -36,8 +36,6 @@ MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
 OPENROAD ?= openroad
-# Core clock tree top: builder, or designed (flow/clock_top.tcl)
-CLOCK_TOP ?= builder
 
 # Each release sets its own values, which an exported value of another release's
 # make must not override
@@ -46,6 +44,9 @@ ifeq ($(RELEASE),2.1)
 BASE_REVISION = 2
 # Lead of the two-port macros' read clocks over the registers, in ns (flow/macro_clocks.tcl)
 MACRO_READ_LEAD = 0.30
+# Core clock tree top: the builder's tree with its chain from the pin laid
+# straight (trunk), the builder's alone (builder), or designed (flow/clock_top.tcl)
+CLOCK_TOP = trunk
 # Step that detailed placement starts from: the scan_en tree, which repair keeps
 PLACE_FROM = 4_scan_en
 KEEP_BUFFERS = 1
@@ -61,6 +62,7 @@ ECO_SDC_SHIFT = eco/constraints/nzega_meu_shift.sdc
 SDC_FUNC = constraints/nzega_meu_133_func.sdc
 else ifeq ($(RELEASE),1.3)
 BASE_REVISION = 1
+CLOCK_TOP = builder
 MACRO_READ_LEAD =
 PLACE_FROM = 4_spares
 KEEP_BUFFERS = 0
@@ -170,7 +172,7 @@ $(LAYOUT_DIR)/4_scan_en.odb: $(LAYOUT_DIR)/4_spares.odb $(call stamp,scan_en_tre
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/$(PLACE_FROM).odb $(call stamp,place,flow/place.tcl $(FLOW_COMMON),PLACE_FROM=$(PLACE_FROM) KEEP_BUFFERS=$(KEEP_BUFFERS))
 	$(call layout_step,flow/place.tcl,$(LAYOUT_DIR)/logs/5_place.log)
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl flow/macro_clocks.tcl flow/fanout_tree.tcl flow/read_registers.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_READ_LEAD=$(MACRO_READ_LEAD) CTS_SDC=$(CTS_SDC))
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_top.tcl flow/clock_trunk.tcl flow/macro_clocks.tcl flow/fanout_tree.tcl flow/read_registers.tcl $(FLOW_COMMON),CLOCK_TOP=$(CLOCK_TOP) MACRO_READ_LEAD=$(MACRO_READ_LEAD) CTS_SDC=$(CTS_SDC))
 	$(call layout_step,flow/cts.tcl,$(LAYOUT_DIR)/logs/6_cts.log)
 
 $(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(call stamp,route,flow/route.tcl $(FLOW_COMMON))

@@ -546,7 +546,7 @@ with a reset tree of its own, and repair free to remove buffers everywhere
 but in the ``scan_en`` and reset trees. The engine region, the reset move
 and tree, and the buffer rule were withdrawn after trials, as the rows
 below and the specification's sections Floorplan, Clock tree and Scan
-enable say. No RTL was changed.
+enable say. The configuration take was changed afterwards (rows L1 to L8).
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +693,9 @@ enable say. No RTL was changed.
        specification fixes several pipeline depths, and an RTL change also
        invalidates the ECO script and its proof.
      - medium
-     - None needed. No RTL was changed in release 2.1.
+     - The configuration take of rows L1 to L3 changed the register file
+       and the sample input. The base was laid out again and the ECO script
+       made again on it.
      - ``make equiv`` and ``make equiv_eco`` (routed netlists equal to
        revision 2); sign-off's testbench and ``gatesim``
    * - K12
@@ -714,3 +716,89 @@ enable say. No RTL was changed.
        bound of one core period from the pin, and sign-off's shift mode,
        with ``test_mode`` at 1, times its path through the bypass.
      - sign-off's shift-mode ``slack`` and ``constrained`` at both grades
+
+Configuration take and clock pin
+--------------------------------
+
+A reading of the register file, the sample input and the floorplan against
+the specification gave rows L1 to L4. Rows L5 to L8 were found while their
+fixes were tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A dwell whose first sample waits in the input buffer behind a fill,
+       the parking rule or the buffer's drain loads the pending copy only
+       when that sample reaches the dwell control, so an APPLY that lands
+       in between computes the whole dwell with the later set.
+     - high
+     - The sample input raises ``start_waiting`` while a sample with
+       ``smp_first_gate`` is in its buffer, and the core's take waits for
+       it to fall.
+     - case ``config_accept`` in the locked bench's run list (fill, drain,
+       hold and fabric reset parts), which fails on the earlier RTL
+       (``runs/config_take.rst``)
+   * - L2
+     - ``hresetn`` falling while the core takes the transfer register let
+       the register reload its reset values at the next ``hclk`` edge, so
+       the pending copy could capture a mixture of two sets with
+       ``cfg_valid`` at 1.
+     - high
+     - The transfer register loads only once ``hresetn`` has risen, and
+       ``cfg_take`` also clears with the core half's link reset.
+     - ``make regfile_resets`` (take sweeps over every ``hclk`` phase at
+       8.0 and 7.5 ns)
+   * - L3
+     - ``rst_n`` alone in the status report's acknowledge phase could take
+       the report a second time, reload DWELLS with the old count and OR
+       cleared errors back into ERRORS.
+     - medium
+     - ``stat_take`` clears with the fabric half's link reset, which
+       either reset asserts.
+     - ``make regfile_resets`` (report sweep)
+   * - L4
+     - The core clock pin stood in the middle of the south edge, off the
+       required southwest corner, and the placement check had followed it.
+     - high
+     - ``clk`` is back at the southwest corner and the check holds it
+       within 60 um of the core's west edge. The builder's chain from the
+       pin is laid straight in ``sg13g2_buf_16`` (``flow/clock_trunk.tcl``).
+     - ``make check_place``, which fails on release 2.1's earlier
+       placement (``runs/clock_pin.rst``); ``make check_clock_tree``
+   * - L5
+     - A core that stays behind its input, for example under a stalled
+       moment stream, holds the take, so CTRL.APPLY can read 1 for as long.
+     - low
+     - None. Carrying a set with each buffered sample would cost about 600
+       registers. The specification states the wait.
+     - case ``config_accept``
+   * - L6
+     - An APPLY written between the fall of CTRL.APPLY and the end of the
+       handshake's acknowledge is held, and a register written in the
+       cycle after it joins that set.
+     - low
+     - None in this release. Software that polls CTRL.APPLY before writing
+       does not meet it.
+     - not covered
+   * - L7
+     - An error event in the cycle in which a status report starts goes
+       into that report and stays pending, so it is reported twice, and an
+       ERRORS bit cleared after the first report comes back.
+     - medium
+     - None in this release; listed as an open item.
+     - not covered
+   * - L8
+     - The locked bench reports BENCH PASS with zero commands when a case
+       file is missing.
+     - low
+     - None; the bench is locked. The case files are committed with their
+       generator.
+     - ``git ls-files tests/cases``
+

@@ -868,16 +868,11 @@ northeast corner. Column 1 holds the history in R1 to R3 and R6 to R8,
 column 2 the lag-0 and lag-1 sums and column 3 the lag-2 and lag-3 sums,
 which are also the parking sets.
 
-The core clock pin ``clk`` is placed on the south edge in the 70 um gap
-between columns 2 and 3, centred at x = 1955.5 um from the die's southwest
-corner, on Metal2. A tree that starts under the middle of the die has about
-0.4 ns less insertion delay than one that starts at a corner. On the same
-flow the latest sink came at 2.77 ns with the pin at the southwest corner,
-where it stood through release 2.0, and at 2.34 to 2.45 ns with the pin in
-the gap. ``rst_n`` stays at the southwest corner, and every other pin keeps
-its edge and place rule (``integration.rst``). The placement check
-(``scripts/check_place.tcl``) fails unless ``clk`` is on the south edge
-within the span of the macro array.
+The core clock pin ``clk`` and the core reset ``rst_n`` are placed on the
+south edge at the southwest corner, on Metal2, and every other pin keeps its
+edge and place rule (``integration.rst``). The placement check
+(``scripts/check_place.tcl``) fails unless ``clk`` and ``rst_n`` lie on the
+south edge within 60 um of the core's west edge.
 
 Each accumulator slice is placed in a region of the channel that its
 macro's pins face, as wide as the macro and 40 um deep. The region holds the
@@ -969,7 +964,7 @@ shorter half period at 7.5 ns takes 0.25 ns.
 Clock tree
 ~~~~~~~~~~
 
-The core clock enters on the south edge between columns 2 and 3 and reaches
+The core clock enters at the southwest corner and reaches
 about 20,000 registers, the 44 clock pins of the two-port macros, the two
 phase buffers and the clock gates, nearly all registers behind a gate. The
 insertion delay target is 2.6 ns and the skew target 0.5 ns, within the
@@ -983,6 +978,17 @@ as the root of its bank's subtree. It uses ``sg13g2_buf_16`` down to
 ``sg13g2_buf_2`` with clusters of at most 8 sinks within 100 um, because the
 library limits fanout to 8, routes on Metal4 to TopMetal1, aims at 0.08 ns
 of slew at the registers and is bounded to 0.4 ns of skew.
+
+Every sink lies behind the chain of buffers that the builder runs from the
+corner pin to the first branch of its tree, so that chain sets the insertion
+delay of the whole tree. The builder places it where its own tree starts,
+which can lie well past the branch, in buffers of any size. The chain is
+therefore laid again on the straight line from the pin to the middle of the
+branch's loads, one ``sg13g2_buf_16`` for every 1200 um or part of it, but
+no fewer than the builder used, on the rule of double width and spacing, and
+held against the repairs (``flow/clock_trunk.tcl``). Every sink comes
+earlier by the same amount, and the skew stays as it is
+(``runs/clock_pin.rst``).
 
 A macro read leaves no room for the spread of that tree at 7.5 ns
 (Floorplan), so the read side of each two-port macro then gets a clock of
@@ -1041,29 +1047,8 @@ takes them, and the slack is sign-off's.
      - +0.099 ns
      - at least 0 (aim +0.09 ns)
 
-Several other ways to give the reads their lead at 7.5 ns were tried and not
-kept. They were moving each macro pin one level up as in release 2.0, taps
-only on the pin's own branch, sizing the read drivers on global routes,
-upsizing or lifting the tree's late branches, and pricing the builder's
-wires at 1.12 or 1.3 times their capacitance. The builder's own
-``-useful_skew`` and pin latencies built as skew made the whole tree later
-(2.56 to 3.0 ns at the estimate). A routed re-balance of the tree and a
-buffer that delayed only the early read registers were tried last. Each
-either left the reads short at 7.5 ns or broke the 0.6 ns skew limit.
-
-Through release 2.0 the clock entered at the southwest corner, and the
-builder hung each two-port macro clock pin on a leaf buffer of its own, so
-a read and its register parted near the root and the derates of both
-branches fell on the read. Release 1.2's gated tree, with the 0.08 ns slew
-aim, had 14 levels, a latest sink at 2.786 ns and 0.395 ns of skew. Release
-2.0 moved each macro clock pin to the net above its leaf where that net had
-room under the fanout limit, 18 of the 44 pins. That gave a latest sink at
-2.872 ns, 0.586 ns of skew over every sink and +0.261 ns of setup slack at
-125 MHz (run ``release_2.0``). A designed top, a trunk of ``sg13g2_buf_16``
-from the pin to 16 taps with the builder below (``CLOCK_TOP=designed``,
-``flow/clock_top.tcl``), cut the levels from 14 to 9 on the netlist of
-release 1.1 but took 54% more clock power, and it failed on the gated
-netlist (``runs/clock_top.rst``). The builder's tree is therefore kept.
+The variants of the tree that were tried are recorded in
+``runs/clock_2_1.rst``, ``runs/clock_pin.rst`` and ``runs/clock_top.rst``.
 
 Power and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~

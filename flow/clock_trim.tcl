@@ -110,7 +110,10 @@ set free_nets [dict create]
 set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
-    dict set free_nets [$net getName] $net
+    # Leave the held trunk and the pin's net out
+    if {![$net isDoNotTouch]} {
+        dict set free_nets [$net getName] $net
+    }
     foreach term [$net getITerms] {
         set inst [$term getInst]
         if {[$term isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]

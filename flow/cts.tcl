@@ -13,13 +13,18 @@ estimate_parasitics -placement
 
 # Build the trees from the southwest pin to balanced leaves
 # IHP's fan-out limit of 8 binds the leaves; the upper levels get the router's
-# non-default rule of double spacing. CLOCK_TOP=designed lays the core clock's
-# trunk by script and leaves the builder the leaves below it.
+# non-default rule of double spacing. CLOCK_TOP=trunk then lays the builder's
+# chain from the pin to the tree's first branch straight (flow/clock_trunk.tcl).
+# CLOCK_TOP=designed lays the core clock's trunk by script and leaves the
+# builder the leaves below it.
 if {[env_or CLOCK_TOP builder] eq "designed"} {
     source flow/clock_top.tcl
 } else {
     clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
         -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr half {*}[env_or CTS_ARGS ""]
+    if {[env_or CLOCK_TOP builder] eq "trunk"} {
+        source flow/clock_trunk.tcl
+    }
 }
 
 # Time against the built tree, with the port budgets from its mean arrival

@@ -89,6 +89,8 @@ foreach pin $read_pins {
         set driver_inst [$driver getInst]
         set input [$driver_inst findITerm A]
         if {$input eq "NULL" || ![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+        # Keep read drivers off the held trunk
+        if {[$driver_inst isDoNotTouch]} break
         set net [$input getNet]
         set tap_driver [$net getFirstOutput]
         if {$tap_driver eq "NULL"} break

@@ -23,31 +23,8 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
 
-# Core clock on the south edge, in the gap between the macro columns nearest
-# the core's middle, so that the tree starts under the middle of the die and
-# not at its corner
-set column_edges {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match *2P* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    lappend column_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-}
-set column_edges [lsort -unique -real -index 0 $column_edges]
-set core_middle [expr {($core_left + $core_right) / 2}]
-set clock_x $core_middle
-set best_distance inf
-foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
-    set gap_middle [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
-    if {[lindex $right 0] > [lindex $left 1] && abs($gap_middle - $core_middle) < $best_distance} {
-        set best_distance [expr {abs($gap_middle - $core_middle)}]
-        set clock_x $gap_middle
-    }
-}
-set_io_pin_constraint -pin_names [port_names {clk}] \
-    -region bottom:[expr {$clock_x - 10}]-[expr {$clock_x + 10}]
-
-# Reset at the southwest corner
-set_io_pin_constraint -pin_names [port_names {rst_n}] \
+# Core clock and reset at the southwest corner
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
     -region bottom:[expr {$core_left}]-[expr {$core_left + 40}]
 
 # Test pins on the south edge, west of the array

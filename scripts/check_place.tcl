@@ -202,8 +202,7 @@ foreach port [$block getBTerms] {
     set side [side_of $x $y]
     incr counted
     switch -glob $name {
-        clk { set ok [expr {$side eq "bottom" && $x > $array_west && $x < $array_east}] }
-        rst_n { set ok [expr {$side eq "bottom" && $x < $core_left + 60}] }
+        clk - rst_n { set ok [expr {$side eq "bottom" && $x < $core_left + 60}] }
         test_mode - scan_en - scan_in* - scan_out* { set ok [expr {$side eq "bottom" && $x < $array_west}] }
         smp_* { set ok [expr {$side eq "left" && abs($y - $middle) < 0.2 * $core_height}] }
         mom_* { set ok [expr {$side eq "right" && $y > $middle}] }
