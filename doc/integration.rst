@@ -17,8 +17,7 @@ Release 2.1 is a new mask set of revision 2 of the function, in both
 revisions, with the same logic as release 2.0. It is one layout, signed off
 at two speed grades: 125 MHz (``clk`` at 8.0 ns) and 133 MHz (``clk`` at
 7.5 ns). ``hclk`` stays at 50 MHz and scan shift at 25 MHz in both grades.
-Apart from ``clk``, which has moved to the middle of the south edge, the
-pins are those of release 2.0. Software tells the functions apart by the
+The pins are those of release 2.0. Software tells the functions apart by the
 low byte of ID, 0x31 for revision 1 (release 1.2) and 0x32 for revision 2
 (releases 1.3, 2.0 and 2.1). With revision 2, V is positive for a target
 moving toward the radar and lies in -32767 .. 32767, and a gate whose V
@@ -51,12 +50,9 @@ Outline and pins
    * - pins
      - edge
      - span (um from the die's southwest corner)
-   * - ``clk``
-     - south, in the 70 um gap between macro columns 2 and 3
-     - x 1955.5 (centre)
-   * - ``rst_n``
+   * - ``clk``, ``rst_n``
      - south, at the west corner
-     - x 57 to 60
+     - x 57 to 60 (``clk`` at 59.5, ``rst_n`` at 57.1)
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, west of the macro array
      - x 81 to 449
