@@ -56,19 +56,20 @@ sign-off has matched within a few ps.
      - +0.063 ns
    * - the same with the builder free to copy clock gates
        (``-clone_clock_gates``)
-     - 3.078 ns
-     - 1.339 ns
+     - not measured
+     - not measured
      - +0.133 ns
      - +0.093 ns
    * - the same with the read groups aimed 0.16 ns under the latest other
        sink (``MACRO_READ_MARGIN``)
-     - 3.029 ns
-     - not kept
+     - not measured
+     - not measured
      - +0.127 ns
      - +0.073 ns
    * - chain laid straight, a buffer every 1200 um (3), mended RTL
-     - 2.780 ns
-     - 0.544 ns
+       (release run ``release_2.1``)
+     - 2.985 ns
+     - 0.588 ns
      - +0.137 ns
      - +0.036 ns
 
@@ -77,7 +78,16 @@ had three buffers, and a step of 800 um added a fourth. Each stage of the
 chain costs about 0.17 ns of cell delay, while a longer wire on the wide rule
 adds only some 0.03 ns, so the three-buffer chain reaches the branch earlier.
 The median register arrived at 2.385 ns against 2.464 ns at the placement
-estimate, and the routed tree gained more, 0.26 ns at the mean sink.
+estimate, and on the routed layout the latest sink came 0.05 ns earlier,
+while the skew grew by 0.057 ns. Both stay within their limits, by 15 ps
+and 12 ps.
+
+The two rows marked not measured, and a first reading of the last row
+(2.780 and 0.544 ns), were taken in copies of the build folder whose
+hand-off SPEF make did not rebuild, so the clock check read the parasitics
+of another layout (the timer warned of nets without their pins). Those
+figures are void. The last row's figures come from the release run, whose
+routed DEF is byte for byte that of the working build (sha256 825229de...).
 
 Two other ways were tried and dropped. A trunk built ahead of the builder
 from the pin to the column gap nearest the centre, with the builder growing
@@ -96,3 +106,10 @@ four- and three-buffer chains, on the path from ``g_acc[0].u_acc.fin_sum[9]``
 to ``u_array.fin_middle[9]``, whose capture clock comes 0.29 ns after its
 launch at the fast corner. The routed repair reads hold with the slow
 corner's capacitance and saw +0.127 ns there.
+
+A routed repair with a hold margin of 0.19 ns instead of 0.13 ns, on the
+last row's layout, gave +0.104 ns of hold and +0.136 ns of setup at the
+flow's final timing, but inserted 15,186 hold buffers against 6,495. The
+release keeps 0.13 ns. Sign-off's ``slack`` at 133 MHz on the last row's
+base gave +0.138 ns of setup and +0.036 ns of hold, and its ``power`` at
+125 MHz summed the cells to 145.64 mW.
