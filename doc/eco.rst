@@ -133,6 +133,13 @@ port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
 repeater drives the old input buffer. No other cell changes, and the fill is
 the base revision's.
 
+The figures of this section and of the next two come from run
+``record_2.1``, on the layout before release 2.1's clock pin and
+configuration take changes. In the release run (``release_2.1``) the ECO
+revision signed off at 125 MHz with +0.217 ns of setup, on ``mom_ready``
+to the formatter's head register, and +0.036 ns of hold; the tables are
+written again from that run's four sign-offs once they have all ended.
+
 The repeaters stand up to 305.5 um from the middles of their hauls, 67.6 um
 at the median. The table below gives each one with the worst setup and hold
 slack at its pin, from the revision's 125 MHz sign-off in run

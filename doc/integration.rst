@@ -14,7 +14,8 @@ placement of the block's neighbours on the chip. ``eco.rst`` describes how
 the ECO revision is made from the base one.
 
 Release 2.1 is a new mask set of revision 2 of the function, in both
-revisions, with the same logic as release 2.0. It is one layout, signed off
+revisions, with release 2.0's logic and the configuration take mended
+(``specification.rst``, section Configuration). It is one layout, signed off
 at two speed grades: 125 MHz (``clk`` at 8.0 ns) and 133 MHz (``clk`` at
 7.5 ns). ``hclk`` stays at 50 MHz and scan shift at 25 MHz in both grades.
 The pins are those of release 2.0. Software tells the functions apart by the
@@ -88,8 +89,8 @@ static drop was measured with 10 um TopMetal2 straps running east to west
 every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
 strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
 straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
-workload's 146 mW the block's own drop was 0.081% on VDD and 0.080% on VSS
-(run ``release_2.0``),
+workload's 146 mW the block's own drop was 0.100% on VDD and 0.092% on VSS
+at 125 MHz (run ``release_2.1``),
 so nearly all of the 3% budget per rail is left to the chip's grid down to
 TopMetal2.
 
@@ -98,15 +99,13 @@ Clocks and resets
 
 ``clk`` (125 MHz, or 133 MHz in the 133 MHz grade) and ``hclk`` (50 MHz)
 are asynchronous to each other. Drive each with a cell no weaker than
-``sg13g2_buf_8``. The ``clk`` pin stands in the middle of the south edge
-(x = 1955.5 um), so route the chip's clock to that point. The insertion
-delay from ``clk`` to the registers and macro clock pins lies between 2.29
-and 2.87 ns at the slow corner and between 1.01 and 1.27 ns at the fast
-corner (run ``release_2.0``), so a chip clock tree that balances this block
-against others must allow for it. These spans are release 2.0's, with the
-pin at the southwest corner, and will be replaced by those of release 2.1's
-release run. The Liberty views carry the latencies of the release that you
-build with.
+``sg13g2_buf_8``. The ``clk`` pin stands at the southwest corner, so route
+the chip's clock to that corner. The insertion delay from ``clk`` to the
+registers and macro clock pins lies between 2.40 and 2.99 ns at the slow
+corner and between 1.01 and 1.36 ns at the fast corner (run
+``release_2.1``), so a chip clock tree that balances this block against
+others must allow for it. The Liberty views carry the latencies of the
+release that you build with.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
 released synchronously to ``hclk``, as AHB-Lite requires. Each reset must be
 held low for at least 80 ns.
@@ -179,17 +178,15 @@ registers like the port budgets, and hold ``rst_n`` and ``hresetn`` high.
 This is the shift budget of every pin, and sign-off's shift mode times
 ``scan_en`` against it at both corners, as a data input to the scan
 flip-flops, the clock gates' test enables, the macro enables and the chain
-ends. For ``clk`` the mean arrival lies 2.62 ns after the edge at the pin
-at the slow corner and 1.14 ns at the fast corner. The release meets the
-budget with 6.34 ns to spare in setup, at a chain head's falling-edge
-register at the slow corner, and 0.55 ns in hold, at a rising-edge
-register's ``SCE`` at the fast corner (``make scan_en_timing`` in run
-``release_2.0``), so in practice a change between 0.5 ns before and
-14.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
+ends. For ``clk`` the mean arrival lies 2.65 ns after the edge at the pin
+at the slow corner and 1.18 ns at the fast corner. The release meets the
+budget with 7.37 ns to spare in setup, at a falling-edge register's ``SCE``
+at the slow corner, and 0.56 ns in hold, at a rising-edge register's
+``SCE`` at the fast corner (``make scan_en_timing`` in run
+``release_2.1``), so in practice a change between 0.5 ns before and
+15.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
 the narrower window of 0.1 to 5.7 ns, since its tree was never timed
-(``runs/scan_en_timing.rst``). The arrivals, margins and window in this
-paragraph are release 2.0's and will be replaced by release 2.1's from its
-release run. The budget of 0.0 to 8.0 ns is the same in both grades.
+(``runs/scan_en_timing.rst``). The budget of 0.0 to 8.0 ns is the same in both grades.
 
 Release 1.3's velocity stage, from ``v0_q`` to ``v1_q``, is a multicycle
 path of 2 cycles (``eco/constraints/nzega_meu_velocity.sdc``), so an
@@ -205,11 +202,11 @@ therefore not kept across a scan test.
 Spare cells
 -----------
 
-Both revisions carry 3,127 spare cells in 214 islands spread over every
+Both revisions carry 3,015 spare cells in 206 islands spread over every
 standard-cell area, so that a later logic change can be made in the metal and
 via layers alone. Every standard cell lies within 150 um of a spare inverter
 and buffer of two sizes, NAND, NOR, AND, OR, XOR and XNOR gates, a 2:1 mux,
-AOI and OAI gates and an antenna diode (142.9 um at most in release 2.0).
+AOI and OAI gates and an antenna diode (146.5 um at most in release 2.1).
 ``specification.rst`` gives the plan. The spares idle with their inputs
 tied low and their outputs open, and they draw leakage alone.
 
@@ -239,7 +236,7 @@ net, connect it, and route the touched nets again. Leave one spare of each
 kind free in every island, so the next change still finds one within
 150 um. ``make check_spares`` measures that reach on the base layout, and
 ``make spare_reach`` and ``make spare_reach_eco`` on each revision,
-counting free spares alone. In release 2.0 no spare is used in the base
+counting free spares alone. In release 2.1 no spare is used in the base
 revision. In the ECO revision's list the 131 repeaters of the moment bus
 are marked ``used``. (Release 1.3's fix used 90 spares around the engine's
 velocity registers and the register file, so there the nearest free spare

@@ -909,16 +909,16 @@ the core. A point on a row gets its island at the emptiest place within
 40 um, nearer places preferred, and a point over a macro moves out to the nearest place where an
 island fits, which lies in the west strip, a channel or the east region.
 An island that would stand within half a pitch of one already placed is
-dropped, which leaves 214 islands. Islands keep out of the slice regions.
+dropped, which leaves 206 islands. Islands keep out of the slice regions.
 Every island holds one each of the cells in the table below, inputs tied
 low through its own ``sg13g2_tielo`` cells (at most 8 inputs each, placed
 among them) and outputs open. The islands nearest the middles of the
 moment bus hauls to the north edge (see ``eco.rst``) carry one more
 ``sg13g2_buf_4`` for each haul, 131 in four islands of the east region. The
-spares come to 3,127 cells, 2.3% of the 138,744 placed cells of release
-2.0 (137,801 in release 1.2), and the ties to 871. Every standard cell of
-the layout, fill included, lies within 150 um of a spare of each kind
-(142.9 um at most in release 2.0).
+spares come to 3,015 cells, 2.2% of the 140,058 placed cells of release
+2.1, and the ties to 837. Every standard cell of the layout, fill included,
+lies within 150 um of a spare of each kind (146.5 um at most in release
+2.1).
 
 .. list-table::
    :header-rows: 1
@@ -1015,7 +1015,7 @@ net is one behind buffers alone, never behind a clock gate or another read
 driver. The routed repair then starts from the trimmed layout and repairs
 hold around the moved clocks.
 
-Release 2.1's record run (``record_2.1``) gave the following figures. The
+Release 2.1's release run (``release_2.1``) gave the following figures. The
 clock figures are at each corner without derates, as the clock tree check
 takes them, and the slack is sign-off's.
 
@@ -1023,29 +1023,29 @@ takes them, and the slack is sign-off's.
    :header-rows: 1
 
    * - figure
-     - run ``record_2.1``
+     - run ``release_2.1``
      - limit (target)
    * - latest sink, slow corner
-     - 2.380 ns
-     - 3.0 ns (2.6 ns), both met
+     - 2.985 ns
+     - 3.0 ns (2.6 ns), target missed
    * - skew over every sink, slow corner
-     - 0.569 ns
+     - 0.588 ns
      - 0.6 ns (0.5 ns), target missed
    * - latest sink, fast corner
-     - 1.023 ns
+     - 1.355 ns
      -
    * - skew over every sink, fast corner
-     - 0.263 ns
+     - 0.342 ns
      -
    * - setup slack at 125 MHz, base and ECO revisions
-     - +0.655 ns and +0.572 ns
+     - +0.638 ns and +0.217 ns
      - at least 0 (aims +0.30 and +0.24 ns)
    * - setup slack at 133 MHz, base and ECO revisions
-     - +0.155 ns and +0.155 ns
+     - +0.138 ns and (ECO sign-off at 133 MHz still running)
      - at least 0 (aim +0.05 ns)
    * - hold slack, fast corner, both grades and revisions
-     - +0.099 ns
-     - at least 0 (aim +0.09 ns)
+     - +0.036 ns (base at both grades, ECO at 125 MHz)
+     - at least 0 (aim +0.09 ns, missed)
 
 The variants of the tree that were tried are recorded in
 ``runs/clock_2_1.rst``, ``runs/clock_pin.rst`` and ``runs/clock_top.rst``.
@@ -1353,10 +1353,10 @@ pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
 cells, unlike the plan, which draws horizontal Metal5 stripes there. Such
 stripes left rails near them without a via stack to TopMetal1, and the
 grid does not need them, because the static drop with TopMetal1 stripes
-alone is 0.081% of the supply against the 3% limit (run ``release_2.0``).
-Metal5 is left to the signal routes. In global routing of release 2.0's
-base it carries 22.6% of its derated capacity and 2.02 m of wire, nearly
-as much as Metal4, the busiest layer at 33.7% (``make route_usage``), and
+alone is 0.100% of the supply against the 3% limit (run ``release_2.1``).
+Metal5 is left to the signal routes. In global routing of release 2.1's
+base it carries 22.7% of its derated capacity and 1.96 m of wire, nearly
+as much as Metal4, the busiest layer at 34.8% (``make route_usage``), and
 stripes over the standard cells would take their tracks from those
 routes. Nothing is drawn on TopMetal2, which belongs to the chip. At
 about 145 mW on the workload, the block draws some 120 mA from 1.2 V. The
@@ -1411,7 +1411,8 @@ for both speed grades.
      - 0x4D455532
    * - 2.1
      - new set, one for both speed grades
-     - revision 2, unchanged from release 2.0
+     - revision 2, with the configuration take of section Configuration;
+       the ID is release 2.0's
      - 0x4D455532
 
 .. list-table::
