@@ -1041,7 +1041,7 @@ takes them, and the slack is sign-off's.
      - +0.638 ns and +0.217 ns
      - at least 0 (aims +0.30 and +0.24 ns)
    * - setup slack at 133 MHz, base and ECO revisions
-     - +0.138 ns and (ECO sign-off at 133 MHz still running)
+     - +0.138 ns and (ECO sign-off at 133 MHz not run)
      - at least 0 (aim +0.05 ns)
    * - hold slack, fast corner, both grades and revisions
      - +0.036 ns (base at both grades, ECO at 125 MHz)

@@ -89,13 +89,16 @@ configuration take before its mend. This run replaces its figures.
 What was not run
 ----------------
 
-At this record's commit the ECO revision's 133 MHz sign-off was still
-running, so its column and the release folders are not yet filled. A
-``make trace_ports`` started in the release checkout during that sign-off
-found the base's ``8_final.odb`` out of date, failed with a bus error while
-rebuilding it, and make deleted the file; the base's DEF, GDS and sign-off
-results were not touched, but the release folder step will build the
-database again.
+The ECO revision's 133 MHz sign-off did not run. During the base's 133 MHz
+sign-off, a ``make trace_ports`` started in the release checkout found the
+base's ``8_final.odb`` out of date, failed with a bus error while
+rebuilding it, and make deleted the file. The run's next target,
+``signoff_eco_133``, then called ``make eco``, which stopped on the missing
+database (``ORD-0007 build/layout/8_final.odb does not exist``), and make
+ended with status 2 after 11,799 s. The base's DEF, GDS and the three
+finished sign-offs were not touched. The release folders were not
+collected. The ECO revision's 133 MHz sign-off and ``make release`` must run
+again, alone, with no other make in that checkout.
 
 The kit's extra DRC rules have not run on either revision's GDS.
 ``make release_1.3_check`` failed (``runs/release_1.3_check.rst``).

@@ -78,6 +78,6 @@ drc_extra_eco_2.0,2026-12-27,b6ca51c,drc,,,,,0,,,make drc_extra_eco on the ECO G
 closure_2.1,2026-12-27,bc06c75,flow,+0.154,0.0,+0.099,,,140134,,flow's final timing at 7.5 ns after the closure runs of runs/clock_2_1.rst: clock pin on the south edge; read registers on leaves of each macro's read driver; routed trim; latest sink 2.380 ns; skew 0.569 ns over every sink
 record_2.1,2026-12-27,847f613,signoff,+0.155,,+0.099,,0,140134,2408217,make signoff SIGNOFF_ARGS=--record on the working build in two parts (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.655 ns 146.58 mW; nzega_meu_eco (30) +0.572 ns 146.66 mW; nzega_meu_133 (29) +0.155 ns 156.06 mW; nzega_meu_eco_133 (30) +0.155 ns 156.15 mW; own checks all passed
 ci_2.1,2026-12-27,e68490e,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 13 min 47 s; ECO limits of both grades checked against the locked limits; the base netlist proved different from revision 1; a proof cut off at 1 s ends without a verdict; 24 of 24 gate mutants killed
-release_2.1,2026-12-28,c9b81c3,signoff,+0.138,,+0.036,,0,140058,2408589,make signoff SIGNOFF_ARGS=--record on a fresh clone (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.638 ns 145.64 mW; nzega_meu_eco (30) +0.217 ns 145.72 mW; nzega_meu_133 (29) +0.138 ns 155.06 mW; nzega_meu_eco_133 still running at the record's commit; own checks all passed; latest sink 2.985 ns; skew 0.588 ns
+release_2.1,2026-12-28,c9b81c3,signoff,+0.138,,+0.036,,0,140058,2408589,make signoff SIGNOFF_ARGS=--record on a fresh clone (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.638 ns 145.64 mW; nzega_meu_eco (30) +0.217 ns 145.72 mW; nzega_meu_133 (29) +0.138 ns 155.06 mW; nzega_meu_eco_133 not run (the run stopped on a base database deleted by a concurrent make; status 2 after 11799 s); own checks all passed; latest sink 2.985 ns; skew 0.588 ns
 release_1.3_check_2.1,2026-12-28,d791d2b,check,,,,,,,,make release_1.3_check: FAIL on all three DEFs (configuration take mend and release 2.1 regions); 788 s; runs/release_1.3_check.rst
 ci_2.1_take,2026-12-28,d89ecc2,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 30 min 49 s beside the release run
