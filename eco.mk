@@ -136,8 +136,12 @@ fix_cells: $(FIX_DIR)/8_final.odb
 
 .PHONY: eco_repeaters
 
+# The hold figure of mom_ready comes from make trace_ports, which runs first
+TRACE_ECO_FAST = $(CHECK_DIR)/trace_ports_eco_fast.log
+
 eco_repeaters: $(ECO_DIR)/8_final.odb
-	python3 scripts/eco_repeaters.py $(ECO_DIR)/repeaters.txt $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco --output doc/eco_repeaters.rst
+	python3 scripts/eco_repeaters.py $(ECO_DIR)/repeaters.txt $(SIGNOFF_OUT)/$(DESIGN_TOP)_eco \
+		--hold-trace $(TRACE_ECO_FAST) --output doc/eco_repeaters.rst
 
 # Trace the worst paths from the stream inputs in both revisions, setup at the
 # slow corner and hold at the fast one
@@ -159,4 +163,5 @@ INTERFACE_SLACK_GRADES = --grade 125 $(SIGNOFF_OUT)/$(DESIGN_TOP) $(SIGNOFF_OUT)
 .PHONY: interface_slack
 
 interface_slack:
-	python3 scripts/interface_slack.py $(INTERFACE_SLACK_GRADES) --output $(INTERFACE_SLACK_RST)
+	python3 scripts/interface_slack.py $(INTERFACE_SLACK_GRADES) --hold-trace eco $(TRACE_ECO_FAST) \
+		--output $(INTERFACE_SLACK_RST)

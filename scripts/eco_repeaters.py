@@ -5,6 +5,8 @@ import argparse
 import statistics
 import sys
 
+from traced_slack import read_traced
+
 CORNERS = {"setup": "slow_1p08V_125C", "hold": "fast_1p32V_m40C"}
 KINDS = {"setup": {"setup", "output setup"}, "hold": {"hold", "output hold"}}
 
@@ -62,6 +64,8 @@ def main():
     parser.add_argument("repeaters", help="repeaters.txt of the ECO run")
     parser.add_argument("signoff", help="output folder of the ECO revision's sign-off")
     parser.add_argument("--output", required=True, help="reStructuredText table to write")
+    parser.add_argument("--hold-trace", help="trace_ports log of the ECO revision at the fast corner, for the "
+                        "hold figures that the timing facts lack")
     args = parser.parse_args()
 
     rows = read_repeaters(args.repeaters)
@@ -69,10 +73,17 @@ def main():
     hold = port_slacks(args.signoff, "hold")
     # The timing facts keep one path per endpoint, so a port whose endpoints all
     # have a worse path from elsewhere has no figure. Its cell is marked and the
-    # run fails after the table, to be filled from make trace_ports.
+    # run fails after the table, unless the hold figure comes from a trace of
+    # make trace_ports (hold does not depend on the grade's period).
+    traced = read_traced(args.hold_trace, "hold", "eco_repeaters") if args.hold_trace else {}
     missing = []
     for row in rows:
+        row["traced"] = set()
         for check, slacks in (("setup", setup), ("hold", hold)):
+            if row["port"] not in slacks and check == "hold" and row["port"] in traced:
+                row[check] = traced[row["port"]]
+                row["traced"].add(check)
+                continue
             if row["port"] not in slacks:
                 missing.append(f"no {check} slack at {row['port']} in {args.signoff}")
             row[check] = slacks.get(row["port"])
@@ -90,7 +101,9 @@ def main():
         for row in sorted(rows, key=port_order):
             cells = [f"``{row['spare']}``", f"{row['x']:.2f}, {row['y']:.2f}", f"{row['from_middle']:.1f}",
                      f"{row['haul']:.1f}"] + [
-                "not in the timing facts" if row[check] is None else f"{row[check]:.3f}" for check in ("setup", "hold")]
+                "not in the timing facts" if row[check] is None
+                else f"{row[check]:.3f} (traced)" if check in row["traced"] else f"{row[check]:.3f}"
+                for check in ("setup", "hold")]
             out.write(f"   * - ``{row['port']}``\n" + "".join(f"     - {cell}\n" for cell in cells))
     print(f"eco_repeaters: wrote {len(rows)} repeaters to {args.output}")
 

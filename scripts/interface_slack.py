@@ -5,6 +5,8 @@ import fnmatch
 import json
 import sys
 
+from traced_slack import read_traced
+
 # Interfaces: name, mode, side of the port (start for inputs, end for outputs), port patterns
 INTERFACES = [
     ("sample stream, ``smp_*`` inputs", "func", "start",
@@ -69,7 +71,15 @@ def main():
     parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("LABEL", "BASE", "ECO"),
                         help="a speed grade, such as 133, and the sign-off output folders of its base and ECO revisions")
     parser.add_argument("--output", help="file for the tables, in place of the standard output")
+    parser.add_argument("--hold-trace", nargs=2, action="append", default=[], metavar=("REVISION", "LOG"),
+                        help="a trace_ports log at the fast corner of the base or eco revision, for the hold "
+                        "figures of one-port interfaces that the timing facts lack (the same at every grade)")
     args = parser.parse_args()
+    traced = {}
+    for revision, log in args.hold_trace:
+        if revision not in ("base", "eco"):
+            fail(f"--hold-trace names revision {revision}, not base or eco")
+        traced[revision] = read_traced(log, "hold", "interface_slack")
 
     # Read each run's timing facts once per mode and check
     # The facts keep one path per endpoint, so an interface whose endpoints all
@@ -86,13 +96,16 @@ def main():
         table = []
         for name, mode, side, patterns in INTERFACES:
             row = [name]
-            for folder in (base, eco):
+            for revision, folder in (("base", base), ("eco", eco)):
                 for check in ("setup", "hold"):
                     key = (folder, mode, check)
                     if key not in cache:
                         cache[key] = read_slacks(folder, mode, check)
                     value = worst(cache[key], side, patterns)
-                    if value is None:
+                    port = patterns[0] if len(patterns) == 1 else None
+                    if value is None and check == "hold" and port in traced.get(revision, {}):
+                        row.append(f"{traced[revision][port]:.3f} (traced)")
+                    elif value is None:
                         missing.append(f"no {check} path at {name} in {folder} ({mode})")
                         row.append("not in the timing facts")
                     else:

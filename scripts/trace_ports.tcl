@@ -29,3 +29,11 @@ report_checks -from $inputs -to [get_pins u_sample.smp_ready*/D] -path_delay $de
 
 # Report the paths from mom_ready
 report_checks -from [get_ports mom_ready] -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -digits 3
+
+# One line with the worst slack from mom_ready, for the tables that the
+# timing facts leave without a figure (they keep one path per endpoint)
+set paths [find_timing_paths -from [get_ports mom_ready] -path_delay $delay -group_path_count 1]
+if {[llength $paths] == 0} {
+    error "no path from mom_ready at the $corner corner"
+}
+puts [format "trace_slack mom_ready %s %.3f" $delay [get_property [lindex $paths 0] slack]]
