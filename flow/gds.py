@@ -39,6 +39,10 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# Leave the write time out of the library header, so that the same DEF
+# always gives the same bytes
 output = os.path.join(layout_dir, design + ".gds")
-layout.write(output)
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print("wrote", output)
