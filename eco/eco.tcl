@@ -87,6 +87,7 @@ set taken_spares [dict create]
 set repeaters [open $eco/repeaters.txt w]
 puts $repeaters "# port spare kind x_um y_um middle_x_um middle_y_um from_middle_um haul_um"
 set touched_nets {}
+set bypassed {}
 set haul_index 0
 foreach pair [lsort -real -index 0 $pairs] {
     lassign $pair distance net_name spare_name
@@ -122,6 +123,21 @@ foreach pair [lsort -real -index 0 $pairs] {
         $far_end connect $net
         $input connect $pin_net
         [$spare findITerm X] connect $net
+        # A delay cell at the far end held the east pin's hold; the haul's own
+        # delay now does, so the repeater drives the delay cell's loads itself
+        # and the delay cell, still driven, drives nothing.
+        set far_cell [$far_end getInst]
+        if {[string match sg13g2_dlygate* [[$far_cell getMaster] getName]]} {
+            set delayed [[$far_cell findITerm X] getNet]
+            foreach load [$delayed getITerms] {
+                if {[$load getInst] ne $far_cell} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            lappend bypassed [list [$bterm getName] [$far_cell getName] $delayed]
+            lappend touched_nets $delayed
+        }
     }
     lappend touched_nets $net $pin_net $tie
     incr haul_index
@@ -138,6 +154,14 @@ puts "repeated $haul_index hauls with spare buffers"
 # Route the moved nets, the new ones and the ties that lost a load
 route_changes [concat $moved_nets $touched_nets] $eco 9_eco [env_or ECO_ROUTE_ARGS ""]
 global_connect
+
+# Take each bypassed delay cell's output off its net, which now has no load and no wire
+foreach entry $bypassed {
+    lassign $entry port cell_name delayed
+    [[$block findInst $cell_name] findITerm X] disconnect
+    odb::dbNet_destroy $delayed
+    puts "$port: the repeater drives the loads of delay cell $cell_name, whose output is now open"
+}
 
 check_cells_kept $block $start
 
