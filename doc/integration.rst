@@ -90,7 +90,7 @@ every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
 strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
 straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
 workload's 146 mW the block's own drop was 0.100% on VDD and 0.092% on VSS
-at 125 MHz (run ``release_2.1``),
+at 125 MHz (run ``release_2.1_r2``),
 so nearly all of the 3% budget per rail is left to the chip's grid down to
 TopMetal2.
 
@@ -103,7 +103,7 @@ are asynchronous to each other. Drive each with a cell no weaker than
 the chip's clock to that corner. The insertion delay from ``clk`` to the
 registers and macro clock pins lies between 2.40 and 2.99 ns at the slow
 corner and between 1.01 and 1.36 ns at the fast corner (run
-``release_2.1``), so a chip clock tree that balances this block against
+``release_2.1_r2``), so a chip clock tree that balances this block against
 others must allow for it. The Liberty views carry the latencies of the
 release that you build with.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
@@ -183,7 +183,7 @@ at the slow corner and 1.18 ns at the fast corner. The release meets the
 budget with 7.37 ns to spare in setup, at a falling-edge register's ``SCE``
 at the slow corner, and 0.56 ns in hold, at a rising-edge register's
 ``SCE`` at the fast corner (``make scan_en_timing`` in run
-``release_2.1``), so in practice a change between 0.5 ns before and
+``release_2.1_r2``), so in practice a change between 0.5 ns before and
 15.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
 the narrower window of 0.1 to 5.7 ns, since its tree was never timed
 (``runs/scan_en_timing.rst``). The budget of 0.0 to 8.0 ns is the same in both grades.
