@@ -1015,7 +1015,7 @@ net is one behind buffers alone, never behind a clock gate or another read
 driver. The routed repair then starts from the trimmed layout and repairs
 hold around the moved clocks.
 
-Release 2.1's release run (``release_2.1``) gave the following figures. The
+Release 2.1's release run (``release_2.1_r2``) gave the following figures. The
 clock figures are at each corner without derates, as the clock tree check
 takes them, and the slack is sign-off's.
 
@@ -1023,7 +1023,7 @@ takes them, and the slack is sign-off's.
    :header-rows: 1
 
    * - figure
-     - run ``release_2.1``
+     - run ``release_2.1_r2``
      - limit (target)
    * - latest sink, slow corner
      - 2.985 ns
@@ -1038,13 +1038,13 @@ takes them, and the slack is sign-off's.
      - 0.342 ns
      -
    * - setup slack at 125 MHz, base and ECO revisions
-     - +0.638 ns and +0.217 ns
+     - +0.638 ns and +0.505 ns
      - at least 0 (aims +0.30 and +0.24 ns)
    * - setup slack at 133 MHz, base and ECO revisions
-     - +0.138 ns and (ECO sign-off at 133 MHz not run)
+     - +0.138 ns and +0.138 ns
      - at least 0 (aim +0.05 ns)
    * - hold slack, fast corner, both grades and revisions
-     - +0.036 ns (base at both grades, ECO at 125 MHz)
+     - +0.036 ns in both revisions at both grades
      - at least 0 (aim +0.09 ns, missed)
 
 The variants of the tree that were tried are recorded in
@@ -1353,7 +1353,7 @@ pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
 cells, unlike the plan, which draws horizontal Metal5 stripes there. Such
 stripes left rails near them without a via stack to TopMetal1, and the
 grid does not need them, because the static drop with TopMetal1 stripes
-alone is 0.100% of the supply against the 3% limit (run ``release_2.1``).
+alone is 0.100% of the supply against the 3% limit (run ``release_2.1_r2``).
 Metal5 is left to the signal routes. In global routing of release 2.1's
 base it carries 22.7% of its derated capacity and 1.96 m of wire, nearly
 as much as Metal4, the busiest layer at 34.8% (``make route_usage``), and

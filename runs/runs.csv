@@ -81,3 +81,7 @@ ci_2.1,2026-12-27,e68490e,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME:
 release_2.1,2026-12-28,c9b81c3,signoff,+0.138,,+0.036,,0,140058,2408589,make signoff SIGNOFF_ARGS=--record on a fresh clone (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.638 ns 145.64 mW; nzega_meu_eco (30) +0.217 ns 145.72 mW; nzega_meu_133 (29) +0.138 ns 155.06 mW; nzega_meu_eco_133 not run (the run stopped on a base database deleted by a concurrent make; status 2 after 11799 s); own checks all passed; latest sink 2.985 ns; skew 0.588 ns
 release_1.3_check_2.1,2026-12-28,d791d2b,check,,,,,,,,make release_1.3_check: FAIL on all three DEFs (configuration take mend and release 2.1 regions); 788 s; runs/release_1.3_check.rst
 ci_2.1_take,2026-12-28,d89ecc2,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 30 min 49 s beside the release run
+release_2.1_eco133,2026-12-28,c9b81c3,signoff,-0.058,-0.074,+0.036,,0,140058,2408589,make signoff_eco_133 SIGNOFF_ARGS=--record alone in the first release run's checkout: SIGNOFF FAIL nzega_meu_eco_133 on slack alone (29 passed); mom_ready to u_fmt.head[3] through the east pin's hold delay cell (0.877 ns); make release then failed because the rebuilt base GDS had a new header time (runs/release_2.1.rst)
+eco_bypass_trial,2026-12-28,134871c,signoff --only,+0.138,,+0.036,,,140058,,ECO with mom_ready's repeater driving the delay cell's loads on a copy of the release base: slack PASS at 133 MHz (+0.138) and 125 MHz (+0.505); frozen 9/9; structure antenna electrical PASS; equivalent to the RTL; mom_ready hold +0.151 ns by the port trace
+ci_2.1_r2,2026-12-28,134871c,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 30 min 24 s beside the release run
+release_2.1_r2,2026-12-28,134871c,signoff,+0.138,,+0.036,,0,140058,2408589,make signoff SIGNOFF_ARGS=--record on a fresh clone (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.638 ns 145.64 mW; nzega_meu_eco (30) +0.505 ns 145.72 mW; nzega_meu_133 (29) +0.138 ns 155.06 mW; nzega_meu_eco_133 (30) +0.138 ns 155.15 mW; own checks all passed; release folders collected; base DEF 825229de as release_2.1; 259 min with CI beside for 30 min
