@@ -294,8 +294,11 @@ module meu_regfile
     end
   end
 
-  // select read data
-  assign apply_shown = apply_pending | resend_pending | cfg_busy;
+  // select read data. CTRL.APPLY reads 1 until the acknowledge of the last
+  // transfer has fallen and the link is up, so that an APPLY written after a
+  // read of 0 starts its transfer in the next cycle and copies the set as it
+  // stands at the end of its write.
+  assign apply_shown = apply_pending | resend_pending | !cfg_idle | !fabric_link_ok;
 
   always_comb begin
     read_value = 32'd0;
@@ -527,8 +530,10 @@ module meu_regfile
       end else if (stat_ack_seen) begin
         stat_busy <= 1'b0;
       end
+      // An event of the cycle in which a report starts goes into that report
+      // and is not kept for the next one.
       if (stat_start) begin
-        err_pending <= err_event;
+        err_pending <= 6'd0;
       end else begin
         err_pending <= err_pending | err_event;
       end
