@@ -162,6 +162,46 @@ regfile_resets:
 	$(call simulate,$(REGFILE_RESETS_RTL) tb/clock_gate_cell.sv $(REGFILE_RESETS_TB),meu_regfile_tb,$(REGFILE_RESETS_DIR)/meu_regfile_tb.log)
 	grep -qx 'PASS meu_regfile_tb' $(REGFILE_RESETS_DIR)/meu_regfile_tb.log
 
+.PHONY: regfile_handshakes
+
+# Write APPLY in each hclk cycle after CTRL.APPLY falls, also after a core reset's resend,
+# and pulse an error event across the start of a status report
+REGFILE_HANDSHAKES_DIR ?= $(VERIF_DIR)/regfile_handshakes
+REGFILE_HANDSHAKES_TB ?= tb/unit/regfile_handshake_tb.sv
+
+regfile_handshakes:
+	mkdir -p $(REGFILE_HANDSHAKES_DIR)
+	rm -f $(REGFILE_HANDSHAKES_DIR)/regfile_handshake_tb.log
+	$(call simulate,$(REGFILE_RESETS_RTL) tb/clock_gate_cell.sv $(REGFILE_HANDSHAKES_TB),regfile_handshake_tb,$(REGFILE_HANDSHAKES_DIR)/regfile_handshake_tb.log)
+	grep -qx 'PASS regfile_handshake_tb' $(REGFILE_HANDSHAKES_DIR)/regfile_handshake_tb.log
+
+.PHONY: mutants_regfile_handshakes mutant_apply_gap mutant_error_twice
+
+# The register file as it was before the handshake fixes, one change at a time, which the same testbench must fail
+MUTANT_HANDSHAKE_DIR ?= $(VERIF_DIR)/mutants_regfile_handshakes
+
+# $(call handshake_mutant,ANCHOR,REPLACEMENT): run the handshake testbench on a copy of the register file
+define handshake_mutant
+	rm -rf $(MUTANT_HANDSHAKE_DIR)/$@
+	python3 tb/mutate_line.py rtl/meu_regfile.sv $(MUTANT_HANDSHAKE_DIR)/$@/meu_regfile.sv $(1) $(2)
+	$(call simulate,$(filter-out %/meu_regfile.sv,$(REGFILE_RESETS_RTL)) $(MUTANT_HANDSHAKE_DIR)/$@/meu_regfile.sv \
+		tb/clock_gate_cell.sv $(REGFILE_HANDSHAKES_TB),regfile_handshake_tb,$(MUTANT_HANDSHAKE_DIR)/$@/regfile_handshake_tb.log) \
+		|| echo "simulation of the mutant ended with status $$?"
+	@$(call take_verdict,regfile_handshake_tb,$(MUTANT_HANDSHAKE_DIR))
+endef
+
+mutants_regfile_handshakes: mutant_apply_gap mutant_error_twice
+
+# CTRL.APPLY down as soon as the acknowledge is seen, while the handshake is not yet idle
+mutant_apply_gap:
+	$(call handshake_mutant,"apply_pending | resend_pending | !cfg_idle | !fabric_link_ok","apply_pending | resend_pending | cfg_busy")
+
+# An event of a report's start cycle kept for the next report as well. The reset
+# branch holds the same assignment at a shallower indent, so the anchor keeps
+# the indent of the report branch.
+mutant_error_twice:
+	$(call handshake_mutant,"        err_pending <= 6'd0;","        err_pending <= err_event;")
+
 .PHONY: config_take mutants_config_take mutant_take_started mutant_take_third_entry
 
 # Sweep APPLY across the acceptance of a dwell's first sample at one and four engines, and check the set of every dwell
@@ -177,8 +217,8 @@ config_take:
 # Mutants of the configuration take, each run on a copy in the target's folder by the testbench that must fail it
 MUTANT_TAKE_DIR ?= $(VERIF_DIR)/mutants_config_take
 
-# $(call take_verdict,TESTBENCH): pass only on the testbench's own FAIL line
-take_verdict = log=$(MUTANT_TAKE_DIR)/$@/$(1).log; \
+# $(call take_verdict,TESTBENCH[,FOLDER]): pass only on the testbench's own FAIL line in FOLDER/$@
+take_verdict = log=$(or $(2),$(MUTANT_TAKE_DIR))/$@/$(1).log; \
 	if grep -q '^FAIL $(1): ' $$log; then echo "mutant killed: $$(grep '^FAIL $(1): ' $$log)"; \
 	elif grep -qx 'PASS $(1)' $$log; then echo "mutant survived: $(1) passes on $@"; exit 1; \
 	else echo "no verdict from $(1) on $@, see $$log"; exit 1; fi

@@ -89,8 +89,10 @@ ci:
 	$(CI_MAKE) equiv_revision_differs equiv_no_verdict
 	@echo "ci: two-port wrapper unit testbench and its write-flag mutant"
 	$(CI_MAKE) sram_ports mutant_sram_write
-	@echo "ci: register file unit testbench, resets across the configuration take and a report"
+	@echo "ci: register file unit testbenches, resets across the configuration take and a report, the handshakes and their mutants"
 	$(CI_MAKE) regfile_resets
+	$(CI_MAKE) regfile_handshakes
+	$(CI_MAKE) mutants_regfile_handshakes
 	@echo "ci: configuration take testbench, APPLY across a dwell's first sample, and the mutants of the take"
 	$(CI_MAKE) config_take mutants_config_take
 	@echo "ci: mutants of the revision 2 changes"

@@ -62,7 +62,7 @@
       "+test=g64_m1,g64_m4,shrink,test_reset,velocity,phase_low_power,id_decode",
       "+test=short_m,config,errors,config_accept",
       "+test=weather_m16,short_m,width_sweep,velocity +seed=1",
-      "+test=config,filter_w,phase_low_power +seed=2",
+      "+test=config,filter_w,phase_low_power,apply_gap +seed=2",
       "+test=errors,m_over +seed=3",
       "+test=regs,ahb_errors,id_decode +seed=4",
       "+test=resets,test_reset +seed=5",

@@ -1241,6 +1241,33 @@ def case_config_accept():
     return case.finish()
 
 
+def case_apply_gap():
+    rng = random.Random(119)
+    case = Case("apply_gap", "APPLY written without waiting right after CTRL.APPLY reads 0, with Z_OFFSET rewritten behind it")
+    sigma = 150.0
+    applied = weather_cfg(sigma)
+    held = dict(applied, z_offset=0x0C00)
+    late = dict(applied, z_offset=0x1800)
+
+    # The APPLY follows the first read of 0 and must take the Z_OFFSET written before it, not the one behind it.
+    # The dwell waits for a read of CTRL, which the testbench repeats until it gives 0.
+    case.configure(applied)
+    case.write(mm.CFG_ADDR["z_offset"], held["z_offset"])
+    case.apply(wait=False)
+    case.write(mm.CFG_ADDR["z_offset"], late["z_offset"])
+    case.read(mm.ADDR_CTRL)
+
+    # one dwell, each of whose records tells the two values apart
+    pulses = weather_dwell(rng, 4, 32, noise_sigma=sigma, cells=2)
+    case.dwell(pulses)
+    if case.block.results[-1]["cfg"] != held:
+        raise mm.ModelError("apply_gap: the dwell took the wrong set")
+    for (right, _), (wrong, _) in zip(case.block.results[-1]["records"], mm.dwell_records(pulses, late)):
+        if right == wrong:
+            raise mm.ModelError("apply_gap: gate %d is the same under both values of Z_OFFSET" % (right >> 119))
+    return case.finish()
+
+
 # Differences from release 1.2's masks
 
 def revision_diff(build, case):
@@ -1313,6 +1340,7 @@ CASES = (
     case_phase_low_power,
     case_id_decode,
     case_config_accept,
+    case_apply_gap,
 )
 
 
