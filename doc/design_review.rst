@@ -781,19 +781,26 @@ fixes were tested.
      - case ``config_accept``
    * - L6
      - An APPLY written between the fall of CTRL.APPLY and the end of the
-       handshake's acknowledge is held, and a register written in the
-       cycle after it joins that set.
-     - low
-     - None in this release. Software that polls CTRL.APPLY before writing
-       does not meet it.
-     - not covered
-   * - L7
-     - An error event in the cycle in which a status report starts goes
-       into that report and stays pending, so it is reported twice, and an
-       ERRORS bit cleared after the first report comes back.
+       handshake's acknowledge was held, and a register written in the
+       cycle after it joined that set. The resends after a reset had the
+       same gap.
      - medium
-     - None in this release; listed as an open item.
-     - not covered
+     - CTRL.APPLY reads 1 until the handshake is idle and the link is up,
+       so an APPLY written after a read of 0 starts its transfer in the
+       next cycle and copies the set as it stands at the end of its write.
+     - ``make regfile_handshakes`` (APPLY 0 to 10 ``hclk`` cycles after the
+       first read of 0, after an APPLY and after a resend), which fails on
+       77dc1c9, and ``make mutant_apply_gap``; case ``apply_gap`` at the
+       top level, whose APPLY lands after the earlier gap had closed
+   * - L7
+     - An error event in the cycle in which a status report started went
+       into that report and stayed pending, so it was reported twice, and
+       an ERRORS bit cleared after the first report came back.
+     - medium
+     - The pending events clear when a report starts.
+     - ``make regfile_handshakes`` (an event 4 cycles before to 24 after a
+       change of the dwell count, then a clear and two reports), which
+       fails on 77dc1c9, and ``make mutant_error_twice``
    * - L8
      - The locked bench reports BENCH PASS with zero commands when a case
        file is missing.
