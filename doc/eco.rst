@@ -130,27 +130,28 @@ The ECO pairs hauls and free spares by distance, the closest pairs first,
 and holds back one buffer in every island, so each island keeps a spare of
 each kind. On an output the repeater drives the port, and the net from the
 port buffer to the repeater becomes ``mom_haul_N``. On ``mom_ready`` the
-repeater drives the loads of the east pin's input cell. In the base that
-cell is a hold delay cell (``sg13g2_dlygate4sd3_1``, 0.88 ns at the slow
-corner), which the short path from the east pin needs. Behind the 1.2 mm
-haul from the north pin, a path through it missed setup at 133 MHz by
-0.058 ns (``runs/release_2.1.rst``). The haul's own delay now meets the
-hold check, and the delay cell, still driven by the repeater, has its
-output open. No other cell changes, and
-the fill is the base revision's.
+repeater drives the east pin's input cell, an ``sg13g2_buf_4`` in this
+base. Where that cell is a hold delay cell, which a short path from the
+east pin can need, the script lets the repeater drive the delay cell's
+loads and leaves the delay cell driven with its output open, since behind
+the 1.2 mm haul such a cell only costs setup. It did so on the base of
+commit 134871c, where a path through the delay cell (0.88 ns at the slow
+corner) had missed setup at 133 MHz by 0.058 ns (``runs/release_2.1.rst``).
+On this base the branch does not act. No other cell changes, and the fill
+is the base revision's.
 
 The figures of this section and of the next two come from run
-``release_2.1_r2`` (``runs/release_2.1.rst``).
+``release_2.1_r3`` (``runs/release_2.1.rst``).
 
-The repeaters stand up to 511.3 um from the middles of their hauls, 61.9 um
+The repeaters stand up to 138.3 um from the middles of their hauls, 59.8 um
 at the median. The table below gives each one with the worst setup and hold
 slack at its pin, from the revision's 125 MHz sign-off. A least-squares
 fit of the outputs' setup slack against the distance from the middle and
-the haul length gives +0.057 ns for every 100 um off the middle and
--0.144 ns for every 100 um of haul, so the distance from the middle does
-not cost slack: the haul length and the route set it, and every output
-keeps at least 1.669 ns. ``mom_ready`` keeps +1.157 ns of setup and
-+0.152 ns of hold. Where the timing facts, which keep one path per
+the haul length gives +0.167 ns for every 100 um off the middle and
++0.019 ns for every 100 um of haul, so neither the distance from the middle
+nor the haul length costs slack: the route sets it, and every output keeps
+at least 1.631 ns. ``mom_ready`` keeps +0.896 ns of setup and +0.383 ns of
+hold. Where the timing facts, which keep one path per
 endpoint, give a port no figure, ``make eco_repeaters`` takes its hold
 figure from ``make trace_ports`` and marks it as traced; in this run every
 port has its own. The router cured the new wires' antennas with bridges,
@@ -163,9 +164,9 @@ Nets rerouted
 
 The ``frozen`` check of the revision's sign-off compares the layout with
 the release's routed base and passes 9 of 9 items. The revision rewires
-the 131 moved moment pins, the 131 hauls to the repeaters, the repeaters'
-tie nets and the loads of ``mom_ready``'s delay cell, and the router lays
-again the nets beside them.
+the 131 moved moment pins, the 131 hauls to the repeaters and the
+repeaters' tie nets, and the router lays again the nets beside them, 296
+nets in all by the check's count.
 
 No cell was added, removed, resized or moved, and the filler cells are
 unchanged, so the revision differs from the base in the metal and via
@@ -180,7 +181,7 @@ scan pins (``scan_in`` and ``scan_en``, ``scan_out``). Each figure is the
 worst endpoint of the sign-off's timing facts (``timing/MODE/CORNER/sta.tsv``)
 whose path starts or ends at the interface's pins, each revision against its
 own budgets at each grade. The figures come from the four sign-offs of run
-``release_2.1_r2``, each SIGNOFF PASS, and ``make interface_slack`` writes the
+``release_2.1_r3``, each SIGNOFF PASS, and ``make interface_slack`` writes the
 tables from the four sign-off folders. Where the timing facts give a
 one-port interface no hold figure, the target takes it from ``make
 trace_ports`` and marks it as traced; in this run every interface has its
@@ -189,13 +190,12 @@ own.
 .. include:: interface_slack.rst
 
 The layout closes the sample stream at the ECO revision's budget (55% of
-the period). The ECO revision's worst interface is the sample inputs, at
-+0.505 ns at 125 MHz and +0.280 ns at 133 MHz, from ``smp_valid`` to
-the ``smp_ready`` register, which is also that revision's worst path at
-125 MHz. ``mom_ready`` from the north edge keeps +1.157 ns and
-+0.882 ns. At 133 MHz the streams lose about 0.3 ns against
-125 MHz, the difference of the period less that of the budget. The worst
-path of the base at both grades, and of the ECO revision at 133 MHz, is a
-read of a history macro (+0.638 ns at 125 MHz, +0.138 ns at 133 MHz), and
-the hold slack, +0.036 ns, lies inside the design and is the same in both
-revisions and grades.
+the period). The ECO revision's worst interface is ``mom_ready``, at
++0.896 ns at 125 MHz and +0.621 ns at 133 MHz, through its 1.6 mm haul
+from the north edge, ahead of the sample inputs at +1.171 and +0.946 ns.
+At 133 MHz the streams lose about 0.3 ns against 125 MHz, the difference
+of the period less that of the budget. The worst path of both revisions at
+both grades is a read of the phase unit's first buffer macro
+(``u_phase.u_buf0``), +0.617 ns (base) and +0.604 ns (ECO) at 125 MHz and
++0.117 and +0.104 ns at 133 MHz, and the hold slack, +0.070 ns, lies
+inside the design and is the same in both revisions and grades.

@@ -14,8 +14,11 @@ placement of the block's neighbours on the chip. ``eco.rst`` describes how
 the ECO revision is made from the base one.
 
 Release 2.1 is a new mask set of revision 2 of the function, in both
-revisions, with release 2.0's logic and the configuration take mended
-(``specification.rst``, section Configuration). It is one layout, signed off
+revisions, with release 2.0's logic, the configuration take mended and
+the register file's handshakes mended (``specification.rst``, section
+Configuration). Software that polls CTRL.APPLY for 0 before it writes APPLY
+and the next set gets each set as it stood at the end of its APPLY write,
+and each error event sets its ERRORS bit once. It is one layout, signed off
 at two speed grades: 125 MHz (``clk`` at 8.0 ns) and 133 MHz (``clk`` at
 7.5 ns). ``hclk`` stays at 50 MHz and scan shift at 25 MHz in both grades.
 The pins are those of release 2.0. Software tells the functions apart by the
@@ -89,8 +92,8 @@ static drop was measured with 10 um TopMetal2 straps running east to west
 every 100 um from y = 50 um, alternating VDD and VSS, so each rail has a
 strap every 200 um (``scripts/feed_points.py``). The 90 um gap between
 straps keeps the kit's 5 um TopMetal2 spacing for wide lines. At the
-workload's 146 mW the block's own drop was 0.100% on VDD and 0.092% on VSS
-at 125 MHz (run ``release_2.1_r2``),
+workload's 146 mW the block's own drop was 0.144% on VDD and 0.073% on VSS
+at 125 MHz (run ``release_2.1_r3``),
 so nearly all of the 3% budget per rail is left to the chip's grid down to
 TopMetal2.
 
@@ -101,9 +104,9 @@ Clocks and resets
 are asynchronous to each other. Drive each with a cell no weaker than
 ``sg13g2_buf_8``. The ``clk`` pin stands at the southwest corner, so route
 the chip's clock to that corner. The insertion delay from ``clk`` to the
-registers and macro clock pins lies between 2.40 and 2.99 ns at the slow
-corner and between 1.01 and 1.36 ns at the fast corner (run
-``release_2.1_r2``), so a chip clock tree that balances this block against
+registers and macro clock pins lies between 2.44 and 2.89 ns at the slow
+corner and between 1.10 and 1.34 ns at the fast corner (run
+``release_2.1_r3``), so a chip clock tree that balances this block against
 others must allow for it. The Liberty views carry the latencies of the
 release that you build with.
 ``rst_n`` is asynchronous and is synchronized inside. ``hresetn`` must be
@@ -178,12 +181,12 @@ registers like the port budgets, and hold ``rst_n`` and ``hresetn`` high.
 This is the shift budget of every pin, and sign-off's shift mode times
 ``scan_en`` against it at both corners, as a data input to the scan
 flip-flops, the clock gates' test enables, the macro enables and the chain
-ends. For ``clk`` the mean arrival lies 2.65 ns after the edge at the pin
-at the slow corner and 1.18 ns at the fast corner. The release meets the
-budget with 7.37 ns to spare in setup, at a falling-edge register's ``SCE``
-at the slow corner, and 0.56 ns in hold, at a rising-edge register's
+ends. For ``clk`` the mean arrival lies 2.64 ns after the edge at the pin
+at the slow corner and 1.20 ns at the fast corner. The release meets the
+budget with 7.32 ns to spare in setup, at a falling-edge register's ``SCE``
+at the slow corner, and 0.55 ns in hold, at a rising-edge register's
 ``SCE`` at the fast corner (``make scan_en_timing`` in run
-``release_2.1_r2``), so in practice a change between 0.5 ns before and
+``release_2.1_r3``), so in practice a change between 0.5 ns before and
 15.3 ns after the mean arrival still shifts correctly. Release 1.3 needs
 the narrower window of 0.1 to 5.7 ns, since its tree was never timed
 (``runs/scan_en_timing.rst``). The budget of 0.0 to 8.0 ns is the same in both grades.

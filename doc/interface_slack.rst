@@ -7,45 +7,45 @@
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.446
-     - 0.202
-     - 0.505
-     - 0.203
+     - 1.973
+     - 0.115
+     - 1.171
+     - 0.115
    * - sample stream, ``smp_ready``
-     - 3.067
-     - 0.267
-     - 2.269
-     - 0.267
+     - 2.896
+     - 0.421
+     - 2.097
+     - 0.421
    * - moment stream, ``mom_ready``
-     - 1.287
-     - 0.307
-     - 1.157
-     - 0.152
+     - 2.040
+     - 0.179
+     - 0.896
+     - 0.383
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 3.234
-     - 0.210
-     - 1.669
-     - 0.428
+     - 3.125
+     - 0.177
+     - 1.631
+     - 0.440
    * - AHB-Lite inputs
-     - 9.683
-     - 0.132
-     - 9.683
-     - 0.132
+     - 9.726
+     - 0.114
+     - 9.726
+     - 0.114
    * - AHB-Lite outputs
-     - 7.412
-     - 0.182
-     - 7.412
-     - 0.182
+     - 7.497
+     - 0.185
+     - 7.497
+     - 0.185
    * - scan inputs
-     - 7.370
-     - 0.360
-     - 7.369
-     - 0.361
+     - 7.321
+     - 0.400
+     - 7.320
+     - 0.401
    * - scan outputs
-     - 19.655
-     - 0.187
-     - 19.654
-     - 0.187
+     - 19.454
+     - 0.255
+     - 19.453
+     - 0.254
 
 .. list-table:: 133 MHz grade, ``clk`` at 7.5 ns
    :header-rows: 1
@@ -56,42 +56,42 @@
      - ECO setup (ns)
      - ECO hold (ns)
    * - sample stream, ``smp_*`` inputs
-     - 1.171
-     - 0.202
-     - 0.280
-     - 0.203
+     - 1.698
+     - 0.115
+     - 0.946
+     - 0.115
    * - sample stream, ``smp_ready``
-     - 2.792
-     - 0.267
-     - 2.044
-     - 0.267
+     - 2.621
+     - 0.421
+     - 1.872
+     - 0.421
    * - moment stream, ``mom_ready``
-     - 0.987
-     - 0.307
-     - 0.882
-     - 0.152
+     - 1.740
+     - 0.179
+     - 0.621
+     - 0.383
    * - moment stream, ``mom_valid``, ``mom_data``, ``mom_last``
-     - 2.934
-     - 0.210
-     - 1.394
-     - 0.428
+     - 2.825
+     - 0.177
+     - 1.356
+     - 0.440
    * - AHB-Lite inputs
-     - 9.683
-     - 0.132
-     - 9.683
-     - 0.132
+     - 9.726
+     - 0.114
+     - 9.726
+     - 0.114
    * - AHB-Lite outputs
-     - 7.412
-     - 0.182
-     - 7.412
-     - 0.182
+     - 7.497
+     - 0.185
+     - 7.497
+     - 0.185
    * - scan inputs
-     - 7.370
-     - 0.360
-     - 7.369
-     - 0.361
+     - 7.321
+     - 0.400
+     - 7.320
+     - 0.401
    * - scan outputs
-     - 19.655
-     - 0.187
-     - 19.654
-     - 0.187
+     - 19.454
+     - 0.255
+     - 19.453
+     - 0.254

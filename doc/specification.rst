@@ -1015,7 +1015,7 @@ net is one behind buffers alone, never behind a clock gate or another read
 driver. The routed repair then starts from the trimmed layout and repairs
 hold around the moved clocks.
 
-Release 2.1's release run (``release_2.1_r2``) gave the following figures. The
+Release 2.1's release run (``release_2.1_r3``) gave the following figures. The
 clock figures are at each corner without derates, as the clock tree check
 takes them, and the slack is sign-off's.
 
@@ -1023,28 +1023,28 @@ takes them, and the slack is sign-off's.
    :header-rows: 1
 
    * - figure
-     - run ``release_2.1_r2``
+     - run ``release_2.1_r3``
      - limit (target)
    * - latest sink, slow corner
-     - 2.985 ns
+     - 2.881 ns
      - 3.0 ns (2.6 ns), target missed
    * - skew over every sink, slow corner
-     - 0.588 ns
-     - 0.6 ns (0.5 ns), target missed
+     - 0.439 ns
+     - 0.6 ns (0.5 ns), target met
    * - latest sink, fast corner
-     - 1.355 ns
+     - 1.337 ns
      -
    * - skew over every sink, fast corner
-     - 0.342 ns
+     - 0.228 ns
      -
    * - setup slack at 125 MHz, base and ECO revisions
-     - +0.638 ns and +0.505 ns
+     - +0.617 ns and +0.604 ns
      - at least 0 (aims +0.30 and +0.24 ns)
    * - setup slack at 133 MHz, base and ECO revisions
-     - +0.138 ns and +0.138 ns
+     - +0.117 ns and +0.104 ns
      - at least 0 (aim +0.05 ns)
    * - hold slack, fast corner, both grades and revisions
-     - +0.036 ns in both revisions at both grades
+     - +0.070 ns in both revisions at both grades
      - at least 0 (aim +0.09 ns, missed)
 
 The variants of the tree that were tried are recorded in
@@ -1353,13 +1353,13 @@ pins (VDD!, VDDARRAY! and VSS!). Metal5 carries no stripes over the standard
 cells, unlike the plan, which draws horizontal Metal5 stripes there. Such
 stripes left rails near them without a via stack to TopMetal1, and the
 grid does not need them, because the static drop with TopMetal1 stripes
-alone is 0.100% of the supply against the 3% limit (run ``release_2.1_r2``).
+alone is 0.144% of the supply against the 3% limit (run ``release_2.1_r3``).
 Metal5 is left to the signal routes. In global routing of release 2.1's
-base it carries 22.7% of its derated capacity and 1.96 m of wire, nearly
-as much as Metal4, the busiest layer at 34.8% (``make route_usage``), and
+base it carries 23.3% of its derated capacity and 2.04 m of wire, nearly
+as much as Metal4, the busiest layer at 36.0% (``make route_usage``), and
 stripes over the standard cells would take their tracks from those
 routes. Nothing is drawn on TopMetal2, which belongs to the chip. At
-about 145 mW on the workload, the block draws some 120 mA from 1.2 V. The
+about 146 mW on the workload, the block draws some 120 mA from 1.2 V. The
 static drop is held within 3% per rail with feed points where the chip's
 TopMetal2 straps cross the TopMetal1 stripes.
 
