@@ -136,7 +136,7 @@ module regfile_handshake_tb;
     else $display("%0.1f ns: part %s failed: %s, %0d errors, first: %s", $realtime, part, summary, part_errors, part_first);
   endtask
 
-  // set helpers
+  // register set tasks
   function automatic logic [31:0] field_word(input meu_cfg_t set, input int index);
     case (index)
       0:  return 32'(set.noise_h);
