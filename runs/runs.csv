@@ -88,3 +88,4 @@ release_2.1_r2,2026-12-28,134871c,signoff,+0.138,,+0.036,,0,140058,2408589,make 
 regfile_handshakes,2026-12-28,f15fba1,simulation,,,,,,,,make regfile_handshakes on the register files of 77dc1c9 and f15fba1 (runs/regfile_handshakes.rst): FAIL with 29 errors (APPLY right after the first read of 0 took the register written after it; an event in a report's start cycle came back after its clear) against PASS; both mutants killed; bench case apply_gap passes on both at seeds 0 to 10
 ci_2.1_r3,2026-12-28,3f721f9,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 37 min 0 s beside the release run
 release_2.1_r3,2026-12-28,3f721f9,signoff,+0.104,,+0.070,,0,137183,2386780,layout from an empty build folder at f15fba1 (24 min) then make signoff SIGNOFF_ARGS=--record at 3f721f9 in the same checkout (runs/release_2.1.rst): SIGNOFF PASS nzega_meu (29) +0.617 ns 146.16 mW; nzega_meu_eco (30) +0.604 ns 146.24 mW; nzega_meu_133 (29) +0.117 ns 155.57 mW; nzega_meu_eco_133 (30) +0.104 ns 155.66 mW; own checks all passed; latest sink 2.881 ns skew 0.439 ns; release folders collected; base DEF 3c022c3b; 197 min
+ci_2.1_r3_final,2026-12-29,4ca2d82,ci,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passed in 23 min 41 s, alone
